@@ -1,0 +1,619 @@
+Daroca-ISP specification
+========================
+
+Daroca-ISP receives one ARINC 818 camera link and turns its Bayer video into
+corrected RGB. Four bonded lanes arrive from the PCS, already 8b/10b-decoded,
+as 128 data bits and 16 K-flags per cycle of ``clk_rx``. The link deframer
+finds the Fibre Channel frames, checks their CRC, reads the ADVB container
+header, drops ancillary data and writes the video payload into a two-clock
+FIFO. On the ``clk_core`` side the pipeline unpacks two 12-bit pixels per
+cycle, applies a per-column gain and offset, replaces defective pixels,
+demosaics and sends two 36-bit RGB pixels per cycle east on valid/ready. An
+APB4 slave on ``pclk`` loads the tables and the configuration.
+
+The block is one flat level, ``daroca_isp``, implemented in ASAP7 at a
+1.0 GHz core clock. The enhanced-vision processor carries two copies, one per
+camera link. Ports and registers are listed in the *Daroca-ISP interface*
+document. This document gives the behaviour that you need to use the block
+and to verify it.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   link (clk_rx)                                   clk_core
+   ------------                                    --------
+   link_data  -> link_deframer -> cdc_fifo -> pixel_unpack -> column_gain
+                                                 -> defect_fix -> demosaic
+                                                 -> video_out -> vid_data
+
+   APB (pclk) -> apb_regs -> configuration, tables, status
+
+Every stage from the unpacker to the output skid buffer advances together.
+One ``advance`` decision per cycle moves every stage by one pixel pair, so the
+pipeline holds no handshakes between its stages.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 1.000 ns
+     - chip PLL, southwest corner pin
+     - FIFO read side to the output
+   * - ``clk_rx``
+     - 6.2745 ns (159.375 MHz)
+     - bonded receive clock from the PCS
+     - deframer and FIFO write side
+   * - ``pclk``
+     - 10 ns
+     - APB clock
+     - register file
+   * - ``scan_clk``
+     - 10 ns
+     - tester, through the chip's clock controller
+     - every register, in shift mode only
+
+The three functional clocks are asynchronous to each other. Every crossing
+uses a two-flop synchronizer (``sync_2ff``), or data that is held stable and
+qualified by such a synchronizer.
+
+In mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1, and the chip delivers ``scan_clk`` on ``clk_core``, ``clk_rx`` and
+``pclk``. The block has no clock multiplexer. There are 16 scan chains, none of
+which mixes clock domains.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_rx_n``,
+``presetn``). It is asserted asynchronously and released through a
+``reset_sync`` wrapper in its domain, two clock edges after the port rises.
+Every other register resets synchronously from that wrapper's output. In scan
+mode the wrappers pass the port straight through.
+
+Each reset must be held low for at least 4 cycles of its own clock, with that
+clock running: 4 ns for ``rst_core_n``, 25.1 ns for ``rst_rx_n`` and 40 ns for
+``presetn``. This covers the reset synchronizer and the regional clock gates,
+whose enable registers reset to 1 so that every gated register sees clock
+edges during reset. The crossings that a reset must clear (the FIFO pointers,
+the table-access and event handshakes) finish by themselves after the release
+and need no longer pulse.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_core_n``
+     - The core pipeline, unpacker and output are cleared. ``vid_valid`` is 0
+       from the first edge in reset until the first pair of the next complete
+       frame, so a frame in progress ends without ``vid_eof``. The FIFO is
+       emptied, and the writer discards link data until the next start of
+       frame. ``STATUS.IDLE`` reads 0 and table accesses are answered with
+       ``pslverr``. Registers and table contents are kept.
+   * - ``rst_rx_n``
+     - The deframer returns to its idle state and the FIFO is emptied. The
+       core treats the frame in progress as cut: it pads the rest of the frame
+       and flushes it, so the sink still sees every line of that frame. After
+       the release the writer starts at the next start of frame.
+   * - ``presetn``
+     - Every register returns to its reset value. ``CONTROL.ENABLE`` becomes
+       0, so the video path stops at the end of the frame in progress (or
+       after the stall time-out below) and no new frame starts. Table contents
+       are kept. ``pready`` is 0 while the APB logic is in reset.
+
+When resets overlap, each acts as above. No port accepts a transfer while the
+logic behind it is in reset: the link data is discarded, ``vid_valid`` is 0,
+``pready`` is 0 during an APB reset, and a table access is answered with
+``pslverr`` while the core is in reset.
+
+An event that occurs within 8 cycles of the receiving clock before a reset of
+its source domain may be lost, and one that occurs within 8 cycles before an
+APB reset may still set its status bit after the reset. The frame counter
+follows the same rule.
+
+FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of the FIFO learns of the other side's reset only through
+synchronizers, so both edges of a foreign reset arrive synchronously. A side
+in reset, or one that sees the other side halted, stops reading or writing and
+raises its own halt flag. A side clears its pointer only when it is halted and
+sees the other side's halt flag, so neither pointer moves while the other side
+can still use it. It then raises a cleared flag. A side resumes when its own
+reset has ended and it sees the other side's cleared flag, and drops its
+flags. The halt and cleared flags each cross through their own ``sync_2ff``.
+While the handshake runs the writer discards link data, and after it the
+writer waits for the next start of frame.
+
+Link input
+----------
+
+Each ``clk_rx`` cycle with ``link_valid`` high carries four 32-bit words in
+time order. Word *i* is ``link_data[32*i+31:32*i]``. Bits ``[31:24]`` of a word
+are its first byte on the line, and ``link_kchar[4*i+3]`` flags that byte as a
+K character (``link_kchar[4*i+b]`` flags the byte at bits ``[8*b+7:8*b]``). A
+cycle with ``link_valid`` low carries no words.
+
+An ordered set is a word whose first byte is K28.5 (``0xBC`` with its K flag
+set) and whose other three K flags are clear. The deframer recognises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Meaning here
+   * - ``0xBCB55656``
+     - SOFi3
+     - start of the first FC frame of a video frame (a container)
+   * - ``0xBCB53636``
+     - SOFn3
+     - start of any other FC frame
+   * - ``0xBC957575``, ``0xBC95D5D5``
+     - EOFt, EOFn
+     - end of an FC frame
+   * - any other ordered set
+     - primitive
+     - ignored outside FC frames
+
+Outside FC frames, words that are not ordered sets are ignored. At least 6
+ordered sets must separate an EOF from the next SOF, as Fibre Channel
+requires. The deframer relies on this and does not check it. An SOF may fall
+on any of the four word positions, and the deframer aligns the frame's words
+from there.
+
+FC frames
+~~~~~~~~~
+
+An FC frame is SOF, six header words, 0 to 528 payload words, one CRC word
+and EOF. The deframer reads these header fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header word
+     - Bits
+     - Field
+     - Use
+   * - 0
+     - 31:24
+     - R_CTL
+     - must be ``0x44``, else the FC frame is not video and is dropped
+   * - 2
+     - 31:24
+     - TYPE
+     - must be ``0x61``, else the FC frame is dropped
+   * - 2
+     - 19
+     - F_CTL End_Sequence
+     - 1 in the last FC frame of a video frame
+   * - 5
+     - 31
+     - Parameter, LINE_START
+     - the payload begins a video line
+   * - 5
+     - 30
+     - Parameter, ANCILLARY
+     - the payload is an ancillary object and is dropped
+   * - 5
+     - 11:0
+     - Parameter, LINE
+     - the line number (row) that the payload belongs to
+
+The CRC word is CRC-32 with the parameters of CRC-32/BZIP2 (polynomial
+``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR
+``0xFFFFFFFF``), computed over the six header words and the payload words, each
+word most significant byte first. The check value of the ASCII string
+``123456789`` is ``0xFC891918``.
+
+Payload is passed on as it arrives, before the CRC word is seen, so a CRC
+error cannot withdraw it. It sets ``IRQ_STATUS.CRC_ERROR``.
+
+The CRC is checked on every FC frame that ends with an EOF at least 7 words
+after its SOF, whether or not it carries video.
+
+An FC frame is in error, and sets ``IRQ_STATUS.FC_ERROR``, in these cases:
+
+* It is cut by a new SOF, or by any other ordered set, before its EOF. The
+  last word before the cut is dropped, because it may be the CRC word.
+* It reaches 536 words after the SOF without an EOF. The rest, up to the next
+  ordered set, is dropped.
+* An EOF comes fewer than 7 words after the SOF, so the header and the CRC
+  word are not complete. The FC frame is dropped.
+* A word inside it carries a K flag and is not an ordered set. The word is
+  passed on as data.
+
+An FC frame counts as video only once its header shows R_CTL ``0x44`` and TYPE
+``0x61``. An SOFi3 whose header fails this neither starts nor cuts a video
+frame.
+
+ADVB container
+~~~~~~~~~~~~~~
+
+A video frame is one ADVB container. Its first FC frame starts with SOFi3 and
+carries the 22-word container header followed by ancillary data. The deframer
+reads these header words and drops the rest of that FC frame's payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Container word
+     - Bits
+     - Field
+     - Check
+   * - 0
+     - 31:16
+     - container count
+     - not checked
+   * - 10
+     - 31:16
+     - pixels per line
+     - equal to ``GEOMETRY.WIDTH``
+   * - 10
+     - 15:0
+     - lines per frame
+     - equal to ``GEOMETRY.HEIGHT``
+   * - 11
+     - 7:0
+     - pixel format
+     - ``0x0C`` (12-bit Bayer)
+
+A failed check, or a container FC frame with fewer than 22 payload words, sets
+``IRQ_STATUS.HEADER_ERROR``. The frame is still processed with the programmed
+geometry.
+
+The video payload follows in FC frames that start with SOFn3. Each video line
+is a bit stream of 12-bit pixels, most significant bit first, starting at bit
+31 of the first payload word of the FC frame whose LINE_START bit is set. A
+line may continue over several FC frames, which then have LINE_START clear and
+the same LINE number. The last payload word of a line is padded with zeros.
+Lines are numbered from 0 at the top of the frame.
+
+Frame start and enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+The writer starts a video frame at an SOFi3 that arrives while the path is
+enabled (``CONTROL.ENABLE`` as seen in the ``clk_rx`` domain) and the FIFO is
+not in its reset handshake. Until then it drops every FC frame. Once in a
+frame, the writer continues to its end even if the path is disabled.
+
+The frame ends at the EOF of the FC frame that has End_Sequence set. It is cut
+when no word of its FC frames arrives for ``LINK_TIMEOUT`` cycles of
+``clk_rx`` (``IRQ_STATUS.LINK_TIMEOUT``), counting cycles with ``link_valid``
+low, and when an SOFi3 with a video header arrives before its end. A cut by
+the time-out also ends an FC frame that has lost its EOF, which then sets
+``FC_ERROR`` too.
+
+Crossing FIFO
+-------------
+
+The FIFO holds 128 entries of 128 data bits and one marker bit. The data bits
+are stored in two ``fakeregfile_128x64`` macros (bits 63:0 in ``u_ram_lo``, bits
+127:64 in ``u_ram_hi``), and the marker bits in a flip-flop array that shares
+the Gray-coded pointers.
+
+A payload entry (marker bit 0) carries 128 bits of the current line's bit
+stream, with its first bit at bit 127. Payload entries carry four payload
+words each, the first word at bits 127:96, so a line's first payload word
+always starts a fresh entry, and the entry that ends a line is padded with
+zeros.
+
+A marker entry (marker bit 1) carries no payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 127:124
+     - Marker
+     - Written when
+   * - 1
+     - FRAME_START
+     - the writer starts a frame at an SOFi3
+   * - 2
+     - LINE_START, with the line number in bits 11:0
+     - an FC frame with LINE_START set begins
+   * - 3
+     - FRAME_END
+     - the frame ends normally
+   * - 4
+     - FRAME_CUT
+     - the frame is cut by a time-out or a new SOFi3
+
+All other marker bits are 0.
+
+When a payload entry meets a full FIFO, the writer drops payload up to the
+next LINE_START and sets ``IRQ_STATUS.OVERFLOW``. A marker that meets a full
+FIFO is held in a one-entry buffer and written as soon as there is room. A
+newer marker replaces a held LINE_START, and a FRAME_START replaces any held
+marker. The line numbers let the reader keep its place even when a
+LINE_START is lost.
+
+Core pipeline
+-------------
+
+Geometry
+~~~~~~~~
+
+A frame has ``WIDTH`` pixels per line and ``HEIGHT`` lines, both even and 8 to
+4,096, from the ``GEOMETRY`` register. The configuration is taken by
+each side at its own start of frame, and can only be written while the path
+is disabled and idle, so both sides always agree.
+
+Unpacker and geometry enforcement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker (``pixel_unpack``) reads the FIFO and produces exactly
+``HEIGHT`` lines of ``WIDTH`` pixels for every frame that it starts, two
+pixels per advance. The even-column pixel comes first in the bit stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry seen
+     - Unpacker action
+   * - FRAME_START while idle and enabled
+     - starts a frame at row 0 and captures the configuration
+   * - FRAME_START inside a frame
+     - ends the current frame as for FRAME_CUT, then starts the new frame
+   * - LINE_START *n*
+     - first completes the open line, if any, by padding, which moves the
+       current row to the next one
+   * - LINE_START *n* at or beyond the current row and below ``HEIGHT``
+     - then pads every row before *n* and opens row *n*
+   * - LINE_START *n* below the current row, or at or beyond ``HEIGHT``
+     - then sets ``LINE_ORDER`` and drops payload up to the next marker
+   * - payload with a line open
+     - unpacks pixels until the line holds ``WIDTH`` of them; the line stays
+       open until the next marker, and entries beyond
+       ``ceil(12 * WIDTH / 128)`` for the line are dropped and set
+       ``LINE_LONG``
+   * - payload with no line open
+     - dropped
+   * - FRAME_END or FRAME_CUT
+     - completes the open line, pads the remaining rows, then flushes
+   * - any entry while idle
+     - dropped
+
+Padding produces pixels of value 0, which then pass through the gain stage
+like any other pixel. Completing an open line by padding sets ``LINE_SHORT``
+when at least one pixel was padded, even if the line received no payload, and
+padding rows that were never opened sets ``LINE_MISSING``. A repeated
+LINE_START for the open row therefore sets ``LINE_ORDER``. When
+the FIFO is emptied by a ``clk_rx`` reset, the unpacker acts as for
+FRAME_CUT.
+
+After the last row the unpacker runs the flush: four rows of flush pairs, each
+``WIDTH/2`` advances long, then 64 empty advances that carry the last outputs
+to the skid buffer. The flush moves the two windowed stages past the bottom of
+the frame, with mirrored rows. The unpacker then accepts the next
+FRAME_START.
+
+When the path is disabled and a frame is open, the unpacker waits for data as
+usual, but if no entry arrives for 65,536 ``clk_core`` cycles it ends the frame
+as for FRAME_CUT. This lets software stop the block without a working link.
+The pipeline is idle when the unpacker is outside a frame and the flush has
+ended. While the path is disabled and idle, the unpacker reads and drops every
+FIFO entry, so the FIFO is empty when the path is enabled again.
+
+Column gain and offset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each column *c* has a 12-bit unsigned gain *g* in units of 1/1024 and a
+12-bit two's-complement offset *o*. With ``MODE.GAIN_EN`` set, a pixel *p* in
+column *c* becomes
+
+.. math::
+
+   p' = \min(4095, \max(0, \lfloor (p \cdot g + 512) / 2^{10} \rfloor + o))
+
+With ``GAIN_EN`` clear, *p'* = *p*. Even columns are held in
+``u_column_gain.u_table_even`` and odd columns in ``u_table_odd``, at address
+*c*/2.
+
+Windows and border mirroring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The defect stage and the demosaic each see, for every output pair, a window
+of five rows and six columns centred on the pair. Pixels outside the frame
+are mirrored in whole 2 x 2 Bayer tiles about the border tile: row -2 reads
+row 2, row -1 reads row 3, row ``HEIGHT`` reads row ``HEIGHT``-4 and row
+``HEIGHT``+1 reads row ``HEIGHT``-3, and columns alike. Every out-of-frame
+coordinate therefore moves by 4 toward the inside. This keeps the Bayer phase
+of every mirrored pixel, and no pixel ever finds itself among its own
+same-colour neighbours. A plain mirror about the border row would return the
+pixel itself as a neighbour in rows 1 and ``HEIGHT``-2, where a hot pixel
+could then never exceed its neighbours. Each stage holds five ``fakeram7_2048x39`` line
+buffers with two pixels per word (bits 11:0 the even column, bits 23:12 the
+odd column, bits 38:24 written as 0). One buffer is written while the other
+four are read, and the rotation advances at each line.
+
+Defect replacement
+~~~~~~~~~~~~~~~~~~
+
+For a pixel *P* at row *r*, column *c*, the eight same-colour neighbours are
+the pixels at rows *r*-2, *r*, *r*+2 and columns *c*-2, *c*, *c*+2 other than
+*P* itself, after mirroring. Let *lo* and *hi* be their minimum and maximum,
+and *s0* to *s7* their values in ascending order. The median is
+
+.. math::
+
+   m = \lfloor (s_3 + s_4 + 1) / 2 \rfloor
+
+*P* is flagged when ``MODE.DYNAMIC_EN`` is set and *P* > *hi* + ``HOT`` or
+*P* + ``COLD`` < *lo*, or when ``MODE.STATIC_EN`` is set and the static list
+matches it. A flagged pixel is replaced by *m*. The neighbours are always the
+pixels as they enter the stage, never replaced ones.
+
+The static list holds up to 1,024 entries, entry *i* in bank *i* mod 4 at
+address *i*/4. Each entry has a valid bit, a row and a column, and the list
+must be in strictly increasing raster order (row, then column) and ended by
+an entry with the valid bit clear, or be full. It is matched two entries per
+pair, which is exact for such a list. For a pair in row *r* at columns *c*
+and *c*+1, with position *A* = 4096 *r* + *c* and *B* = *A* + 1, and entries
+*e0* and *e1* at the list pointer *q* and *q*+1 (an index beyond 1,023 is
+invalid):
+
+* *e0* is consumed when it is valid and its position is at most *B*.
+* *e1* is consumed when *e0* is consumed, *e1* is valid and its position is
+  at most *B*.
+* The even pixel is matched when *e0* is valid and its position is *A*.
+* The odd pixel is matched when *e0* is valid and its position is *B*, or
+  when *e0* is consumed and *e1* is valid with position *B*.
+* *q* advances by the number of entries consumed, and is 0 at the first pair
+  of each frame.
+
+While ``STATIC_EN`` is clear the pointer stays at 0, so the list need not be
+loaded.
+
+Demosaic
+~~~~~~~~
+
+The colour of each site follows ``MODE.BAYER``, which gives the colours of the
+top-left 2 x 2 tile: 0 is RGGB, 1 GRBG, 2 GBRG and 3 BGGR. Every line
+alternates green with one other colour, so each pair holds one green site and
+one red or blue site, called X below, with Y the remaining colour.
+
+All formulas read the mirrored window. Offsets (*dr*, *dc*) are relative to
+the site that is being estimated, ``>>`` is an arithmetic shift (a floor
+division), and clamp limits a value to 0 to 4,095.
+
+**Green at the X site of the pair.** With *X0* the site's value, the
+gradients are
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Gradient
+     - Estimate
+   * - H
+     - \|G(0,-1) - G(0,1)\| + \|2 X0 - X(0,-2) - X(0,2)\|
+     - (2 G(0,-1) + 2 G(0,1) + 2 X0 - X(0,-2) - X(0,2) + 2) >> 2
+   * - V
+     - \|G(-1,0) - G(1,0)\| + \|2 X0 - X(-2,0) - X(2,0)\|
+     - (2 G(-1,0) + 2 G(1,0) + 2 X0 - X(-2,0) - X(2,0) + 2) >> 2
+   * - A (rising diagonal)
+     - \|Y(-1,1) - Y(1,-1)\| + \|2 X0 - X(-2,2) - X(2,-2)\|
+     - (S + 2 X0 - X(-2,2) - X(2,-2) + 2) >> 2
+   * - D (falling diagonal)
+     - \|Y(-1,-1) - Y(1,1)\| + \|2 X0 - X(-2,-2) - X(2,2)\|
+     - (S + 2 X0 - X(-2,-2) - X(2,2) + 2) >> 2
+
+where *S* = G(-1,0) + G(1,0) + G(0,-1) + G(0,1). ``GRAD_DIRS`` is a
+parameter of the design (2, 3 or 4, reported in the ``ID`` register) and uses
+the first two, three or four directions in the order H, V, A, D. The
+direction with the smallest gradient is chosen, the earlier one on a tie, and
+the green estimate *Ĝ* is the clamped estimate of that direction.
+
+**Green at a neighbouring site.** At any other red or blue site the estimate
+reaches only one pixel. With *dh* = \|G(0,-1) - G(0,1)\| and
+*dv* = \|G(-1,0) - G(1,0)\|, it is (G(0,-1) + G(0,1) + 1) >> 1 when
+*dh* < *dv*, (G(-1,0) + G(1,0) + 1) >> 1 when *dv* < *dh*, and
+(G(0,-1) + G(0,1) + G(-1,0) + G(1,0) + 2) >> 2 when they are equal. Six
+estimates are formed per pair: *Ĝ* at the pair's X site and this one at the
+four diagonal neighbours of the X site and at the X site on the far side of
+the green site. All lie inside the window.
+
+**Output at the X site.** X is the site's own value, green is *Ĝ*, and Y is
+clamp((4 *Ĝ* + sum over the four diagonal neighbours of (Y - Ĝn) + 2) >> 2),
+where Ĝn is the neighbour estimate at each.
+
+**Output at the green site.** Green is the site's own value *G0*. The colour
+of its row's other sites is clamp((2 *G0* + (X(0,-1) - Ĝ(0,-1)) +
+(X(0,1) - Ĝ(0,1)) + 1) >> 1), where the green estimate at the pair's own X
+site is *Ĝ* and at the other one the neighbour estimate. The colour of its
+column's other sites is clamp((2 *G0* + (Y(-1,0) - Ĝn(-1,0)) +
+(Y(1,0) - Ĝn(1,0)) + 1) >> 1).
+
+Output
+~~~~~~
+
+Each output pair is two pixels of red, green and blue, 12 bits each.
+``vid_data[35:0]`` is the even-column pixel and ``vid_data[71:36]`` the odd
+one, each as red in bits 35:24, green in 23:12 and blue in 11:0 of its half.
+``vid_sof`` marks the first pair of a frame, ``vid_sol`` the first pair of
+each line, ``vid_eol`` the last pair of each line and ``vid_eof`` the last
+pair of the frame. A pair moves when ``vid_valid`` and ``vid_ready`` are both
+high at a rising edge of ``clk_core``. While ``vid_valid`` is high and
+``vid_ready`` low, the data and markers hold. ``vid_ready`` may change in any
+cycle, and no pair is lost or repeated.
+
+Pipeline control
+----------------
+
+``pipe_control`` makes the ``advance`` decision one cycle ahead from
+registered state only: advance happens when the unpacker will hold a pair
+(data, padding, flush or an empty drain pair) and the four-entry output skid
+buffer has room for every pair already in flight. ``vid_ready`` acts in the
+same cycle on the output registers and the skid buffer's read side, and
+reaches the decision only through the skid buffer's registered occupancy.
+
+The clock regions of ``clk_core`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Enabled by
+   * - unpacker pixel path and gain stage
+     - advance
+   * - unpacker word registers
+     - a FIFO word load
+   * - gain tables and defect-list banks
+     - advance or a table access
+   * - defect stage with its line buffers
+     - advance
+   * - demosaic with its line buffers
+     - advance
+   * - output skid buffer
+     - a write or a pair waiting to be read
+
+Each region has its own copy of the enable register beside its clock gate, and
+every enable register resets to 1. The FIFO read side, the pipeline control,
+the crossings and the counters are on the ungated branch.
+
+Throughput and blanking
+-----------------------
+
+The core moves two pixels per ``clk_core`` cycle, 2.0 Gpixel/s, whenever it is
+neither starved by the FIFO nor stalled by the sink. The link delivers at
+most 1.7 Gpixel/s. The throughput figure is the number of output pixels per
+core cycle over a window in which ``vid_valid`` and ``vid_ready`` stay high and
+the FIFO is never empty, and it must be at least 1.99.
+
+At the end of a frame the core needs 2 x ``WIDTH`` + 64 cycles of
+``clk_core`` to flush, while the FIFO can absorb about 800 ns of link data.
+The vertical blanking, from the EOF of a frame's last FC frame to the first
+video payload of the next frame, must therefore be at least
+2 x ``WIDTH`` + 100 ns (8.3 us at 4,096 pixels), plus ``LINK_TIMEOUT`` cycles
+of ``clk_rx`` if the last FC frame can be lost. When it is shorter, the FIFO
+fills during the next frame's first lines, their payload is dropped up to each
+following LINE_START and ``OVERFLOW`` is set. The unpacker pads those lines, so
+the core keeps its place, only the frame that was hit suffers, and every
+frame still comes out with ``HEIGHT`` lines of ``WIDTH`` pixels.
+
+Tables and configuration
+------------------------
+
+``MODE``, ``GEOMETRY``, ``THRESHOLD`` and ``LINK_TIMEOUT`` can be written, and
+the tables read or written, only while ``CONTROL.ENABLE`` is 0 and
+``STATUS.IDLE`` is 1. ``IDLE`` is 1 when the core pipeline is idle and has seen
+``ENABLE`` at 0, so it turns 0 as soon as the core could start a frame. Any
+other access to them is answered with ``pslverr`` and changes nothing. Table
+accesses take a few ``pclk`` cycles of wait states while the access crosses to
+``clk_core`` and back. The table contents after power-up are unknown, so you
+must load every gain entry of the active width before you set ``GAIN_EN``, and
+the whole static list before you set ``STATIC_EN``.
