@@ -435,7 +435,12 @@ coordinate therefore moves by 4 toward the inside. This keeps the Bayer phase
 of every mirrored pixel, and no pixel ever finds itself among its own
 same-colour neighbours. A plain mirror about the border row would return the
 pixel itself as a neighbour in rows 1 and ``HEIGHT``-2, where a hot pixel
-could then never exceed its neighbours. Each stage holds five ``fakeram7_2048x39`` line
+could then never exceed its neighbours.
+
+One exception applies. When the demosaic forms output row 0, row 3 of its
+input has not arrived yet, so its window reads row -1 as row 1 for that row
+only. Row -1 and row 1 have the same Bayer phase, and the demosaic compares no
+pixel with its own neighbours, so the plain mirror does no harm there. Each stage holds five ``fakeram7_2048x39`` line
 buffers with two pixels per word (bits 11:0 the even column, bits 23:12 the
 odd column, bits 38:24 written as 0). One buffer is written while the other
 four are read, and the rotation advances at each line.

@@ -345,11 +345,15 @@ def demosaic(image, cfg):
     def at(row, column):
         return padded[row + 2][column + 2]
 
+    # Read row -1 as row 1 for output row 0, because row 3 has not arrived yet
+    def at_top(row, column):
+        return at(1 if row == -1 else row, column)
+
     result = []
     for r in range(height):
         line = []
         for c in range(0, width, 2):
-            line.extend(demosaic_pair(at, r, c, cfg))
+            line.extend(demosaic_pair(at_top if r == 0 else at, r, c, cfg))
         result.append(line)
     return result
 

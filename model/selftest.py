@@ -258,17 +258,17 @@ def test_demosaic():
     check("edge case BGGR, X pixel", rgb[4][4], (1025, 1000, 1000))
     check("edge case BGGR, green pixel", rgb[4][5], (1450, 1400, 1400))
 
-    # top-left pair, row -1 reads row 3 and column -1 reads column 3
+    # top-left pair, row -1 reads row 1 at output row 0 and column -1 reads column 3
     cfg = model.Config(width=8, height=8, bayer=0)
     image = flat(8, 8, 1000)
     image[3][1] = 1400
     rgb = model.demosaic(image, cfg)
-    check("blue site in row 3 seen as row -1, X pixel", rgb[0][0], (1000, 1000, 1100))
-    check("blue site in row 3 seen as row -1, green pixel", rgb[0][1], (1000, 1000, 1200))
+    check("blue site in row 3 not read by output row 0, X pixel", rgb[0][0], (1000, 1000, 1000))
+    check("blue site in row 3 not read by output row 0, green pixel", rgb[0][1], (1000, 1000, 1000))
     image = flat(8, 8, 1000)
     image[1][3] = 1400
     rgb = model.demosaic(image, cfg)
-    check("blue site in column 3 seen as column -1, X pixel", rgb[0][0], (1000, 1000, 1100))
+    check("blue site in column 3 seen as column -1 and in row 1 as row -1, X pixel", rgb[0][0], (1000, 1000, 1200))
     check("blue site in column 3 seen as column -1, green pixel", rgb[0][1], (1000, 1000, 1000))
 
     # record the window taps that one pair reads

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came with a
+failing case worked through the plan, and the plan was fixed before the RTL
+was written. A second reading of the plan against the requirements found four
+more cases (R1 to R4), and writing the reference model showed a fifth (R5).
+All are settled in the specification in the same way.
+
+Bench runs are named by their ``+test=`` argument (see the testbench). Flow
+checks name the script or the sign-off check that covers them. Where a run or
+check does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With the path disabled, advance is 0, so table macros behind the
+       advance gate get no clock edge and an APB write is lost. At the first
+       frame the unpacker has no pair, so its gate is off and it can never
+       load a word.
+     - high
+     - The table macros sit behind a gate enabled by advance or a table
+       access. The unpacker's word registers have their own word-load gate.
+       Line buffers stay on their region's gate.
+     - bench ``tables`` (every loaded entry read back, then a frame that
+       depends on it), bench ``workload`` (video from reset)
+   * - DR2
+     - A registered ``vid_ready`` loses pair A when ready falls with A shown,
+       and repeats a pair when it rises after a stall.
+     - high
+     - ``vid_ready`` acts in the same cycle on the port registers and the
+       skid buffer's read side. Only the registered occupancy feeds advance.
+     - bench ``sink`` (ready bursts of 1 to 8, random, long stalls, pair by
+       pair)
+   * - DR3
+     - The centre's green rule at the neighbouring red and blue sites reads
+       outside the 5 x 6 window.
+     - medium
+     - Neighbour greens use a rule that reaches one pixel. Six estimates per
+       pair.
+     - model self-test, bench ``borders`` (edges, corners, ramps, every Bayer
+       phase, bit-exact)
+   * - DR4
+     - The kit's model of ``fakeregfile_128x64`` has single-port pins, unlike
+       its LEF and Liberty, so the FIFO would not elaborate or would never
+       cross clocks.
+     - medium
+     - The project's own two-clock model with the Liberty's pin names.
+     - every bench run (both clocks running), sign-off ``macros`` and
+       ``gatesim``
+   * - DR5
+     - Synchronous resets never reach gated registers, because every enable
+       is 0 during reset.
+     - high
+     - Every regional enable register resets to 1.
+     - bench ``resets`` and ``reset_sweep``; the four-state Icarus run is
+       added with the full pass
+   * - DR6
+     - The link fills the FIFO while the core is held in reset, and the
+       first frame is spliced from two parts.
+     - high
+     - Each side sees the other's reset through synchronizers, both pointers
+       are cleared by a handshake, and the writer waits for the next start of
+       frame.
+     - bench ``resets`` (each reset alone in mid-traffic, held long, next
+       frame whole, access in the first cycle after release)
+   * - DR7
+     - Padding in the deframer cannot keep the core in place: short blanking
+       or a truncated FC frame displaces every later line.
+     - high
+     - The read side enforces the geometry. Lines carry their numbers in
+       LINE_START markers, and the unpacker pads short lines and missing
+       rows.
+     - bench ``link_faults`` (short blanking, truncated FC frame, CRC error,
+       long and short lines, overflow, next frame whole, status read)
+   * - DR8
+     - A geometry write just before a start of frame reaches the two sides at
+       different frames.
+     - medium
+     - Configuration and tables can be written only while disabled and idle,
+       otherwise ``pslverr``. Each side takes the configuration at its own
+       start of frame.
+     - bench ``registers``
+   * - DR9
+     - A scan clock multiplexer and the derate take the insertion delay over
+       350 ps.
+     - high
+     - No clock multiplexer in the block. The trunk is budgeted at 297 ps,
+       312 ps derated.
+     - own clock report at SS and FF from the routed database, added with
+       the full pass
+   * - DR10
+     - Gates tapped along one unbalanced trunk give about 140 ps of skew.
+     - high
+     - The trunk is balanced so that every regional gate sees the farthest
+       tap's arrival.
+     - own clock report, added with the full pass
+   * - DR11
+     - Stock CTS puts the SRAM clock pins on their own tree, 150 ps early.
+     - medium
+     - SRAM clock pins are taken off before CTS and hung on their region's
+       tree afterwards.
+     - own clock report, SRAM clock pins by region, added with the full pass
+   * - DR12
+     - A double-width M6 trunk is not a legal M6 width.
+     - medium
+     - Single width with double spacing.
+     - sign-off ``drc`` on the GDS, with the full pass
+   * - DR13
+     - The enable path loses about 110 ps of gate and subtree latency, not 70.
+     - low
+     - Budget corrected. About 800 ps remain.
+     - sign-off gating slack in both modes
+   * - DR14
+     - Hold buffers on the fakeram inputs were left out of the cell count.
+     - low
+     - Estimate corrected to about 54,000 cells.
+     - first synthesis and placement counts in runs/
+   * - R1
+     - The last FC frame of a frame is lost. With start tags only, the
+       unpacker waits through the blanking, pads and flushes when the next
+       frame starts, overflows the FIFO and damages every later frame.
+     - high
+     - The writer stores FRAME_END and FRAME_CUT markers, cuts a frame after
+       ``LINK_TIMEOUT`` without its words, and a ``clk_rx`` reset cuts the
+       frame on the core side. The flush then runs in the blanking.
+     - bench ``link_faults`` (lost last FC frame, time-out) and ``resets``
+   * - R2
+     - A LINE_START that meets a full FIFO is lost, so later rows shift by
+       one, red and blue swap and the static list hits the wrong rows.
+     - high
+     - LINE_START markers carry the line number, a held marker survives a
+       full FIFO, and the unpacker pads every row it skips.
+     - bench ``link_faults`` (overflow with a stalled sink, lost LINE_START)
+   * - R3
+     - The other domain's reset reaches running logic asynchronously, so
+       copies of the advance decision can disagree and stages fall out of
+       step.
+     - high
+     - Both edges of a foreign reset pass through ``sync_2ff``. A pointer is
+       cleared only when both sides are halted, by a halt and cleared
+       handshake.
+     - bench ``resets`` and ``reset_sweep``, sign-off ``crossings``
+   * - R4
+     - After the link fails in mid-frame the path can never be disabled, so
+       tables and geometry stay locked.
+     - high
+     - With the path disabled, the unpacker pads and flushes an open frame
+       after 65,536 cycles without data. ``STATUS.IDLE`` means idle and having
+       seen ``ENABLE`` at 0, and only then are tables and configuration
+       unlocked.
+     - bench ``disable``
+   * - R5
+     - Border mirroring about the edge row returns a pixel as its own
+       same-colour neighbour in rows and columns 1 and N-2, so a hot pixel
+       there is never flagged.
+     - medium
+     - Mirroring in whole 2 x 2 tiles, every outside coordinate moved by 4.
+     - model self-test, bench ``borders``
