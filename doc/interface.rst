@@ -333,6 +333,7 @@ Table entries
      - entry, 0 to 1,023
      - [11:0] column, [27:16] row, [31] valid
 
+Bits of ``TABLE_DATA`` outside an entry's fields are not stored and read 0.
 A ``TABLE_DATA`` access reads or writes the entry at ``TABLE_ADDR`` and, when it
 ends without an error, increments ``INDEX`` by one (modulo 4,096). A write must
 have all four byte strobes set, else it ends with ``pslverr``. A defect-list

@@ -553,7 +553,8 @@ one, each as red in bits 35:24, green in 23:12 and blue in 11:0 of its half.
 each line, ``vid_eol`` the last pair of each line and ``vid_eof`` the last
 pair of the frame. A pair moves when ``vid_valid`` and ``vid_ready`` are both
 high at a rising edge of ``clk_core``. While ``vid_valid`` is high and
-``vid_ready`` low, the data and markers hold. ``vid_ready`` may change in any
+``vid_ready`` low, the data and markers hold. While ``vid_valid`` is low the
+four markers are 0, and ``vid_data`` holds no meaning. ``vid_ready`` may change in any
 cycle, and no pair is lost or repeated.
 
 Pipeline control
