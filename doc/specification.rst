@@ -133,8 +133,15 @@ in reset, or one that sees the other side halted, stops reading or writing and
 raises its own halt flag. A side clears its pointer only when it is halted and
 sees the other side's halt flag, so neither pointer moves while the other side
 can still use it. It then raises a cleared flag. A side resumes when its own
-reset has ended and it sees the other side's cleared flag, and drops its
-flags. The halt and cleared flags each cross through their own ``sync_2ff``.
+reset has ended and it sees the other side's cleared flag. It drops its halt
+flag first, and its cleared flag only once it sees the other side's halt flag
+low, so the four flags step through their states one bit at a time. After its
+own reset a side waits two edges before it acts on the other side's flags,
+because its synchronizers are reset too. A reset that arrives after the
+pointers are cleared and before the side runs again starts no new round,
+because the FIFO is already empty. The halt and cleared flags each cross
+through their own ``sync_2ff``. The marker bits are cleared with the write
+pointer, not by reset.
 While the handshake runs the writer discards link data, and after it the
 writer waits for the next start of frame.
 

@@ -1,0 +1,264 @@
+// Column gain and offset
+
+module column_gain (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
+    input  logic        advance_next,
+    input  logic        table_pending,
+    input  logic        table_strobe_gain,
+    input  logic        table_write,
+    input  logic [11:0] table_index,
+    input  logic [31:0] table_wdata,
+    output logic [31:0] gain_rdata,
+    input  logic        cfg_gain_en,
+    input  logic        in_valid,
+    input  logic        in_flush,
+    input  logic        in_sof,
+    input  logic        in_sol,
+    input  logic        in_eol,
+    input  logic        in_eof,
+    input  logic [23:0] in_data,
+    input  logic [10:0] in_index,
+    output logic        out_valid,
+    output logic        out_flush,
+    output logic        out_sof,
+    output logic        out_sol,
+    output logic        out_eol,
+    output logic        out_eof,
+    output logic [23:0] out_data
+);
+
+    localparam int STAGES = 6;
+
+    // Region enables
+    logic pipe_enable;
+    logic table_enable;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pipe_enable  <= 1'b1;
+            table_enable <= 1'b1;
+        end else begin
+            pipe_enable  <= advance_next;
+            table_enable <= advance_next || table_pending;
+        end
+    end
+
+    logic pipe_clk;
+    logic table_clk;
+
+    clock_gate u_gate_pipe (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pipe_clk)
+    );
+
+    clock_gate u_gate_table (
+        .clk         (clk),
+        .enable      (table_enable),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+    );
+
+    // Gain tables
+    logic [10:0] table_address;
+    logic [38:0] table_word;
+    logic [38:0] even_entry;
+    logic [38:0] odd_entry;
+
+    assign table_address = table_strobe_gain ? table_index[11:1] : in_index;
+    assign table_word    = {15'd0, table_wdata[27:16], table_wdata[11:0]};
+
+    ram_1p_2048x39 u_table_even (
+        .clk          (table_clk),
+        .address      (table_address),
+        .write_enable (table_strobe_gain && table_write && !table_index[0]),
+        .write_data   (table_word),
+        .read_data    (even_entry)
+    );
+
+    ram_1p_2048x39 u_table_odd (
+        .clk          (table_clk),
+        .address      (table_address),
+        .write_enable (table_strobe_gain && table_write && table_index[0]),
+        .write_data   (table_word),
+        .read_data    (odd_entry)
+    );
+
+    // Return the entry of a table read
+    logic read_odd;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_odd <= 1'b0;
+        end else if (table_strobe_gain) begin
+            read_odd <= table_index[0];
+        end
+    end
+
+    assign gain_rdata = read_odd ? {4'd0, odd_entry[23:12], 4'd0, odd_entry[11:0]}
+                                 : {4'd0, even_entry[23:12], 4'd0, even_entry[11:0]};
+
+    // Markers along the pipeline
+    logic [STAGES-1:0] valid_stages;
+    logic [STAGES-1:0] flush_stages;
+    logic [STAGES-1:0] sof_stages;
+    logic [STAGES-1:0] sol_stages;
+    logic [STAGES-1:0] eol_stages;
+    logic [STAGES-1:0] eof_stages;
+
+    always_ff @(posedge pipe_clk) begin
+        if (reset) begin
+            valid_stages <= '0;
+            flush_stages <= '0;
+            sof_stages   <= '0;
+            sol_stages   <= '0;
+            eol_stages   <= '0;
+            eof_stages   <= '0;
+        end else begin
+            valid_stages <= {valid_stages[STAGES-2:0], in_valid};
+            flush_stages <= {flush_stages[STAGES-2:0], in_flush};
+            sof_stages   <= {sof_stages[STAGES-2:0], in_sof};
+            sol_stages   <= {sol_stages[STAGES-2:0], in_sol};
+            eol_stages   <= {eol_stages[STAGES-2:0], in_eol};
+            eof_stages   <= {eof_stages[STAGES-2:0], in_eof};
+        end
+    end
+
+    assign out_valid = valid_stages[STAGES-1];
+    assign out_flush = flush_stages[STAGES-1];
+    assign out_sof   = sof_stages[STAGES-1];
+    assign out_sol   = sol_stages[STAGES-1];
+    assign out_eol   = eol_stages[STAGES-1];
+    assign out_eof   = eof_stages[STAGES-1];
+
+    // Take the pixels as the tables are read
+    logic [23:0] read_pixels;
+
+    always_ff @(posedge pipe_clk) begin
+        if (reset) begin
+            read_pixels <= 24'd0;
+        end else begin
+            read_pixels <= in_data;
+        end
+    end
+
+    // Per-pixel arithmetic, even pixel in lane 0
+    logic [1:0][11:0] results;
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+
+        logic [38:0] lane_entry;
+
+        assign lane_entry = (lane == 0) ? even_entry : odd_entry;
+
+        // Register the table entry
+        logic [11:0] entry_pixel;
+        logic [11:0] entry_gain;
+        logic [11:0] entry_offset;
+
+        always_ff @(posedge pipe_clk) begin
+            if (reset) begin
+                entry_pixel  <= 12'd0;
+                entry_gain   <= 12'd0;
+                entry_offset <= 12'd0;
+            end else begin
+                entry_pixel  <= read_pixels[12*lane +: 12];
+                entry_gain   <= lane_entry[11:0];
+                entry_offset <= lane_entry[23:12];
+            end
+        end
+
+        // Form three partial products
+        logic [15:0] product_low;
+        logic [15:0] product_middle;
+        logic [15:0] product_high;
+        logic [11:0] product_offset;
+        logic [11:0] product_pixel;
+
+        always_ff @(posedge pipe_clk) begin
+            if (reset) begin
+                product_low    <= 16'd0;
+                product_middle <= 16'd0;
+                product_high   <= 16'd0;
+                product_offset <= 12'd0;
+                product_pixel  <= 12'd0;
+            end else begin
+                product_low    <= entry_pixel * entry_gain[3:0];
+                product_middle <= entry_pixel * entry_gain[7:4];
+                product_high   <= entry_pixel * entry_gain[11:8];
+                product_offset <= entry_offset;
+                product_pixel  <= entry_pixel;
+            end
+        end
+
+        // Add the low and middle partial products
+        logic [19:0] sum_low;
+        logic [15:0] sum_high;
+        logic [11:0] sum_offset;
+        logic [11:0] sum_pixel;
+
+        always_ff @(posedge pipe_clk) begin
+            if (reset) begin
+                sum_low    <= 20'd0;
+                sum_high   <= 16'd0;
+                sum_offset <= 12'd0;
+                sum_pixel  <= 12'd0;
+            end else begin
+                sum_low    <= {4'd0, product_low} + {product_middle, 4'd0};
+                sum_high   <= product_high;
+                sum_offset <= product_offset;
+                sum_pixel  <= product_pixel;
+            end
+        end
+
+        // Add the high partial product and the rounding term, then drop ten fraction bits
+        logic [23:0] product;
+        logic [13:0] scaled;
+        logic [11:0] scaled_offset;
+        logic [11:0] scaled_pixel;
+
+        assign product = {4'd0, sum_low} + {sum_high, 8'd0} + 24'd512;
+
+        always_ff @(posedge pipe_clk) begin
+            if (reset) begin
+                scaled        <= 14'd0;
+                scaled_offset <= 12'd0;
+                scaled_pixel  <= 12'd0;
+            end else begin
+                scaled        <= product[23:10];
+                scaled_offset <= sum_offset;
+                scaled_pixel  <= sum_pixel;
+            end
+        end
+
+        // Add the offset and clamp to the pixel range
+        logic [15:0] corrected;
+
+        assign corrected = {2'd0, scaled} + {{4{scaled_offset[11]}}, scaled_offset};
+
+        always_comb begin
+            if (!cfg_gain_en) begin
+                results[lane] = scaled_pixel;
+            end else if (corrected[15]) begin
+                results[lane] = 12'd0;
+            end else if (corrected[14:12] != 3'd0) begin
+                results[lane] = 12'd4095;
+            end else begin
+                results[lane] = corrected[11:0];
+            end
+        end
+
+    end
+
+    always_ff @(posedge pipe_clk) begin
+        if (reset) begin
+            out_data <= 24'd0;
+        end else begin
+            out_data <= results;
+        end
+    end
+
+endmodule
