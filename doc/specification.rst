@@ -178,7 +178,8 @@ set) and whose other three K flags are clear. The deframer recognises:
 
 Outside FC frames, words that are not ordered sets are ignored. At least 6
 ordered sets must separate an EOF from the next SOF, as Fibre Channel
-requires. The deframer relies on this and does not check it. An SOF may fall
+requires. The deframer relies on this and does not check it. When an EOF
+comes within four words of the next SOF, that FC frame's CRC is not checked. An SOF may fall
 on any of the four word positions, and the deframer aligns the frame's words
 from there.
 
@@ -279,7 +280,8 @@ reads these header words and drops the rest of that FC frame's payload:
      - ``0x0C`` (12-bit Bayer)
 
 A failed check, or a container FC frame with fewer than 22 payload words, sets
-``IRQ_STATUS.HEADER_ERROR``. The frame is still processed with the programmed
+``IRQ_STATUS.HEADER_ERROR``. Only a container that starts a video frame is
+checked, so nothing is reported while the path is disabled. The frame is still processed with the programmed
 geometry.
 
 The video payload follows in FC frames that start with SOFn3. Each video line

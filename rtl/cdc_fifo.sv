@@ -227,20 +227,32 @@ module cdc_fifo (
     end
 
     // Check the crossing protocol
-    write_when_space: assert property (
-        @(posedge write_clk) disable iff (write_reset) write_push |-> write_space
-    );
+    // The checks are off while their side is in reset, and the Gray steps
+    // also while it is not running, because a pointer stays unknown after
+    // power-up until the handshake clears it. The steps go through named
+    // nets, because Icarus evaluates $onehot0 of an expression wrongly.
+    logic [7:0] write_gray_change;
+    logic [7:0] read_gray_change;
 
-    pop_when_available: assert property (
-        @(posedge read_clk) disable iff (read_reset) read_pop |-> read_available
-    );
+    assign write_gray_change = write_gray ^ write_gray_next;
+    assign read_gray_change = read_gray ^ read_gray_ahead;
 
-    write_gray_step: assert property (
-        @(posedge write_clk) !$past(write_clear) |-> $onehot0(write_gray ^ $past(write_gray))
-    );
+    always @(posedge write_clk) begin
+        if (!write_reset) begin
+            write_when_space: assert (!write_push || write_space);
+        end
+        if (!write_reset && write_running) begin
+            write_gray_step: assert ($onehot0(write_gray_change));
+        end
+    end
 
-    read_gray_step: assert property (
-        @(posedge read_clk) !$past(read_clear) |-> $onehot0(read_gray ^ $past(read_gray))
-    );
+    always @(posedge read_clk) begin
+        if (!read_reset) begin
+            pop_when_available: assert (!read_pop || read_available);
+        end
+        if (!read_reset && read_running && read_pop) begin
+            read_gray_step: assert ($onehot0(read_gray_change));
+        end
+    end
 
 endmodule
