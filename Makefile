@@ -1,0 +1,75 @@
+# Daroca-ISP build
+
+SIGNOFF_CONFIG = signoff/daroca_isp.toml
+SIGNOFF_OUT = build/signoff_runs
+PYTHON ?= python3
+
+.PHONY: all ci model-test cases bench mutants coverage function early signoff clean xcheck xcheck-bad
+
+all: ci
+
+include flow/flow.mk
+
+# Reference model self-test
+model-test:
+	@echo "make: reference model self-test"
+	$(PYTHON) model/selftest.py
+
+# Regenerate the test cases from the model
+cases:
+	@echo "make: test cases"
+	$(PYTHON) tests/cases/gen_cases.py
+
+# Testbench runs on the RTL
+bench:
+	@echo "make: lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	@echo "make: mutants"
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	@echo "make: coverage"
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+function:
+	@echo "make: lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Four-state reset check in Icarus
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XCHECK_DIR = build/xcheck
+
+$(XCHECK_DIR)/kit_models.v: $(RTL_FILES) scripts/sim_models.py
+	@mkdir -p $(XCHECK_DIR)
+	$(PYTHON) scripts/sim_models.py --rtl $(RTL_FILES) --output $@
+
+$(XCHECK_DIR)/xcheck.vvp: $(XCHECK_DIR)/kit_models.v $(RTL_FILES) rtl/models/fakeregfile_128x64.sv tb/xcheck_tb.sv
+	@echo "make: building the four-state check"
+	iverilog -g2012 -o $@ -s xcheck_tb $(XCHECK_DIR)/kit_models.v rtl/models/fakeregfile_128x64.sv $(RTL_FILES) tb/xcheck_tb.sv
+
+xcheck: $(XCHECK_DIR)/xcheck.vvp
+	@echo "make: four-state check of the control outputs after reset"
+	vvp -n $< | tee $(XCHECK_DIR)/xcheck.log | grep -v "^VCD"
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+# The same check must fail when the core reset is never applied
+xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
+	@echo "make: four-state check without the core reset, which must fail"
+	@if vvp -n $< +skip_core_reset > $(XCHECK_DIR)/xcheck_bad.log 2>&1; then \
+		cat $(XCHECK_DIR)/xcheck_bad.log; echo "make: the four-state check passed a design that was never reset"; exit 1; fi
+	@grep -m 3 "XCHECK" $(XCHECK_DIR)/xcheck_bad.log
+	@echo "make: the four-state check failed without the core reset, as it must"
+
+# Constraints and taps on the placed database
+early: check-place
+	@echo "make: early sign-off on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# Test command of the README
+ci: model-test function xcheck xcheck-bad check-place early check-floorplan check-floorplan-bad
+	@echo "make: ci passed"
+
+clean: flow-clean
+	rm -rf $(SIGNOFF_OUT)

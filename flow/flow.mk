@@ -1,0 +1,87 @@
+# Daroca-ISP physical flow
+
+FLOW_WORK ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/daroca_isp/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/daroca_isp/base
+FLOW_CORES ?= 4
+DESIGN_JSON ?= design.json
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+# The platform sets DONT_USE_CELLS itself, so the flow's list goes on the command line.
+# DFFHQx4 has no scan twin, so flip-flops map to DFFHQN. SLVT is held back
+# until the timing repair after the clock tree.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+EARLY_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES)
+ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(EARLY_DONT_USE)'
+ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route finish flow-clean ci-flow check-place check-floorplan check-floorplan-bad
+
+synth:
+	@echo "flow: synthesis"
+	$(ORFS) synth
+
+floorplan: synth
+	@echo "flow: outline"
+	python3 flow/outline.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/*.lef \
+		--config flow/config.mk --output $(FLOW_WORK)/outline.mk
+	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_WORK)/outline.mk -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
+		echo "flow: outline changed, floorplan again"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
+	@echo "flow: floorplan"
+	$(ORFS) floorplan
+
+place: floorplan
+	@echo "flow: placement"
+	$(ORFS) place
+
+cts: place
+	@echo "flow: clock tree"
+	$(ORFS_LATE) cts
+
+route: cts
+	@echo "flow: routing"
+	$(ORFS_LATE) route
+
+finish: route
+	@echo "flow: finishing"
+	$(ORFS_LATE) finish
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/outline.mk
+
+# Check the placed design
+check-place: place
+	@echo "flow: placement checks"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_7_check \
+		CHECK_SDC=$(CURDIR)/constraints/func.sdc PLACED_DEF=$(CURDIR)/$(PLACED_DEF)
+	python3 flow/place_image.py --def $(PLACED_DEF) --output $(FLOW_REPORTS)/3_place.png
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk --outline $(FLOW_WORK)/outline.mk --def $(PLACED_DEF)
+
+check-floorplan-bad:
+	@echo "flow: floorplan check on a settings file with the macro pairs turned round"
+	@if python3 scripts/check_floorplan.py --config flow/config.mk tests/cases/floorplan/turned_pairs.mk \
+		--outline $(FLOW_WORK)/outline.mk --def $(PLACED_DEF) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+		cat $(FLOW_WORK)/check_floorplan_bad.log; echo "flow: the floorplan check passed a bad input"; exit 1; fi
+	@cat $(FLOW_WORK)/check_floorplan_bad.log
+	@grep -q "FAIL macro pair orientation" $(FLOW_WORK)/check_floorplan_bad.log || \
+		{ echo "flow: the floorplan check failed for another reason"; exit 1; }
+	@echo "flow: the floorplan check failed on the bad input, as it must"
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ci-flow:
+	$(FLOW_MAKE) flow-clean
+	@start=$$(date +%s); \
+	$(FLOW_MAKE) synth && synth_end=$$(date +%s) && \
+	$(FLOW_MAKE) place && place_end=$$(date +%s) && \
+	$(FLOW_MAKE) check-place check-floorplan check-floorplan-bad && end=$$(date +%s) && \
+	echo "flow: wall time synthesis $$((synth_end - start)) s, floorplan and placement $$((place_end - synth_end)) s, checks $$((end - place_end)) s"

@@ -1,0 +1,97 @@
+# Macro placement
+
+proc macros_of {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Place and fix one macro
+proc place_fixed {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-45s %-5s at %8.3f %8.3f" $name $orientation $x $y]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Collect the line buffers and gain tables in data-flow order
+set line_buffer [[ord::get_db] findMaster fakeram7_2048x39]
+set buffer_width [expr {[$line_buffer getWidth] / double($dbu)}]
+set buffer_height [expr {[$line_buffer getHeight] / double($dbu)}]
+set row {}
+foreach pattern $::env(MACRO_ROW_ORDER) {
+  lappend row {*}[macros_of fakeram7_2048x39 $pattern]
+}
+set all_buffers [macros_of fakeram7_2048x39 *]
+if {[llength $row] != [llength $all_buffers] || [llength $row] % 2} {
+  utl::error FLW 911 "macros: MACRO_ROW_ORDER matches [llength $row] of [llength $all_buffers] macros, or an odd number"
+}
+
+# Place the row as facing pairs flush with the north-east corner
+set channel $::env(MACRO_PIN_CHANNEL)
+lassign $::env(MACRO_PAIR_ORIENTATION) west_orientation east_orientation
+set row_width [expr {[llength $row] * $buffer_width + [llength $row] / 2 * $channel}]
+set x [expr {$core_right - $row_width}]
+set y [expr {$core_top - $buffer_height}]
+set column_width [expr {$x - $core_left}]
+if {$column_width < $::env(TAP_ROW_MIN_WIDTH)} {
+  utl::error FLW 912 "macros: the west column is $column_width um wide"
+}
+foreach {west east} $row {
+  place_fixed $west $x $y $west_orientation
+  set x [expr {$x + $buffer_width + $channel}]
+  place_fixed $east $x $y $east_orientation
+  set x [expr {$x + $buffer_width}]
+}
+set column_edge [expr {$core_right - $row_width}]
+set band_height [expr {$y - $core_bottom}]
+puts "macros: west column $column_width um wide, logic band $band_height um tall"
+
+# Stack the FIFO macros at the west end of the band, pins west toward the deframer
+set fifo [macros_of fakeregfile_128x64 *]
+set fifo_master [[ord::get_db] findMaster fakeregfile_128x64]
+set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set y [expr {$core_bottom + round(($band_height - [llength $fifo] * $fifo_height) / 2 / $row_height) * $row_height}]
+foreach name $fifo {
+  place_fixed $name $column_edge $y R0
+  set y [expr {$y + $fifo_height}]
+}
+
+# Put the defect-list banks back to back under the defect line buffers
+set banks [macros_of fakeram7_256x32 *]
+set bank_master [[ord::get_db] findMaster fakeram7_256x32]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set defect_buffers [macros_of fakeram7_2048x39 u_defect_fix.*]
+set first [[$block findInst [lindex $defect_buffers 0]] getBBox]
+set last [[$block findInst [lindex $defect_buffers end]] getBBox]
+set centre [expr {([$first xMin] + [$last xMax]) / 2.0 / $dbu}]
+set stack [expr {([llength $banks] + 1) / 2}]
+set y_start [expr {$core_bottom + round(($band_height - $stack * $bank_height) / 2 / $row_height) * $row_height}]
+set index 0
+foreach name $banks {
+  set column [expr {$index / $stack}]
+  set y [expr {$y_start + ($index % $stack) * $bank_height}]
+  if {$column == 0} {
+    place_fixed $name [expr {$centre - $bank_width}] $y R0
+  } else {
+    place_fixed $name $centre $y MY
+  }
+  incr index
+}

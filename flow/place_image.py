@@ -1,0 +1,93 @@
+"""Placement picture from the placed DEF"""
+
+import argparse
+import glob
+import os
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+from lef_sizes import read_sizes
+
+UNITS = [
+    ("u_link_deframer", "#1f77b4"),
+    ("u_cdc_fifo", "#17becf"),
+    ("u_apb_regs", "#9467bd"),
+    ("u_pixel_unpack", "#8c564b"),
+    ("u_column_gain", "#e377c2"),
+    ("u_defect_fix", "#d62728"),
+    ("u_demosaic", "#2ca02c"),
+    ("u_video_out", "#ff7f0e"),
+]
+OTHER_COLOUR = "#bcbd22"
+MACRO_COLOUR = "#7f7f7f"
+PIN_COLOUR = "#000000"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=1600)
+    args = parser.parse_args()
+
+    # Read the placement
+    print(f"image: reading {args.def_path}")
+    sizes = read_sizes(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "*.lef")))
+    text = open(args.def_path).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA ([^;]*);", text).group(1).replace("(", " ").replace(")", " ").split()]
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    pins = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
+
+    # Draw one layer per unit
+    layout = db.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("placement")
+    layers = {}
+    for index, (unit, _) in enumerate(UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]):
+        layers[unit] = layout.layer(index + 1, 0)
+    top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
+    for match in re.finditer(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components):
+        name, master, x, y, orientation = match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
+        width, height = sizes.get(master, (0, 0))
+        if orientation in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        shape = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
+        if height > 0.27:
+            layer = layers["macros"]
+        else:
+            layer = next((layers[unit] for unit, _ in UNITS if name.startswith(unit + ".")), layers["other"])
+        top.shapes(layer).insert(shape)
+    for statement in pins.split(";"):
+        match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        if not match or re.search(r"USE (POWER|GROUND)", statement):
+            continue
+        x, y = int(match.group(1)), int(match.group(2))
+        top.shapes(layers["pins"]).insert(db.Box(x - dbu // 2, y - dbu // 2, x + dbu // 2, y + dbu // 2))
+
+    # Render the picture
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for unit, colour in UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]:
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layers[unit] + 1}/0@{index + 1}"
+        properties.source_layer_index = layers[unit]
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(colour[1:], 16)
+        properties.dither_pattern = 1 if unit == "die" else 0
+        properties.name = unit
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.output, args.width, height)
+    print(f"image: wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
