@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG = signoff/daroca_isp.toml
 SIGNOFF_OUT = build/signoff_runs
+SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
 .PHONY: all ci model-test cases bench mutants coverage function early signoff clean xcheck xcheck-bad
@@ -23,19 +24,19 @@ cases:
 # Testbench runs on the RTL
 bench:
 	@echo "make: lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	@echo "make: mutants"
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
 
 coverage:
 	@echo "make: coverage"
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/coverage
 
 function:
 	@echo "make: lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # Four-state reset check in Icarus
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
