@@ -79,10 +79,12 @@
       "+test=sink",
       "+test=borders",
       "+test=link_faults",
+      "+test=link_stalls",
       "+test=resets",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=disable"
+      "+test=disable",
+      "+test=scan_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,9 +119,10 @@ logic behind it is in reset: the link data is discarded, ``vid_valid`` is 0,
 ``pready`` is 0 during an APB reset, and a table access is answered with
 ``pslverr`` while the core is in reset.
 
-An event that occurs within 8 cycles of the receiving clock before a reset of
-its source domain may be lost, and one that occurs within 8 cycles before an
-APB reset may still set its status bit after the reset. The frame counter
+An event that occurs while the APB logic is in reset is lost. An event that
+occurs within 8 cycles of the receiving clock before a reset of its source
+domain may be lost, and one that occurs within 8 cycles before an APB reset
+may still set its status bit after the reset. The frame counter
 follows the same rule.
 
 FIFO reset handshake
@@ -179,7 +180,11 @@ set) and whose other three K flags are clear. The deframer recognises:
 Outside FC frames, words that are not ordered sets are ignored. At least 6
 ordered sets must separate an EOF from the next SOF, as Fibre Channel
 requires. The deframer relies on this and does not check it. When an EOF
-comes within four words of the next SOF, that FC frame's CRC is not checked. An SOF may fall
+comes within four words of the next SOF, that FC frame's CRC is not checked.
+When two FC frames in a row are cut by an SOF with fewer than two ordered sets
+before it, the deframer can drop payload up to the next marker with
+``OVERFLOW`` set although the FIFO is not full, and can lose a FRAME_END, for
+which the next FRAME_START then stands in. An SOF may fall
 on any of the four word positions, and the deframer aligns the frame's words
 from there.
 
