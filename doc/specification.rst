@@ -637,3 +637,143 @@ accesses take a few ``pclk`` cycles of wait states while the access crosses to
 ``clk_core`` and back. The table contents after power-up are unknown, so you
 must load every gain entry of the active width before you set ``GAIN_EN``, and
 the whole static list before you set ``STATIC_EN``.
+
+Floorplan
+---------
+
+The outline follows from the starting utilization of 54%, counting standard
+cells and macros over the core, at a width-to-height ratio of 1.25. The first
+synthesis gave 5,373 um2 of cells, 484 um2 more once the flip-flops become
+scan flip-flops, and 42,610 um2 of macros:
+
+.. math::
+
+   A_{core} = (5373 + 484 + 42610) / 0.54 = 89{,}754\ \mu m^2
+
+so the core is 334.96 um by 267.84 um (992 rows of 0.27 um), and the die,
+with a 2.16 um margin on every side, is 339.28 um by 272.16 um. The outline is
+fixed from this synthesis at RTL freeze.
+
+The twelve 166.6 um tall ``fakeram7_2048x39`` macros stand in one row along
+the north edge of the core, flush with its north-east corner, in data-flow
+order from west to east: the two gain tables, the five defect line buffers
+and the five demosaic line buffers. They form six facing pairs, ``R180`` with
+its pins to the east beside ``MX`` with its pins to the west, with a 10 um pin
+channel inside each pair. After the flip the clock, address and write-enable
+pins lie at the south end of each channel, toward the logic, and the read data
+at the north end. The row is 12 x 20.33 + 6 x 10 = 303.96 um wide, which
+leaves a west column of 31.0 um, and the logic band below it is 101.2 um tall.
+
+The west column holds the deframer and the FIFO beside the link pins, and the
+APB logic beside its pins at the north-west. The four defect-list banks and
+the two FIFO macros stand in the band beside their logic. Each macro has a
+keep-out of 4 um to the sides and 2 um above and below, and no row narrower
+than 14 um is left beside a macro, because such rows get no tap.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Pins
+   * - link and ``clk_rx``, ``rst_rx_n``
+     - west
+     - 147
+   * - video
+     - east, along the band
+     - 78
+   * - APB and ``pclk``, ``presetn``
+     - north, above the west column
+     - 95
+   * - ``clk_core``, ``rst_core_n``
+     - southwest corner
+     - 2
+   * - scan
+     - south
+     - 34
+
+Signals route on M1 to M7, and pins sit on M4 and M5.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps on M5 (0.12 um every 5.4 um) and M6
+(0.288 um every 5.4 um) cover the core and reach the macros' M4 supply pins.
+M7 carries a light set (0.544 um every 43.2 um) under the M8 straps, and M8
+(1.6 um every 21.6 um) and M9 (1.6 um every 50 um) form the top mesh, with the
+block's supply pins on M9. Each rail is fed at points 50 um apart on its M9
+straps, which stand for the chip's bumps. The static drop is judged at the slow
+corner with 2.5 mW for each 2048x39 macro, 1.0 mW for each 256x32 and 1.5 mW
+for each 128x64, and must stay within 3% on each rail.
+
+Clock tree
+----------
+
+The ``clk_core`` insertion delay must be at most 350 ps from the corner pin to
+every flip-flop and SRAM clock pin, with at most 80 ps of skew, at the slow
+corner. The farthest sinks lie about 450 um from the pin, at the east end of
+the band and at the macros' clock pins.
+
+The trunk runs east along the band on M6, at single width with double
+spacing because M6 allows no double width, with a ``BUFx12f`` about every
+100 um. It is balanced, so every regional clock gate and the ungated branch
+see the clock at the arrival of the farthest tap, with delay added at the
+nearer taps. The tree below each gate is built by CTS. The SRAM clock pins are
+taken off the net before CTS, because the tree builder would otherwise put
+them on a macro tree of their own, and each is hung on its region's tree
+afterwards through its own buffer.
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - port and root buffer
+     - 30 ps
+   * - trunk to the farthest tap, about 340 um
+     - 157 ps
+   * - regional clock gate
+     - 30 ps
+   * - leaf tree
+     - 80 ps
+   * - total
+     - 297 ps
+   * - with the 5% late derate, against 350 ps
+     - 312 ps
+
+At least 85% of the ``clk_core`` flip-flops sit behind regional gates. An
+enable path, launched from a register beside its gate and captured at the
+gate, loses the gate and subtree latency (about 110 ps), the gate's setup
+(about 50 ps) and 30 ps of uncertainty, which leaves about 800 ps.
+``clk_rx`` and ``pclk`` have small trees in their own regions.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - line-buffer read, macro to window register
+     - 240 ps clock to output (derated), about 100 ps of wire for 170 um up
+       the macro and 60 um across, 45 ps for the 5:1 select, 25 ps setup,
+       30 ps uncertainty
+   * - video output
+     - 500 ps outside and 30 ps uncertainty, so about 470 ps inside from a
+       register within 20 um of the edge
+   * - ``vid_ready``
+     - 450 ps outside, about 520 ps to the port registers and the skid
+       buffer's read side, all within 20 um of the edge
+   * - regional enable
+     - one period less 110 ps of gate and subtree latency, 50 ps of gate setup
+       and 30 ps of uncertainty
+   * - link inputs
+     - 2.5 ns outside, about 3.6 ns to the first registers behind the west
+       edge
+   * - APB
+     - 5.5 ns outside in each direction
+
+Long arithmetic (the gain multiply, the median network, the gradient sums) is
+pipelined until the placed slack at the slow corner, with scan, gates, derates
+and uncertainty in, is within 50 ps of the period.
