@@ -5,7 +5,7 @@ SIGNOFF_OUT = build/signoff_runs
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases bench mutants coverage function early signoff clean xcheck xcheck-bad
+.PHONY: all ci model-test cases bench mutants coverage function early signoff clean xcheck xcheck-bad proof
 
 all: ci
 
@@ -62,6 +62,12 @@ xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
 		cat $(XCHECK_DIR)/xcheck_bad.log; echo "make: the four-state check passed a design that was never reset"; exit 1; fi
 	@grep -m 3 "XCHECK" $(XCHECK_DIR)/xcheck_bad.log
 	@echo "make: the four-state check failed without the core reset, as it must"
+
+# Proof of the FIFO reset handshake, outside CI (about 15 minutes)
+proof:
+	@echo "make: FIFO reset handshake proof and cover"
+	@mkdir -p build/formal
+	cd formal && sby -f --prefix $(CURDIR)/build/formal/fifo_handshake fifo_handshake.sby
 
 # Constraints and taps on the placed database
 early: check-place
