@@ -31,6 +31,16 @@ module column_gain (
 
     localparam int STAGES = 6;
 
+    // Select the multiple of a pixel that two gain bits call for
+    function automatic logic [13:0] pixel_multiple(input logic [1:0] digit, input logic [11:0] pixel, input logic [13:0] triple);
+        case (digit)
+            2'd0:    pixel_multiple = 14'd0;
+            2'd1:    pixel_multiple = {2'd0, pixel};
+            2'd2:    pixel_multiple = {1'b0, pixel, 1'b0};
+            default: pixel_multiple = triple;
+        endcase
+    endfunction
+
     // Region enables
     logic pipe_enable;
     logic table_enable;
@@ -134,44 +144,53 @@ module column_gain (
     assign out_eol   = eol_stages[STAGES-1];
     assign out_eof   = eof_stages[STAGES-1];
 
-    // Take the pixels as the tables are read
-    logic [23:0] read_pixels;
-
-    always_ff @(posedge pipe_clk) begin
-        if (reset) begin
-            read_pixels <= 24'd0;
-        end else begin
-            read_pixels <= in_data;
-        end
-    end
-
     // Per-pixel arithmetic, even pixel in lane 0
     logic [1:0][11:0] results;
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
         logic [38:0] lane_entry;
+        logic [11:0] in_pixel;
 
         assign lane_entry = (lane == 0) ? even_entry : odd_entry;
+        assign in_pixel   = in_data[12*lane +: 12];
 
-        // Register the table entry
-        logic [11:0] entry_pixel;
-        logic [11:0] entry_gain;
-        logic [11:0] entry_offset;
+        // Take the pixel and three times the pixel as the tables are read
+        logic [11:0] read_pixel;
+        logic [13:0] read_triple;
 
         always_ff @(posedge pipe_clk) begin
             if (reset) begin
-                entry_pixel  <= 12'd0;
-                entry_gain   <= 12'd0;
-                entry_offset <= 12'd0;
+                read_pixel  <= 12'd0;
+                read_triple <= 14'd0;
             end else begin
-                entry_pixel  <= read_pixels[12*lane +: 12];
-                entry_gain   <= lane_entry[11:0];
+                read_pixel  <= in_pixel;
+                read_triple <= {2'd0, in_pixel} + {1'b0, in_pixel, 1'b0};
+            end
+        end
+
+        // Select one pixel multiple per two gain bits of the table entry.
+        // The multiples are registered in place of the gain so that the
+        // next stage holds only an add.
+        logic [5:0][13:0] entry_multiples;
+        logic [11:0]      entry_pixel;
+        logic [11:0]      entry_offset;
+
+        always_ff @(posedge pipe_clk) begin
+            if (reset) begin
+                entry_multiples <= '0;
+                entry_pixel     <= 12'd0;
+                entry_offset    <= 12'd0;
+            end else begin
+                for (int digit = 0; digit < 6; digit++) begin
+                    entry_multiples[digit] <= pixel_multiple(lane_entry[2*digit +: 2], read_pixel, read_triple);
+                end
+                entry_pixel  <= read_pixel;
                 entry_offset <= lane_entry[23:12];
             end
         end
 
-        // Form three partial products
+        // Add pairs of multiples into three partial products of four gain bits each
         logic [15:0] product_low;
         logic [15:0] product_middle;
         logic [15:0] product_high;
@@ -186,15 +205,17 @@ module column_gain (
                 product_offset <= 12'd0;
                 product_pixel  <= 12'd0;
             end else begin
-                product_low    <= entry_pixel * entry_gain[3:0];
-                product_middle <= entry_pixel * entry_gain[7:4];
-                product_high   <= entry_pixel * entry_gain[11:8];
+                product_low    <= {2'd0, entry_multiples[0]} + {entry_multiples[1], 2'd0};
+                product_middle <= {2'd0, entry_multiples[2]} + {entry_multiples[3], 2'd0};
+                product_high   <= {2'd0, entry_multiples[4]} + {entry_multiples[5], 2'd0};
                 product_offset <= entry_offset;
                 product_pixel  <= entry_pixel;
             end
         end
 
-        // Add the low and middle partial products
+        // Add the low and middle partial products. The rounding term 512
+        // enters here as 2 on the high partial product, which sits eight bits
+        // up, so that the next stage adds only two operands.
         logic [19:0] sum_low;
         logic [15:0] sum_high;
         logic [11:0] sum_offset;
@@ -208,19 +229,19 @@ module column_gain (
                 sum_pixel  <= 12'd0;
             end else begin
                 sum_low    <= {4'd0, product_low} + {product_middle, 4'd0};
-                sum_high   <= product_high;
+                sum_high   <= product_high + 16'd2;
                 sum_offset <= product_offset;
                 sum_pixel  <= product_pixel;
             end
         end
 
-        // Add the high partial product and the rounding term, then drop ten fraction bits
+        // Add the high partial product, then drop ten fraction bits
         logic [23:0] product;
         logic [13:0] scaled;
         logic [11:0] scaled_offset;
         logic [11:0] scaled_pixel;
 
-        assign product = {4'd0, sum_low} + {sum_high, 8'd0} + 24'd512;
+        assign product = {4'd0, sum_low} + {sum_high, 8'd0};
 
         always_ff @(posedge pipe_clk) begin
             if (reset) begin

@@ -35,12 +35,35 @@ module defect_fix (
 
     localparam int STAGES = 6;
 
+    // Retime the reset for this stage
+    // The core reset reaches every flip-flop of the core, so this stage takes registered copies of
+    // its own, one for the window and one for each pixel. The copies are released one cycle after
+    // the core reset, which is safe because no advance or table access can come in the first cycle
+    // after a reset. They are kept, because synthesis would otherwise merge them with each other and
+    // with the copies of the demosaic.
+    localparam int RESET_WINDOW = 0;
+    localparam int RESET_EVEN   = 1;
+    localparam int RESET_ODD    = 2;
+
+    logic [2:0] stage_reset;
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_stage_reset
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                stage_reset[copy] <= 1'b1;
+            end else begin
+                stage_reset[copy] <= 1'b0;
+            end
+        end
+    end
+
     // Gate the pipeline clock
     logic enable;
     logic gated_clk;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (stage_reset[RESET_WINDOW]) begin
             enable <= 1'b1;
         end else begin
             enable <= advance_next;
@@ -65,29 +88,32 @@ module defect_fix (
     logic [11:0]  window_row;
     logic [10:0]  window_column;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic         window_row_phase;
+    logic [359:0] next_window_bits;
+    logic         window_next_sof;
+    logic         window_next_sol;
     /* verilator lint_on UNUSEDSIGNAL */
 
     line_window u_line_window (
-        .clk           (gated_clk),
-        .reset         (reset),
-        .in_valid      (in_valid),
-        .in_flush      (in_flush),
-        .in_sof        (in_sof),
-        .in_sol        (in_sol),
-        .in_eol        (in_eol),
-        .in_data       (in_data),
-        .row_phase     (1'b0),
-        .out_window    (window_bits),
-        .out_valid     (window_valid),
-        .out_flush     (window_flush),
-        .out_sof       (window_sof),
-        .out_sol       (window_sol),
-        .out_eol       (window_eol),
-        .out_eof       (window_eof),
-        .out_row       (window_row),
-        .out_column    (window_column),
-        .out_row_phase (window_row_phase)
+        .clk             (gated_clk),
+        .reset           (stage_reset[RESET_WINDOW]),
+        .in_valid        (in_valid),
+        .in_flush        (in_flush),
+        .in_sof          (in_sof),
+        .in_sol          (in_sol),
+        .in_eol          (in_eol),
+        .in_data         (in_data),
+        .out_window      (window_bits),
+        .out_next_window (next_window_bits),
+        .out_valid       (window_valid),
+        .out_flush       (window_flush),
+        .out_sof         (window_sof),
+        .out_sol         (window_sol),
+        .out_eol         (window_eol),
+        .out_eof         (window_eof),
+        .out_row         (window_row),
+        .out_column      (window_column),
+        .out_next_sof    (window_next_sof),
+        .out_next_sol    (window_next_sol)
     );
 
     // Match the static list
@@ -97,7 +123,7 @@ module defect_fix (
     defect_list u_defect_list (
         .clk                 (clk),
         .pipeline_clk        (gated_clk),
-        .reset               (reset),
+        .reset               (stage_reset[RESET_WINDOW]),
         .scan_en             (scan_en),
         .advance_next        (advance_next),
         .table_pending       (table_pending),
@@ -129,7 +155,7 @@ module defect_fix (
 
     defect_pixel u_pixel_even (
         .clk            (gated_clk),
-        .reset          (reset),
+        .reset          (stage_reset[RESET_EVEN]),
         .neighbours     (even_neighbours),
         .pixel          (tap(2, 2)),
         .listed         (match_even),
@@ -141,7 +167,7 @@ module defect_fix (
 
     defect_pixel u_pixel_odd (
         .clk            (gated_clk),
-        .reset          (reset),
+        .reset          (stage_reset[RESET_ODD]),
         .neighbours     (odd_neighbours),
         .pixel          (tap(2, 3)),
         .listed         (match_odd),
@@ -162,7 +188,7 @@ module defect_fix (
     logic [STAGES:1] stage_eof;
 
     always_ff @(posedge gated_clk) begin
-        if (reset) begin
+        if (stage_reset[RESET_WINDOW]) begin
             stage_valid <= '0;
             stage_flush <= '0;
             stage_sof   <= '0;

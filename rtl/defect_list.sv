@@ -123,33 +123,58 @@ module defect_list (
 
     assign defect_rdata = bank_data[read_bank] & ENTRY_FIELDS;
 
+    // Compare every bank entry with the pair
+    // Each bank is compared before the pointer picks one, so the bank multiplexer acts on single
+    // bits after the comparators rather than on the keys ahead of them.
+    logic [11:0] entry_row [4];
+    logic [10:0] entry_column [4];
+    logic [3:0]  entry_valid;
+    logic [3:0]  entry_at_most;
+    logic [3:0]  entry_equal;
+    logic [3:0]  entry_odd;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            entry_row[bank]     = bank_data[bank][27:16];
+            entry_column[bank]  = bank_data[bank][11:1];
+            entry_valid[bank]   = bank_data[bank][31];
+            entry_at_most[bank] = entry_row[bank] < pair_row || (entry_row[bank] == pair_row && entry_column[bank] <= pair_column);
+            entry_equal[bank]   = entry_row[bank] == pair_row && entry_column[bank] == pair_column;
+            entry_odd[bank]     = bank_data[bank][0];
+        end
+    end
+
     // Take the entries at the pointer and the one after it
-    logic [1:0]  first_bank;
-    logic [1:0]  second_bank;
-    logic        first_valid;
-    logic        second_valid;
-    logic        first_odd;
-    logic        second_odd;
+    // Both outcomes are formed for each bank the pointer can start from, and the pointer's low
+    // bits pick one only after the comparators.
+    logic [3:0] one_taken;
+    logic [3:0] two_taken;
+    logic [1:0] first_bank;
+    logic [1:0] second_bank;
+    logic       first_valid;
+    logic       first_equal;
+    logic       second_equal;
+    logic       first_odd;
+    logic       second_odd;
+    logic       first_taken;
+    logic       second_taken;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            one_taken[bank] = entry_valid[bank] && entry_at_most[bank];
+            two_taken[bank] = one_taken[bank] && entry_valid[(bank + 1) % 4] && entry_at_most[(bank + 1) % 4];
+        end
+    end
 
     assign first_bank   = pointer[1:0];
     assign second_bank  = pointer[1:0] + 2'd1;
-    assign first_valid  = bank_data[first_bank][31] && !pointer[10];
-    assign second_valid = bank_data[second_bank][31] && !pointer[10] && pointer[9:0] != 10'h3FF;
-    assign first_odd    = bank_data[first_bank][0];
-    assign second_odd   = bank_data[second_bank][0];
-
-    // Compare row and pair column with the pair
-    logic [22:0] pair_key;
-    logic [22:0] first_key;
-    logic [22:0] second_key;
-    logic        first_taken;
-    logic        second_taken;
-
-    assign pair_key     = {pair_row, pair_column};
-    assign first_key    = {bank_data[first_bank][27:16], bank_data[first_bank][11:1]};
-    assign second_key   = {bank_data[second_bank][27:16], bank_data[second_bank][11:1]};
-    assign first_taken  = first_valid && first_key <= pair_key;
-    assign second_taken = first_taken && second_valid && second_key <= pair_key;
+    assign first_valid  = entry_valid[first_bank] && !pointer[10];
+    assign first_equal  = entry_equal[first_bank];
+    assign second_equal = entry_equal[second_bank];
+    assign first_odd    = entry_odd[first_bank];
+    assign second_odd   = entry_odd[second_bank];
+    assign first_taken  = one_taken[first_bank] && !pointer[10];
+    assign second_taken = two_taken[first_bank] && !pointer[10] && pointer[9:0] != 10'h3FF;
 
     // Advance the pointer by the entries consumed
     logic        matching;
@@ -176,8 +201,8 @@ module defect_list (
             match_even <= 1'b0;
             match_odd  <= 1'b0;
         end else begin
-            match_even <= matching && first_valid && first_key == pair_key && !first_odd;
-            match_odd  <= matching && ((first_valid && first_key == pair_key && first_odd) || (second_taken && second_key == pair_key && second_odd));
+            match_even <= matching && first_valid && first_equal && !first_odd;
+            match_odd  <= matching && ((first_valid && first_equal && first_odd) || (second_taken && second_equal && second_odd));
         end
     end
 

@@ -9,8 +9,8 @@ module line_window (
     input  logic         in_sol,
     input  logic         in_eol,
     input  logic [23:0]  in_data,
-    input  logic         row_phase,
     output logic [359:0] out_window,
+    output logic [359:0] out_next_window,
     output logic         out_valid,
     output logic         out_flush,
     output logic         out_sof,
@@ -19,7 +19,8 @@ module line_window (
     output logic         out_eof,
     output logic [11:0]  out_row,
     output logic [10:0]  out_column,
-    output logic         out_row_phase
+    output logic         out_next_sof,
+    output logic         out_next_sol
 );
 
     // Count the input rows of the frame
@@ -224,7 +225,44 @@ module line_window (
         new_column[4] = new_column[4] | (held_pair & {24{hold_bottom}});
     end
 
+    // Register the new column
+    // The column is registered before it fans out into the window, because the wires from the
+    // line buffer macros are long.
+    logic [23:0] fetched_column [5];
+    logic        fetched_valid;
+    logic        fetched_flush;
+    logic        fetched_sof;
+    logic        fetched_sol;
+    logic        fetched_eol;
+    logic        fetched_eof;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int row = 0; row < 5; row++) begin
+                fetched_column[row] <= 24'd0;
+            end
+            fetched_valid <= 1'b0;
+            fetched_flush <= 1'b0;
+            fetched_sof   <= 1'b0;
+            fetched_sol   <= 1'b0;
+            fetched_eol   <= 1'b0;
+            fetched_eof   <= 1'b0;
+        end else begin
+            for (int row = 0; row < 5; row++) begin
+                fetched_column[row] <= new_column[row];
+            end
+            fetched_valid <= read_valid;
+            fetched_flush <= read_flush;
+            fetched_sof   <= read_sof;
+            fetched_sol   <= read_sol;
+            fetched_eol   <= read_eol;
+            fetched_eof   <= read_eof;
+        end
+    end
+
     // Shift the window by one pair
+    // The left mirror is loaded here rather than selected at the output. At the first pair of a
+    // line the fetched column is the pair that columns 0 and 1 must show, and they shift no further.
     logic [11:0] window [5][6];
     logic        right_valid;
     logic        right_flush;
@@ -254,18 +292,24 @@ module line_window (
             out_eof     <= 1'b0;
         end else begin
             for (int row = 0; row < 5; row++) begin
-                for (int column = 0; column < 4; column++) begin
-                    window[row][column] <= window[row][column + 2];
+                if (right_sol) begin
+                    window[row][0] <= fetched_column[row][11:0];
+                    window[row][1] <= fetched_column[row][23:12];
+                end else begin
+                    window[row][0] <= window[row][2];
+                    window[row][1] <= window[row][3];
                 end
-                window[row][4] <= new_column[row][11:0];
-                window[row][5] <= new_column[row][23:12];
+                window[row][2] <= window[row][4];
+                window[row][3] <= window[row][5];
+                window[row][4] <= fetched_column[row][11:0];
+                window[row][5] <= fetched_column[row][23:12];
             end
-            right_valid <= read_valid;
-            right_flush <= read_flush;
-            right_sof   <= read_sof;
-            right_sol   <= read_sol;
-            right_eol   <= read_eol;
-            right_eof   <= read_eof;
+            right_valid <= fetched_valid;
+            right_flush <= fetched_flush;
+            right_sof   <= fetched_sof;
+            right_sol   <= fetched_sol;
+            right_eol   <= fetched_eol;
+            right_eof   <= fetched_eof;
             out_valid   <= right_valid;
             out_flush   <= right_flush;
             out_sof     <= right_sof;
@@ -275,20 +319,33 @@ module line_window (
         end
     end
 
+    // Form the window of the next pair
+    // This is the window that out_window shows after the next advance, for a consumer that
+    // registers its own taps. Its multiplexers repeat the mirroring of out_window one cycle ahead.
+    logic [23:0] next_left [5];
+
+    always_comb begin
+        for (int row = 0; row < 5; row++) begin
+            next_left[row] = right_sol ? fetched_column[row] : {window[row][3], window[row][2]};
+            out_next_window[(row * 6 + 0) * 12 +: 24] = next_left[row];
+            out_next_window[(row * 6 + 2) * 12 +: 24] = {window[row][5], window[row][4]};
+            out_next_window[(row * 6 + 4) * 12 +: 24] = right_eol ? next_left[row] : fetched_column[row];
+        end
+    end
+
+    assign out_next_sof = right_sof;
+    assign out_next_sol = right_sol;
+
     // Count the centre position
-    // out_row_phase is row_phase on even rows and its inverse on odd rows, so a consumer can steer wide multiplexers from a flop.
     always_ff @(posedge clk) begin
         if (reset) begin
-            out_row       <= 12'd0;
-            out_column    <= 11'd0;
-            out_row_phase <= 1'b0;
+            out_row    <= 12'd0;
+            out_column <= 11'd0;
         end else begin
             if (right_sof) begin
-                out_row       <= 12'd0;
-                out_row_phase <= row_phase;
+                out_row <= 12'd0;
             end else if (right_sol) begin
-                out_row       <= out_row + 12'd1;
-                out_row_phase <= ~out_row_phase;
+                out_row <= out_row + 12'd1;
             end
             if (right_sol) begin
                 out_column <= 11'd0;
@@ -298,20 +355,30 @@ module line_window (
         end
     end
 
-    // Mirror the border columns by one tile
+    // Copy the last-pair marker for each mirrored column
+    // Each copy drives the 12 multiplexers of one column. The copies are kept, because
+    // synthesis would otherwise merge them back into one flip-flop with a 120-load tree.
+    logic [9:0] mirror_right;
+
+    for (genvar copy = 0; copy < 10; copy++) begin : g_mirror_right
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                mirror_right[copy] <= 1'b0;
+            end else begin
+                mirror_right[copy] <= right_eol;
+            end
+        end
+    end
+
+    // Mirror the right border columns by one tile
     always_comb begin
         for (int row = 0; row < 5; row++) begin
-            for (int column = 0; column < 6; column++) begin
+            for (int column = 0; column < 4; column++) begin
                 out_window[(row * 6 + column) * 12 +: 12] = window[row][column];
             end
-            if (out_sol) begin
-                out_window[(row * 6 + 0) * 12 +: 12] = window[row][4];
-                out_window[(row * 6 + 1) * 12 +: 12] = window[row][5];
-            end
-            if (out_eol) begin
-                out_window[(row * 6 + 4) * 12 +: 12] = window[row][0];
-                out_window[(row * 6 + 5) * 12 +: 12] = window[row][1];
-            end
+            out_window[(row * 6 + 4) * 12 +: 12] = mirror_right[row * 2] ? window[row][0] : window[row][4];
+            out_window[(row * 6 + 5) * 12 +: 12] = mirror_right[row * 2 + 1] ? window[row][1] : window[row][5];
         end
     end
 

@@ -105,6 +105,7 @@ module pixel_unpack (
     logic        cut_pending;
     logic [15:0] stall_count;
     logic [12:0] rows_taken;
+    logic        rows_missing;
     logic        line_open;
     logic [11:0] pairs_left;
     logic [1:0]  byte_phase;
@@ -149,7 +150,6 @@ module pixel_unpack (
     logic cut_request;
     logic caught_up;
     logic line_short;
-    logic rows_missing;
     logic line_next;
     logic line_fast;
     logic rows_complete;
@@ -157,7 +157,6 @@ module pixel_unpack (
     assign cut_request   = cut_pending || (&stall_count);
     assign caught_up     = mode == MODE_DATA && buffered_pairs == 5'd0;
     assign line_short    = line_open && pairs_left != 12'd0;
-    assign rows_missing  = rows_taken <= {1'b0, last_row};
     assign line_next     = {1'b0, marker_line} == rows_taken;
     assign line_fast     = line_next && rows_missing && !line_short;
     assign rows_complete = !line_short && !rows_missing;
@@ -385,25 +384,46 @@ module pixel_unpack (
 
     // Predict a pair two cycles ahead, after this cycle's advance and the
     // next one. Loads still in flight are left out, so the guess is safe.
-    logic [1:0]  pairs_needed;
+    logic [1:0]  pairs_held;
+    logic [1:0]  pairs_moved;
     logic [4:0]  data_ahead;
     logic [10:0] pad_columns_left;
     logic [5:0]  drain_left;
-    logic        pair_ahead;
+    logic        pad_rows_left;
+    logic        ahead_held;
+    logic        ahead_moved;
 
-    assign pairs_needed     = {1'b0, advance} + {1'b0, advance_next};
+    assign pairs_held       = {1'b0, advance};
+    assign pairs_moved      = {1'b0, advance} + 2'd1;
     assign data_ahead       = buffered_pairs + (load ? {2'd0, added_pairs} : 5'd0);
     assign pad_columns_left = last_column - column;
     assign drain_left       = DRAIN_LAST - column[5:0];
+    assign pad_rows_left    = row[11:0] != pad_last_row;
 
+    // Predict for both outcomes of the next advance, because the decision
+    // arrives late from the output side
     always_comb begin
         case (mode)
-            MODE_DATA:  pair_ahead = {3'd0, pairs_needed} < data_ahead || end_pending;
-            MODE_PAD:   pair_ahead = row[11:0] != pad_last_row || covers({1'b0, pad_columns_left}, pairs_needed);
-            MODE_FILL:  pair_ahead = 1'b1;
-            MODE_FLUSH: pair_ahead = 1'b1;
-            MODE_DRAIN: pair_ahead = covers({6'd0, drain_left}, pairs_needed);
-            default:    pair_ahead = 1'b0;
+            MODE_DATA: begin
+                ahead_held  = {3'd0, pairs_held} < data_ahead || end_pending;
+                ahead_moved = {3'd0, pairs_moved} < data_ahead || end_pending;
+            end
+            MODE_PAD: begin
+                ahead_held  = pad_rows_left || covers({1'b0, pad_columns_left}, pairs_held);
+                ahead_moved = pad_rows_left || covers({1'b0, pad_columns_left}, pairs_moved);
+            end
+            MODE_FILL, MODE_FLUSH: begin
+                ahead_held  = 1'b1;
+                ahead_moved = 1'b1;
+            end
+            MODE_DRAIN: begin
+                ahead_held  = covers({6'd0, drain_left}, pairs_held);
+                ahead_moved = covers({6'd0, drain_left}, pairs_moved);
+            end
+            default: begin
+                ahead_held  = 1'b0;
+                ahead_moved = 1'b0;
+            end
         endcase
     end
 
@@ -412,6 +432,11 @@ module pixel_unpack (
     logic       flush_after_data;
 
     assign flush_after_data = end_pending || (end_command && rows_complete);
+
+    // A frame end that arrives while the last row is padded flushes after the padding
+    logic [2:0] pad_done_step;
+
+    assign pad_done_step = (flush_after_data && image_row_last) ? MODE_FLUSH : MODE_DATA;
 
     always_comb begin
         mode_step = mode;
@@ -426,7 +451,7 @@ module pixel_unpack (
         end else if (advance) begin
             case (mode)
                 MODE_DATA:  mode_step = (flush_after_data && image_row_last && row_end) ? MODE_FLUSH : MODE_DATA;
-                MODE_PAD:   mode_step = (row[11:0] == pad_last_row && row_end) ? MODE_DATA : MODE_PAD;
+                MODE_PAD:   mode_step = (row[11:0] == pad_last_row && row_end) ? pad_done_step : MODE_PAD;
                 MODE_FILL:  mode_step = (image_row_last && row_end) ? MODE_FLUSH : MODE_FILL;
                 MODE_FLUSH: mode_step = (row[1:0] == flush_last_row && row_end) ? MODE_DRAIN : MODE_FLUSH;
                 MODE_DRAIN: mode_step = (column[5:0] == DRAIN_LAST) ? MODE_IDLE : MODE_DRAIN;
@@ -444,6 +469,7 @@ module pixel_unpack (
             cut_pending    <= 1'b0;
             stall_count    <= 16'd0;
             rows_taken     <= 13'd0;
+            rows_missing   <= 1'b1;
             line_open      <= 1'b0;
             pairs_left     <= 12'd0;
             byte_phase     <= 2'd0;
@@ -459,7 +485,7 @@ module pixel_unpack (
         end else begin
             mode        <= mode_step;
             front_valid <= read_pop || (front_valid && !consume);
-            pair_next   <= pair_ahead;
+            pair_next   <= advance_next ? ahead_moved : ahead_held;
 
             // Line number check for the next cycle
             line_in_order <= {1'b0, marker_line} >= rows_taken && marker_line <= last_row;
@@ -487,6 +513,15 @@ module pixel_unpack (
                 rows_taken <= 13'd0;
             end else if (open_line) begin
                 rows_taken <= {1'b0, marker_line} + 13'd1;
+            end
+
+            // Keep the rows missing flag in a register, off the paths from the
+            // FIFO. A line that opens is never past the last row, so only
+            // opening the last row leaves no row missing.
+            if (start_frame) begin
+                rows_missing <= 1'b1;
+            end else if (open_line) begin
+                rows_missing <= marker_line != last_row;
             end
 
             // Open line
