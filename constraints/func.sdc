@@ -61,6 +61,16 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 # Asynchronous assertion has no hold requirement, and the release is synchronized.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n presetn}]
 
+# Scan chains
+# The scan ports carry no data while scan_en is 0, so each is bounded to one clk_core period like a static input.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 1000
+# Function mode has no hold requirement on the static scan inputs.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The scan outputs are read only in shift mode, so in function mode each is bounded to one clk_core period.
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 1000
+# Function mode has no hold requirement on the scan outputs.
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Clock crossings
 # Every crossing goes through a two-flop synchronizer or carries data held stable behind one, so each is bounded to one period of the faster clock.
 set_max_delay -ignore_clock_latency -from [get_clocks {clk_rx pclk}] -to [get_clocks clk_core] 1000

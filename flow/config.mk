@@ -66,14 +66,42 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
-# Clock tree
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk_rx 4 pclk 1 clk_core 11
+export SCAN_SYNC_FIRST_STAGE = stage1
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+
+# Clock tree: an own clk_core trunk with a tap for each clock gate and the
+# ungated branch, trees below the taps, SRAM clock pins on their branches
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_PORT = clk_core
+export CLOCK_OTHER_PORTS = clk_rx pclk
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 100
+export CLOCK_TRUNK_NDR_SPACING = M1:M3 *1 M4:M7 *2 M8:Pad *1
+export CLOCK_TRUNK_NDR_WIDTH = *1
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TAP_REACH = 15
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 8
+export CLOCK_ZONE_MIN_SINKS = 1
+export CLOCK_TREE_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
+	-distance_between_buffers 40 -sink_clustering_max_diameter 30 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 20
 
-# Routing
+# Routing, with the clock above the leaves on M5 to M7
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+# The kit's technology LEF has no antenna rules, and the check alone took 13 minutes
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

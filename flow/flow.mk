@@ -76,6 +76,46 @@ check-floorplan-bad:
 		{ echo "flow: the floorplan check failed for another reason"; exit 1; }
 	@echo "flow: the floorplan check failed on the bad input, as it must"
 
+# Shift a pattern through every scan chain of the stitched netlist
+SCAN_SIM_ODB ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_SIM_WORK = $(FLOW_WORK)/scan_sim
+SCAN_SIM_BAD_LINK ?= 3:100
+
+.PHONY: scan-sim scan-sim-bad
+
+scan-sim:
+	@echo "flow: scan shift simulation of $(SCAN_SIM_ODB)"
+	python3 scripts/scan_shift.py --odb $(SCAN_SIM_ODB) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(SCAN_SIM_WORK)
+
+scan-sim-bad:
+	@echo "flow: scan shift simulation with the link into chain position $(SCAN_SIM_BAD_LINK) skipped, which must fail"
+	@if python3 scripts/scan_shift.py --odb $(SCAN_SIM_ODB) --chains $(FLOW_RESULTS)/scan_chains.txt \
+		--work $(SCAN_SIM_WORK)_bad --break-link $(SCAN_SIM_BAD_LINK) > $(SCAN_SIM_WORK)_bad.log 2>&1; then \
+		cat $(SCAN_SIM_WORK)_bad.log; echo "flow: the scan shift simulation passed a broken chain"; exit 1; fi
+	@grep "broke the link\|SCAN SHIFT" $(SCAN_SIM_WORK)_bad.log $(SCAN_SIM_WORK)_bad/write_netlist.log
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN_SIM_WORK)_bad.log || \
+		{ echo "flow: the scan shift simulation failed for another reason"; exit 1; }
+	@echo "flow: the scan shift simulation failed on the broken chain, as it must"
+
+# Clock insertion and skew of every region at both corners, from the routed database
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_INSERTION_LIMIT = 350
+CLOCK_SKEW_LIMIT = 80
+
+.PHONY: clock-report
+
+clock-report:
+	@status=0; for corner in slow fast; do \
+		echo "flow: clock report at the $$corner corner"; \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_CLOCK=clk_core \
+			CLOCK_REPORT_INSERTION=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SKEW=$(CLOCK_SKEW_LIMIT) | grep "^clock report" \
+			|| status=1; \
+		grep -q "^clock report: PASS" $(FLOW_WORK)/logs/asap7/daroca_isp/base/clock_report_$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flow: the clock report failed"; exit 1; fi; \
+	echo "flow: the clock report passed at both corners"
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 ci-flow:

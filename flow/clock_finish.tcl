@@ -1,0 +1,11 @@
+# Clock tree completion
+
+set clock_flow_dir [file dirname [file normalize [info script]]]
+
+# Hang the SRAM clock pins on their branches, then balance the branches
+source $clock_flow_dir/sram_clocks.tcl
+detailed_placement
+source $clock_flow_dir/clock_balance.tcl
+
+# Repair timing against the built tree
+source $clock_flow_dir/post_cts.tcl
