@@ -61,8 +61,8 @@ check does not exist yet, the row says so.
        is 0 during reset.
      - high
      - Every regional enable register resets to 1.
-     - bench ``resets`` and ``reset_sweep``; the four-state Icarus run is
-       added with the full pass
+     - bench ``resets`` and ``reset_sweep``; four-state Icarus run
+       (``make xcheck``), which fails on a design that is never reset
    * - DR6
      - The link fills the FIFO while the core is held in reset, and the
        first frame is spliced from two parts.
@@ -95,25 +95,25 @@ check does not exist yet, the row says so.
      - high
      - No clock multiplexer in the block. The trunk is budgeted at 297 ps,
        312 ps derated.
-     - own clock report at SS and FF from the routed database, added with
-       the full pass
+     - own clock report at SS and FF from the routed database
+       (``make clock-report``), not yet run on a routed layout
    * - DR10
      - Gates tapped along one unbalanced trunk give about 140 ps of skew.
      - high
      - The trunk is balanced so that every regional gate sees the farthest
        tap's arrival.
-     - own clock report, added with the full pass
+     - own clock report, not yet run on a routed layout
    * - DR11
      - Stock CTS puts the SRAM clock pins on their own tree, 150 ps early.
      - medium
      - SRAM clock pins are taken off before CTS and hung on their region's
        tree afterwards.
-     - own clock report, SRAM clock pins by region, added with the full pass
+     - own clock report, SRAM clock pins by region, not yet run
    * - DR12
      - A double-width M6 trunk is not a legal M6 width.
      - medium
      - Single width with double spacing.
-     - sign-off ``drc`` on the GDS, with the full pass
+     - sign-off ``drc`` on the GDS, not yet run
    * - DR13
      - The enable path loses about 110 ps of gate and subtree latency, not 70.
      - low
@@ -132,14 +132,16 @@ check does not exist yet, the row says so.
      - The writer stores FRAME_END and FRAME_CUT markers, cuts a frame after
        ``LINK_TIMEOUT`` without its words, and a ``clk_rx`` reset cuts the
        frame on the core side. The flush then runs in the blanking.
-     - bench ``link_faults`` (lost last FC frame, time-out) and ``resets``
+     - bench ``link_faults`` and ``link_stalls`` (lost last FC frame,
+       time-outs inside and between FC frames) and ``resets``
    * - R2
      - A LINE_START that meets a full FIFO is lost, so later rows shift by
        one, red and blue swap and the static list hits the wrong rows.
      - high
      - LINE_START markers carry the line number, a held marker survives a
        full FIFO, and the unpacker pads every row it skips.
-     - bench ``link_faults`` (overflow with a stalled sink, lost LINE_START)
+     - bench ``link_stalls`` (a held FRAME_END replaced by the next
+       FRAME_START while line starts are lost at a full FIFO)
    * - R3
      - The other domain's reset reaches running logic asynchronously, so
        copies of the advance decision can disagree and stages fall out of
@@ -148,7 +150,8 @@ check does not exist yet, the row says so.
      - Both edges of a foreign reset pass through ``sync_2ff``. A pointer is
        cleared only when both sides are halted, by a halt and cleared
        handshake.
-     - bench ``resets`` and ``reset_sweep``, sign-off ``crossings``
+     - SBY proof of the handshake (``make proof``), bench ``resets`` and
+       ``reset_sweep``; sign-off ``crossings`` not yet run
    * - R4
      - After the link fails in mid-frame the path can never be disabled, so
        tables and geometry stay locked.

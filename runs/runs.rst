@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the slow corner in
+mode ``func`` with placement parasitics and ideal clocks unless the stage says
+otherwise. Setup figures are for ``clk_core``. Runs whose record decided
+something have a page of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / utilization
+     - Record
+   * - place-noabc
+     - ``92056e9`` and link-side edits
+     - placement
+     - -141.8 ps
+     - -14.6 ns
+     - not run
+     - not run
+     - not run
+     - 39,864 synthesised
+     - :doc:`placement-trial`
+   * - place-abc
+     - the same
+     - placement
+     - -137.9 ps
+     - -10.9 ns
+     - not run
+     - not run
+     - not run
+     - 40,041 synthesised
+     - :doc:`placement-trial`
+   * - place-flow
+     - ``61a87fa`` and the first timing edits
+     - placement
+     - -68.1 ps
+     - -3.5 ns
+     - not run
+     - not run
+     - not run
+     - 41,421 synthesised, 45,577 placed, 54.14%
+     - :doc:`first-synthesis`
+   * - ci-1a8dc45
+     - ``1a8dc45``
+     - placement (CI on a clean checkout)
+     - -51.4 ps
+     - -0.55 ns
+     - not run
+     - not run
+     - not run
+     - 40,031 placed, 5,635 taps, 54.0%
+     - :doc:`placement-trial`
+   * - ci-65c920c
+     - ``65c920c`` (scan chains stitched)
+     - placement (CI on a clean checkout)
+     - -135.7 ps
+     - -1.03 ns
+     - not run
+     - not run
+     - not run
+     - 54.0%
+     - :doc:`placement-trial`
+   * - ci-4a73d0f
+     - ``4a73d0f`` (scan chains stitched, CRC as XOR trees)
+     - placement (CI on a clean checkout)
+     - -1.4 ps
+     - -1.4 ps
+     - not run
+     - not run
+     - not run
+     - 43,885 synthesised, 41,398 placed, 5,647 taps, 54.0%
+     - :doc:`placement-trial`
