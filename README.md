@@ -69,6 +69,10 @@ runs are recorded in [runs/](runs/runs.rst).
   advance decode from the unpacker to the output region's enable at the east
   edge moved by about 130 ps between placements (runs/placement-trial.rst) and
   needs a register stage nearer its loads.
+- Known RTL fault, not yet fixed in main: when the last row is short, a
+  LINE_START pads it, and FRAME_END or FRAME_START arrives during that
+  padding, the unpacker passes the last row without flushing and stops until
+  a core reset. No bench run covers this case yet.
 - The clock tree (balanced trunk, SRAM clock pins on their regions' trees),
   routing, GDS and a whole sign-off run in both modes. The tree scripts and the
   clock report exist but have not reached a routed layout.
