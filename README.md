@@ -62,6 +62,12 @@ runs are recorded in [runs/](runs/runs.rst).
 - 16 scan chains stitched by location, with a shift simulation that fails on a
   broken link.
 - `GRAD_DIRS` set to 4 from the first synthesis (runs/first-synthesis.rst).
+- The unpacker lock-up after a short last row, padded by a LINE_START while
+  FRAME_END or the next frame's start arrives, was found by a unit-level
+  simulation of an earlier unpacker. The unpacker of commit `1a8dc45` and
+  later does not hang there. The bench run `link_stalls` covers the case
+  (`last_row_end`, `last_row_start`), and with the earlier unpacker it stops
+  with a frame still owed.
 
 ### Open
 
@@ -69,10 +75,6 @@ runs are recorded in [runs/](runs/runs.rst).
   advance decode from the unpacker to the output region's enable at the east
   edge moved by about 130 ps between placements (runs/placement-trial.rst) and
   needs a register stage nearer its loads.
-- Known RTL fault, not yet fixed in main: when the last row is short, a
-  LINE_START pads it, and FRAME_END or FRAME_START arrives during that
-  padding, the unpacker passes the last row without flushing and stops until
-  a core reset. No bench run covers this case yet.
 - The clock tree (balanced trunk, SRAM clock pins on their regions' trees),
   routing, GDS and a whole sign-off run in both modes. The tree scripts and the
   clock report exist but have not reached a routed layout.
