@@ -144,23 +144,44 @@ module column_gain (
     assign out_eol   = eol_stages[STAGES-1];
     assign out_eof   = eof_stages[STAGES-1];
 
+    // Register the reset once more for the datapath, so that the core reset
+    // net ends at one register here. The datapath leaves reset a cycle after
+    // the markers, while no valid pair can reach it yet. The register is kept
+    // so that synthesis does not merge it with copies in other stages.
+    logic datapath_reset;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            datapath_reset <= 1'b1;
+        end else begin
+            datapath_reset <= 1'b0;
+        end
+    end
+
     // Per-pixel arithmetic, even pixel in lane 0
     logic [1:0][11:0] results;
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
         logic [38:0] lane_entry;
+        logic [11:0] lane_gain;
+        logic [11:0] lane_offset;
         logic [11:0] in_pixel;
 
         assign lane_entry = (lane == 0) ? even_entry : odd_entry;
         assign in_pixel   = in_data[12*lane +: 12];
+
+        // Pass the pixel as a gain of 1024 and no offset when the gain is off
+        assign lane_gain   = cfg_gain_en ? lane_entry[11:0] : 12'd1024;
+        assign lane_offset = cfg_gain_en ? lane_entry[23:12] : 12'd0;
 
         // Take the pixel and three times the pixel as the tables are read
         logic [11:0] read_pixel;
         logic [13:0] read_triple;
 
         always_ff @(posedge pipe_clk) begin
-            if (reset) begin
+            if (datapath_reset) begin
                 read_pixel  <= 12'd0;
                 read_triple <= 14'd0;
             end else begin
@@ -173,20 +194,17 @@ module column_gain (
         // The multiples are registered in place of the gain so that the
         // next stage holds only an add.
         logic [5:0][13:0] entry_multiples;
-        logic [11:0]      entry_pixel;
         logic [11:0]      entry_offset;
 
         always_ff @(posedge pipe_clk) begin
-            if (reset) begin
+            if (datapath_reset) begin
                 entry_multiples <= '0;
-                entry_pixel     <= 12'd0;
                 entry_offset    <= 12'd0;
             end else begin
                 for (int digit = 0; digit < 6; digit++) begin
-                    entry_multiples[digit] <= pixel_multiple(lane_entry[2*digit +: 2], read_pixel, read_triple);
+                    entry_multiples[digit] <= pixel_multiple(lane_gain[2*digit +: 2], read_pixel, read_triple);
                 end
-                entry_pixel  <= read_pixel;
-                entry_offset <= lane_entry[23:12];
+                entry_offset <= lane_offset;
             end
         end
 
@@ -195,21 +213,18 @@ module column_gain (
         logic [15:0] product_middle;
         logic [15:0] product_high;
         logic [11:0] product_offset;
-        logic [11:0] product_pixel;
 
         always_ff @(posedge pipe_clk) begin
-            if (reset) begin
+            if (datapath_reset) begin
                 product_low    <= 16'd0;
                 product_middle <= 16'd0;
                 product_high   <= 16'd0;
                 product_offset <= 12'd0;
-                product_pixel  <= 12'd0;
             end else begin
                 product_low    <= {2'd0, entry_multiples[0]} + {entry_multiples[1], 2'd0};
                 product_middle <= {2'd0, entry_multiples[2]} + {entry_multiples[3], 2'd0};
                 product_high   <= {2'd0, entry_multiples[4]} + {entry_multiples[5], 2'd0};
                 product_offset <= entry_offset;
-                product_pixel  <= entry_pixel;
             end
         end
 
@@ -219,19 +234,16 @@ module column_gain (
         logic [19:0] sum_low;
         logic [15:0] sum_high;
         logic [11:0] sum_offset;
-        logic [11:0] sum_pixel;
 
         always_ff @(posedge pipe_clk) begin
-            if (reset) begin
+            if (datapath_reset) begin
                 sum_low    <= 20'd0;
                 sum_high   <= 16'd0;
                 sum_offset <= 12'd0;
-                sum_pixel  <= 12'd0;
             end else begin
                 sum_low    <= {4'd0, product_low} + {product_middle, 4'd0};
                 sum_high   <= product_high + 16'd2;
                 sum_offset <= product_offset;
-                sum_pixel  <= product_pixel;
             end
         end
 
@@ -239,19 +251,16 @@ module column_gain (
         logic [23:0] product;
         logic [13:0] scaled;
         logic [11:0] scaled_offset;
-        logic [11:0] scaled_pixel;
 
         assign product = {4'd0, sum_low} + {sum_high, 8'd0};
 
         always_ff @(posedge pipe_clk) begin
-            if (reset) begin
+            if (datapath_reset) begin
                 scaled        <= 14'd0;
                 scaled_offset <= 12'd0;
-                scaled_pixel  <= 12'd0;
             end else begin
                 scaled        <= product[23:10];
                 scaled_offset <= sum_offset;
-                scaled_pixel  <= sum_pixel;
             end
         end
 
@@ -261,9 +270,7 @@ module column_gain (
         assign corrected = {2'd0, scaled} + {{4{scaled_offset[11]}}, scaled_offset};
 
         always_comb begin
-            if (!cfg_gain_en) begin
-                results[lane] = scaled_pixel;
-            end else if (corrected[15]) begin
+            if (corrected[15]) begin
                 results[lane] = 12'd0;
             end else if (corrected[14:12] != 3'd0) begin
                 results[lane] = 12'd4095;
@@ -275,7 +282,7 @@ module column_gain (
     end
 
     always_ff @(posedge pipe_clk) begin
-        if (reset) begin
+        if (datapath_reset) begin
             out_data <= 24'd0;
         end else begin
             out_data <= results;

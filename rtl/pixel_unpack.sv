@@ -104,6 +104,7 @@ module pixel_unpack (
     logic        front_valid;
     logic        cut_pending;
     logic [15:0] stall_count;
+    logic        stall_full;
     logic [12:0] rows_taken;
     logic        rows_missing;
     logic        line_open;
@@ -119,8 +120,8 @@ module pixel_unpack (
     // Frame configuration
     logic [11:0] pairs_per_row;
     logic [10:0] last_column;
+    logic [10:0] column_before_last;
     logic [11:0] last_row;
-    logic [1:0]  flush_last_row;
 
     // Pixel path state
     logic [12:0] row;
@@ -154,7 +155,7 @@ module pixel_unpack (
     logic line_fast;
     logic rows_complete;
 
-    assign cut_request   = cut_pending || (&stall_count);
+    assign cut_request   = cut_pending || stall_full;
     assign caught_up     = mode == MODE_DATA && buffered_pairs == 5'd0;
     assign line_short    = line_open && pairs_left != 12'd0;
     assign line_next     = {1'b0, marker_line} == rows_taken;
@@ -172,7 +173,7 @@ module pixel_unpack (
     logic [2:0]  added_pairs;
 
     assign base_pairs  = (byte_phase == 2'd2) ? 3'd6 : 3'd5;
-    assign added_pairs = (pairs_left < {9'd0, base_pairs}) ? pairs_left[2:0] : base_pairs;
+    assign added_pairs = (pairs_left[11:3] == 9'd0 && pairs_left[2:0] < base_pairs) ? pairs_left[2:0] : base_pairs;
 
     // Entry actions
     logic consume;
@@ -269,6 +270,7 @@ module pixel_unpack (
 
     // Classify the pair at the current position
     logic row_end;
+    logic before_row_end;
     logic first_row;
     logic image_row_last;
     logic image_mode;
@@ -276,6 +278,7 @@ module pixel_unpack (
     logic keep_even;
 
     assign row_end        = column == last_column;
+    assign before_row_end = column == column_before_last;
     assign first_row      = row == 13'd0;
     assign image_row_last = row == {1'b0, last_row};
     assign image_mode     = mode == MODE_DATA || mode == MODE_PAD || mode == MODE_FILL;
@@ -384,41 +387,40 @@ module pixel_unpack (
 
     // Predict a pair two cycles ahead, after this cycle's advance and the
     // next one. Loads still in flight are left out, so the guess is safe.
-    logic [1:0]  pairs_held;
-    logic [1:0]  pairs_moved;
+    logic [1:0]  needed_held;
+    logic [1:0]  needed_moved;
     logic [4:0]  data_ahead;
-    logic [10:0] pad_columns_left;
     logic [5:0]  drain_left;
     logic        pad_rows_left;
     logic        ahead_held;
     logic        ahead_moved;
 
-    assign pairs_held       = {1'b0, advance};
-    assign pairs_moved      = {1'b0, advance} + 2'd1;
-    assign data_ahead       = buffered_pairs + (load ? {2'd0, added_pairs} : 5'd0);
-    assign pad_columns_left = last_column - column;
-    assign drain_left       = DRAIN_LAST - column[5:0];
-    assign pad_rows_left    = row[11:0] != pad_last_row;
+    assign needed_held   = {1'b0, advance};
+    assign needed_moved  = {1'b0, advance} + 2'd1;
+    assign data_ahead    = buffered_pairs + (load ? {2'd0, added_pairs} : 5'd0);
+    assign drain_left    = DRAIN_LAST - column[5:0];
+    assign pad_rows_left = row[11:0] != pad_last_row;
 
-    // Predict for both outcomes of the next advance, because the decision
-    // arrives late from the output side
+    // Predict for both outcomes of the next advance
     always_comb begin
         case (mode)
             MODE_DATA: begin
-                ahead_held  = {3'd0, pairs_held} < data_ahead || end_pending;
-                ahead_moved = {3'd0, pairs_moved} < data_ahead || end_pending;
+                ahead_held  = {3'd0, needed_held} < data_ahead || end_pending;
+                ahead_moved = {3'd0, needed_moved} < data_ahead || end_pending;
             end
+            // The padded row covers the pairs needed unless it ends at this
+            // column, or at the next one when two are needed
             MODE_PAD: begin
-                ahead_held  = pad_rows_left || covers({1'b0, pad_columns_left}, pairs_held);
-                ahead_moved = pad_rows_left || covers({1'b0, pad_columns_left}, pairs_moved);
+                ahead_held  = pad_rows_left || !advance || !row_end;
+                ahead_moved = pad_rows_left || (!row_end && !(advance && before_row_end));
             end
             MODE_FILL, MODE_FLUSH: begin
                 ahead_held  = 1'b1;
                 ahead_moved = 1'b1;
             end
             MODE_DRAIN: begin
-                ahead_held  = covers({6'd0, drain_left}, pairs_held);
-                ahead_moved = covers({6'd0, drain_left}, pairs_moved);
+                ahead_held  = covers({6'd0, drain_left}, needed_held);
+                ahead_moved = covers({6'd0, drain_left}, needed_moved);
             end
             default: begin
                 ahead_held  = 1'b0;
@@ -427,9 +429,36 @@ module pixel_unpack (
         endcase
     end
 
+    // Register both predictions and let a copy of the advance decision pick
+    // one. The decision arrives late from the output side, so it drives only
+    // this select after the registers, where synthesis cannot move it into
+    // the prediction logic.
+    logic pair_held;
+    logic pair_moved;
+    logic advance_taken;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pair_held     <= 1'b0;
+            pair_moved    <= 1'b0;
+            advance_taken <= 1'b0;
+        end else begin
+            pair_held     <= ahead_held;
+            pair_moved    <= ahead_moved;
+            advance_taken <= advance_next;
+        end
+    end
+
+    assign pair_next = advance_taken ? pair_moved : pair_held;
+
     // Mode sequence
     logic [2:0] mode_step;
     logic       flush_after_data;
+    logic       flush_row_last;
+
+    // The four flush rows differ in their low two bits, and the last one,
+    // HEIGHT + 3, shares them with the last image row
+    assign flush_row_last = row[1:0] == last_row[1:0];
 
     assign flush_after_data = end_pending || (end_command && rows_complete);
 
@@ -453,7 +482,7 @@ module pixel_unpack (
                 MODE_DATA:  mode_step = (flush_after_data && image_row_last && row_end) ? MODE_FLUSH : MODE_DATA;
                 MODE_PAD:   mode_step = (row[11:0] == pad_last_row && row_end) ? pad_done_step : MODE_PAD;
                 MODE_FILL:  mode_step = (image_row_last && row_end) ? MODE_FLUSH : MODE_FILL;
-                MODE_FLUSH: mode_step = (row[1:0] == flush_last_row && row_end) ? MODE_DRAIN : MODE_FLUSH;
+                MODE_FLUSH: mode_step = (flush_row_last && row_end) ? MODE_DRAIN : MODE_FLUSH;
                 MODE_DRAIN: mode_step = (column[5:0] == DRAIN_LAST) ? MODE_IDLE : MODE_DRAIN;
                 default:    mode_step = mode;
             endcase
@@ -461,6 +490,10 @@ module pixel_unpack (
     end
 
     // Control registers
+    logic stall_clear;
+
+    assign stall_clear = !frame_open || front_valid || read_available || enable;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             mode           <= MODE_IDLE;
@@ -468,6 +501,7 @@ module pixel_unpack (
             front_valid    <= 1'b0;
             cut_pending    <= 1'b0;
             stall_count    <= 16'd0;
+            stall_full     <= 1'b0;
             rows_taken     <= 13'd0;
             rows_missing   <= 1'b1;
             line_open      <= 1'b0;
@@ -479,13 +513,11 @@ module pixel_unpack (
             write_slot     <= 2'd0;
             word_count     <= 2'd0;
             buffered_pairs <= 5'd0;
-            pair_next      <= 1'b0;
             line_in_order  <= 1'b0;
             line_checked   <= 1'b0;
         end else begin
             mode        <= mode_step;
             front_valid <= read_pop || (front_valid && !consume);
-            pair_next   <= advance_next ? ahead_moved : ahead_held;
 
             // Line number check for the next cycle
             line_in_order <= {1'b0, marker_line} >= rows_taken && marker_line <= last_row;
@@ -501,12 +533,15 @@ module pixel_unpack (
             // Cut the frame when the FIFO was cleared under it
             cut_pending <= frame_open && !end_command && (cut_pending || read_cleared);
 
-            // Count cycles without data while disabled
-            if (!frame_open || front_valid || read_available || enable) begin
+            // Count cycles without data while disabled. The full count is
+            // flagged in a register as it is reached, to keep the wide AND
+            // off the entry decode.
+            if (stall_clear) begin
                 stall_count <= 16'd0;
-            end else if (!(&stall_count)) begin
+            end else if (!stall_full) begin
                 stall_count <= stall_count + 16'd1;
             end
+            stall_full <= !stall_clear && (&stall_count[15:1]);
 
             // Rows taken by the line sequence
             if (start_frame) begin
@@ -515,9 +550,10 @@ module pixel_unpack (
                 rows_taken <= {1'b0, marker_line} + 13'd1;
             end
 
-            // Keep the rows missing flag in a register, off the paths from the
-            // FIFO. A line that opens is never past the last row, so only
-            // opening the last row leaves no row missing.
+            // Keep the rows missing flag in a register, so that the entry
+            // decode does not wait for a row compare. A line that opens is
+            // never past the last row, so only opening the last row leaves no
+            // row missing.
             if (start_frame) begin
                 rows_missing <= 1'b1;
             end else if (open_line) begin
@@ -565,28 +601,27 @@ module pixel_unpack (
     // Capture the configuration for the frame
     always_ff @(posedge clk) begin
         if (reset) begin
-            pairs_per_row  <= 12'd0;
-            last_column    <= 11'd0;
-            last_row       <= 12'd0;
-            flush_last_row <= 2'd0;
-            cfg_gain_en    <= 1'b0;
-            cfg_static_en  <= 1'b0;
-            cfg_dynamic_en <= 1'b0;
-            cfg_bayer      <= 2'd0;
-            cfg_hot        <= 12'd0;
-            cfg_cold       <= 12'd0;
+            pairs_per_row      <= 12'd0;
+            last_column        <= 11'd0;
+            column_before_last <= 11'd0;
+            last_row           <= 12'd0;
+            cfg_gain_en        <= 1'b0;
+            cfg_static_en      <= 1'b0;
+            cfg_dynamic_en     <= 1'b0;
+            cfg_bayer          <= 2'd0;
+            cfg_hot            <= 12'd0;
+            cfg_cold           <= 12'd0;
         end else if (start_frame) begin
-            pairs_per_row  <= geometry_pairs;
-            last_column    <= geometry_pairs[10:0] - 11'd1;
-            last_row       <= 12'(geometry_height - 13'd1);
-            // The four flush rows differ in their low two bits, so these bits find the last one
-            flush_last_row <= geometry_height[1:0] + 2'd3;
-            cfg_gain_en    <= mode_gain_en;
-            cfg_static_en  <= mode_static_en;
-            cfg_dynamic_en <= mode_dynamic_en;
-            cfg_bayer      <= mode_bayer;
-            cfg_hot        <= threshold_hot;
-            cfg_cold       <= threshold_cold;
+            pairs_per_row      <= geometry_pairs;
+            last_column        <= geometry_pairs[10:0] - 11'd1;
+            column_before_last <= geometry_pairs[10:0] - 11'd2;
+            last_row           <= 12'(geometry_height - 13'd1);
+            cfg_gain_en        <= mode_gain_en;
+            cfg_static_en      <= mode_static_en;
+            cfg_dynamic_en     <= mode_dynamic_en;
+            cfg_bayer          <= mode_bayer;
+            cfg_hot            <= threshold_hot;
+            cfg_cold           <= threshold_cold;
         end
     end
 
