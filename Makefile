@@ -5,7 +5,7 @@ SIGNOFF_OUT = build/signoff_runs
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases bench mutants coverage function early signoff clean xcheck xcheck-bad proof
+.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad proof
 
 all: ci
 
@@ -73,6 +73,29 @@ proof:
 early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# Whole sign-off: the flow to GDS, every group of the command, then the own
+# checks on the final layout. Each part runs even if an earlier one failed.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@echo "make: flow to GDS"
+	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@status=0; \
+	echo "make: sign-off run, every group"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim scan-sim-bad clock-report figures figures-bad; do \
+		$(MAKE) -f flow/flow.mk $$target SCAN_SIM_ODB=$(FLOW_RESULTS)/6_final.odb || { echo "make: $$target failed"; status=1; }; \
+	done; \
+	for target in xcheck xcheck-bad; do \
+		$(MAKE) $$target || { echo "make: $$target failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make: sign-off has failures"; exit 1; fi; \
+	echo "make: sign-off and the own checks passed"
 
 # Test command of the README
 ci: model-test function xcheck xcheck-bad check-place early check-floorplan check-floorplan-bad

@@ -181,3 +181,33 @@ for {set trim 1} {$trim <= 4} {incr trim} {
 
 puts "clock: branches after [llength $::clock_pads] pad buffers in $round rounds, [format %.1f [expr {$pad_delay * 1e12}]] ps each"
 clock_report_branches [clock_branch_arrivals]
+
+# Delay the other clocks' trees to the same arrival. In shift mode one scan
+# clock drives every domain, so their crossings and the scan ports are then
+# timed as within one tree.
+foreach name $::env(CLOCK_OTHER_PORTS) {
+  set port [$block findBTerm $name]
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set total 0
+  set sinks [clock_sinks [$port getNet]]
+  foreach sink $sinks {
+    set total [expr {$total + [clock_arrival [lindex $sink 0]]}]
+  }
+  set count [expr {int(($latest - $total / [llength $sinks]) / $pad_delay)}]
+  if {$count > 0} {
+    set box [$port getBBox]
+    clock_pad_pins $loads $count [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  set total 0
+  foreach sink $sinks {
+    set total [expr {$total + [clock_arrival [lindex $sink 0]]}]
+  }
+  puts [format "clock: %s delayed by %d pad buffers to a mean arrival of %.1f ps" $name $count [expr {$total / [llength $sinks] * 1e12}]]
+}

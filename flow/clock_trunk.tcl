@@ -1,8 +1,10 @@
 # Clock trunk and taps
 
-# Estimate clock wires on M5, where the trunk and upper tree levels are routed,
-# rather than at the platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layers that carry the trunk and the upper tree
+# levels, M6 across and M5 up, rather than at the platform's 51 ohm/um. With
+# M5 alone the east end of the trunk came out 35 ps early against the west
+# after routing.
+set_wire_rc -clock -layers {M5 M6}
 
 source [file join [file dirname [file normalize [info script]]] clock_procs.tcl]
 

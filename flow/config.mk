@@ -15,8 +15,9 @@ export PLATFORM = asap7
 export VERILOG_FILES := $(shell python3 $(FLOW_DIR)/design_files.py $(DESIGN_JSON) files $(PROJECT_DIR))
 export VERILOG_INCLUDE_DIRS := $(shell python3 $(FLOW_DIR)/design_files.py $(DESIGN_JSON) inc $(PROJECT_DIR))
 export VERILOG_DEFINES := $(shell python3 $(FLOW_DIR)/design_files.py $(DESIGN_JSON) defines)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export DAROCA_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # Macros
 MACRO_NAMES = fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64

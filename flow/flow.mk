@@ -125,3 +125,40 @@ ci-flow:
 	$(FLOW_MAKE) place && place_end=$$(date +%s) && \
 	$(FLOW_MAKE) check-place check-floorplan check-floorplan-bad && end=$$(date +%s) && \
 	echo "flow: wall time synthesis $$((synth_end - start)) s, floorplan and placement $$((place_end - synth_end)) s, checks $$((end - place_end)) s"
+
+# Clock gating share, SLVT share and starting utilization
+FIGURES_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FIGURES_ARGS = FIGURES_ODB=$(abspath $(FIGURES_ODB)) FIGURES_START_ODB=$(abspath $(FLOW_RESULTS)/2_1_floorplan.odb) \
+	FIGURES_CLOCK=clk_core FIGURES_GATED_MIN=85 FIGURES_SLVT_MAX=32 \
+	FIGURES_UTILIZATION=54 FIGURES_UTILIZATION_TOLERANCE=0.5
+
+.PHONY: figures figures-bad
+
+figures:
+	@echo "flow: clock gating, threshold and utilization figures"
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures $(FIGURES_ARGS) | grep "^figures"
+	@grep -q "^figures: PASS" $(FLOW_WORK)/logs/asap7/daroca_isp/base/figures.log
+
+# The same script on a database with every clock gate bypassed, and on one
+# with every cell swapped to SLVT, must fail
+figures-bad:
+	@for bad in gates slvt; do \
+		echo "flow: figures with the bad input '$$bad', which must fail"; \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures_bad_$$bad \
+			$(FIGURES_ARGS) FIGURES_BREAK=$$bad > /dev/null 2>&1; \
+		log=$(FLOW_WORK)/logs/asap7/daroca_isp/base/figures_bad_$$bad.log; \
+		if [ $$bad = gates ]; then pattern="FAIL gated share"; else pattern="FAIL SLVT share"; fi; \
+		grep "^figures: $$pattern" $$log || { echo "flow: the figures passed the bad input '$$bad'"; exit 1; }; \
+	done
+	@echo "flow: the figures failed on both bad inputs, as they must"
+
+# Supply feed points for sign-off, one every 50 um on each M9 strap
+POWER_SOURCES_TOML ?= signoff/power_sources.toml
+
+.PHONY: power-sources
+
+power-sources:
+	@echo "flow: supply feed points from the floorplan's grid"
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+		POWER_SOURCES_ODB=$(abspath $(FLOW_RESULTS)/2_4_floorplan_pdn.odb) POWER_SOURCE_SPACING=50 \
+		POWER_SOURCES_TOML=$(abspath $(POWER_SOURCES_TOML)) | grep "^power sources"

@@ -15,10 +15,25 @@ proc place_fixed {name x y orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  # place_macro puts the pins on the routing tracks, mirrored copies too;
+  # with setLocation at row multiples the router found no access point on
+  # most line-buffer pins (DRT-0073).
+  # It rounds to the nearest track, so step down where that leaves the core.
+  set core_top [[$block getCoreArea] yMax]
+  for {set step 0} {$step < 8} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x [expr {$y - $step * 0.024}]] -orientation $orientation -allow_overlap
+    if {[[$inst getBBox] yMax] <= $core_top} {
+      break
+    }
+  }
+  if {[[$inst getBBox] yMax] > $core_top} {
+    utl::error FLW 913 "macros: $name cannot be put on track inside the core"
+  }
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-45s %-5s at %8.3f %8.3f" $name $orientation $x $y]
+  set placed [$inst getLocation]
+  puts [format "macros: %-45s %-5s at %8.3f %8.3f (asked %8.3f %8.3f)" $name $orientation \
+    [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}] $x $y]
 }
 
 set block [ord::get_db_block]
@@ -94,4 +109,22 @@ foreach name $banks {
     place_fixed $name $centre $y MY
   }
   incr index
+}
+
+# place_macro was allowed overlaps so that it could step a macro down: check them here
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend placed_macros $inst
+  }
+}
+foreach a $placed_macros {
+  set box_a [$a getBBox]
+  foreach b $placed_macros {
+    set box_b [$b getBBox]
+    if {[$a getId] < [$b getId] && [$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] \
+        && [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+      utl::error FLW 914 "macros: [$a getName] overlaps [$b getName]"
+    }
+  }
 }

@@ -72,7 +72,11 @@ foreach clock [all_clocks] {
       }
       set region [clock_region $gate]
       set picoseconds [expr {$time * 1e12}]
-      dict lappend figures $clock_name $region $picoseconds
+      if {[dict exists $figures $clock_name $region]} {
+        dict set figures $clock_name $region [linsert [dict get $figures $clock_name $region] end $picoseconds]
+      } else {
+        dict set figures $clock_name $region [list $picoseconds]
+      }
       dict set reached $name 1
       puts $table [format "%s\t%s\t%s\t%.1f" $clock_name $region [string map {\\ {}} $name] $picoseconds]
     }
