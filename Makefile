@@ -98,7 +98,7 @@ signoff-checks:
 	echo "make: sign-off and the own checks passed"
 
 # Test command of the README
-ci: model-test function xcheck xcheck-bad check-place early check-floorplan check-floorplan-bad
+ci: model-test function xcheck xcheck-bad check-place outline early check-floorplan check-floorplan-bad
 	@echo "make: ci passed"
 
 clean: flow-clean

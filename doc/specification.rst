@@ -745,7 +745,9 @@ At least 85% of the ``clk_core`` flip-flops sit behind regional gates. An
 enable path, launched from a register beside its gate and captured at the
 gate, loses the gate and subtree latency (about 110 ps), the gate's setup
 (about 50 ps) and 30 ps of uncertainty, which leaves about 800 ps.
-``clk_rx`` and ``pclk`` have small trees in their own regions.
+``clk_rx`` and ``pclk`` have small trees in their own regions. Their roots are
+delayed to the mean ``clk_core`` arrival, because in shift mode one scan clock
+drives all three trees and the scan ports are timed against its mean arrival.
 
 Timing budgets
 --------------

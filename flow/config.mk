@@ -41,7 +41,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 1.25
 export FLOORPLAN_MARGIN = 2.16
--include $(WORK_HOME)/outline.mk
+# Fixed outline, from the frozen RTL at the starting utilization and aspect
+include $(FLOW_DIR)/outline.mk
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl

@@ -21,40 +21,56 @@ ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(EARLY_DONT_USE)'
 ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish flow-clean ci-flow check-place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan outline place cts route finish flow-clean ci-flow check-place check-floorplan check-floorplan-bad
+
+# A stage is kept while the content of its inputs is unchanged, and redone
+# with every later one when it changes, whatever the files' dates
+STAMPS = python3 flow/stage_stamps.py
 
 synth:
 	@echo "flow: synthesis"
+	$(STAMPS) sync --work $(FLOW_WORK)
 	$(ORFS) synth
+	$(STAMPS) save --work $(FLOW_WORK)
 
 floorplan: synth
-	@echo "flow: outline"
-	python3 flow/outline.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/*.lef \
-		--config flow/config.mk --output $(FLOW_WORK)/outline.mk
-	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_WORK)/outline.mk -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
-		echo "flow: outline changed, floorplan again"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
 	@echo "flow: floorplan"
 	$(ORFS) floorplan
+	$(STAMPS) save --work $(FLOW_WORK)
 
 place: floorplan
 	@echo "flow: placement"
 	$(ORFS) place
+	$(STAMPS) save --work $(FLOW_WORK)
 
 cts: place
 	@echo "flow: clock tree"
 	$(ORFS_LATE) cts
+	$(STAMPS) save --work $(FLOW_WORK)
 
 route: cts
 	@echo "flow: routing"
 	$(ORFS_LATE) route
+	$(STAMPS) save --work $(FLOW_WORK)
 
 finish: route
 	@echo "flow: finishing"
 	$(ORFS_LATE) finish
+	$(STAMPS) save --work $(FLOW_WORK)
+
+# Outline from the current netlist, which must equal the fixed one
+outline: synth
+	@echo "flow: outline from the synthesized netlist"
+	python3 flow/outline.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/*.lef \
+		--config flow/config.mk --output $(FLOW_WORK)/outline.mk
+	@tail -n +2 $(FLOW_WORK)/outline.mk > $(FLOW_WORK)/outline.body
+	@tail -n +2 flow/outline.mk | cmp -s - $(FLOW_WORK)/outline.body || \
+		{ echo "flow: the netlist gives another outline than flow/outline.mk"; diff flow/outline.mk $(FLOW_WORK)/outline.mk; exit 1; }
+	@echo "flow: the netlist gives the fixed outline"
 
 flow-clean:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/outline.mk
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/outline.mk $(FLOW_WORK)/stamps
 
 # Check the placed design
 check-place: place
@@ -64,12 +80,12 @@ check-place: place
 	python3 flow/place_image.py --def $(PLACED_DEF) --output $(FLOW_REPORTS)/3_place.png
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --config flow/config.mk --outline $(FLOW_WORK)/outline.mk --def $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --outline flow/outline.mk --def $(PLACED_DEF)
 
 check-floorplan-bad:
 	@echo "flow: floorplan check on a settings file with the macro pairs turned round"
 	@if python3 scripts/check_floorplan.py --config flow/config.mk tests/cases/floorplan/turned_pairs.mk \
-		--outline $(FLOW_WORK)/outline.mk --def $(PLACED_DEF) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+		--outline flow/outline.mk --def $(PLACED_DEF) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
 		cat $(FLOW_WORK)/check_floorplan_bad.log; echo "flow: the floorplan check passed a bad input"; exit 1; fi
 	@cat $(FLOW_WORK)/check_floorplan_bad.log
 	@grep -q "FAIL macro pair orientation" $(FLOW_WORK)/check_floorplan_bad.log || \

@@ -4,12 +4,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/daroca_isp/base"
+flow = "build/flow"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/results/asap7/daroca_isp/base/1_2_yosys.v"
+odb = "$flow/results/asap7/daroca_isp/base/6_final.odb"
+gds = "$flow/results/asap7/daroca_isp/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -92,4 +92,10 @@ reason = "FIFO words are read only below the synchronised Gray write pointer"
 # Generated settings
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/flow/power_sources.toml"
+built = "$flow/power_sources.toml"
+
+# Inputs that the register map does not read
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot", "pwdata[29]", "pwdata[30]"]
+reason = "register accesses are word-aligned, pprot is accepted and ignored, and no register or table entry has a field in bits 30:29"
