@@ -55,6 +55,7 @@ export MACRO_PAIR_ORIENTATION = R180 MX
 export MACRO_PIN_CHANNEL = 10
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
+export MACRO_STACK_GAP = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export TAP_ROW_MIN_WIDTH = 14
 

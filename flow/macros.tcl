@@ -82,10 +82,13 @@ set fifo [macros_of fakeregfile_128x64 *]
 set fifo_master [[ord::get_db] findMaster fakeregfile_128x64]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set y [expr {$core_bottom + round(($band_height - [llength $fifo] * $fifo_height) / 2 / $row_height) * $row_height}]
+set y [expr {$core_bottom + round(($band_height - [llength $fifo] * ($fifo_height + $::env(MACRO_STACK_GAP))) / 2 / $row_height) * $row_height}]
+# Stacked macros keep a gap, because a pin 48 nm above an abutting macro's
+# M4 obstruction cannot be reached without a spacing error.
+set stack_gap $::env(MACRO_STACK_GAP)
 foreach name $fifo {
   place_fixed $name $column_edge $y R0
-  set y [expr {$y + $fifo_height}]
+  set y [expr {$y + $fifo_height + $stack_gap}]
 }
 
 # Put the defect-list banks back to back under the defect line buffers
@@ -98,11 +101,11 @@ set first [[$block findInst [lindex $defect_buffers 0]] getBBox]
 set last [[$block findInst [lindex $defect_buffers end]] getBBox]
 set centre [expr {([$first xMin] + [$last xMax]) / 2.0 / $dbu}]
 set stack [expr {([llength $banks] + 1) / 2}]
-set y_start [expr {$core_bottom + round(($band_height - $stack * $bank_height) / 2 / $row_height) * $row_height}]
+set y_start [expr {$core_bottom + round(($band_height - $stack * ($bank_height + $stack_gap)) / 2 / $row_height) * $row_height}]
 set index 0
 foreach name $banks {
   set column [expr {$index / $stack}]
-  set y [expr {$y_start + ($index % $stack) * $bank_height}]
+  set y [expr {$y_start + ($index % $stack) * ($bank_height + $stack_gap)}]
   if {$column == 0} {
     place_fixed $name [expr {$centre - $bank_width}] $y R0
   } else {

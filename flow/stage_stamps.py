@@ -61,7 +61,11 @@ def stage_files(work, patterns):
             found += glob.glob(os.path.join(base, pattern))
     for pattern in patterns:
         found += glob.glob(os.path.join(work, pattern))
-    return sorted(set(path for path in found if os.path.isfile(path)), key=os.path.getmtime)
+    # Touch in the flow's own order: the clock period first, then by step number
+    def order(path):
+        name = os.path.basename(path)
+        return (name != "clock_period.txt", "/results/" not in path, name)
+    return sorted(set(path for path in found if os.path.isfile(path)), key=order)
 
 
 def expected_stamps():
