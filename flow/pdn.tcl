@@ -24,6 +24,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Spread the V8 cuts, which pdngen's default array packs too closely for the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the macro supply pins from M5
+# Reach the macro supply pins with M5 straps over each macro, tied to the core's
+# M6. The core's M5 stops at the macro halo, which left a FIFO macro fed by
+# two straps at its edges and 7.2% of static drop at its pins.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
