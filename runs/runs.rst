@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the slow corner in
-mode ``func`` with placement parasitics and ideal clocks unless the stage says
-otherwise. Setup figures are for ``clk_core``. Runs whose record decided
+mode ``func``, with placement parasitics and ideal clocks up to placement and
+the sign-off command's extracted timing for routed runs. Setup figures are for ``clk_core``. Runs whose record decided
 something have a page of their own.
 
 .. list-table::
@@ -79,3 +79,13 @@ something have a page of their own.
      - not run
      - 43,885 synthesised, 41,398 placed, 5,647 taps, 54.0%
      - :doc:`placement-trial`
+   * - route-1
+     - ``074af32``, flow of ``e98fe27``
+     - GDS and a whole sign-off run
+     - +14.9 ps
+     - 0
+     - +8.7 ps in ``func`` (FF), -55.2 ps removal in ``shift``
+     - 0
+     - 2 router markers, 0 in the GDS deck
+     - 46,869 placed, 54.6%
+     - :doc:`full-pass`
