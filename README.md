@@ -89,9 +89,12 @@ described in [runs/](runs/runs.rst).
   are not repaired: the scan inputs to their first flip-flops, the reset
   ports to their synchronizers, and the APB request registers to the gain
   table's write data. A repair in `shift` after routing is the next step.
-- Static IR drop (signoff/pending). The drop sits at the FIFO macro's supply
-  pins. Straps of M5 over every macro (commit `c1715bf`) did not cure it
-  (8.11% against 7.23% before), so its cause is not yet found.
+- Static IR drop (signoff/pending). The worst node is the FIFO macro's
+  supply terminal, but the average drop over every VDD node is already 20 mV
+  (3.2%), so the grid as a whole falls short of the limit. Straps of M5 over
+  every macro (commit `c1715bf`) did not cure it (8.11% against 7.23%
+  before). The sparse M7 set under the M8 straps is the first suspect; it has
+  not been measured yet.
 - `make signoff` has run in parts: the flow of route 3 through
   `make -f flow/flow.mk finish`, and `make signoff-checks` on its layout. It
   has not run as one command from a clean checkout.
