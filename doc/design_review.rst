@@ -96,24 +96,25 @@ check does not exist yet, the row says so.
      - No clock multiplexer in the block. The trunk is budgeted at 297 ps,
        312 ps derated.
      - own clock report at SS and FF from the routed database
-       (``make clock-report``), not yet run on a routed layout
+       (``make clock-report``): 336.9 ps at most at SS on route 3
    * - DR10
      - Gates tapped along one unbalanced trunk give about 140 ps of skew.
      - high
      - The trunk is balanced so that every regional gate sees the farthest
        tap's arrival.
-     - own clock report, not yet run on a routed layout
+     - own clock report: 75.0 ps across ``clk_core`` at SS on route 3 (the
+       sign-off command's own skew figure reads 91.0 ps, see the README)
    * - DR11
      - Stock CTS puts the SRAM clock pins on their own tree, 150 ps early.
      - medium
      - SRAM clock pins are taken off before CTS and hung on their region's
        tree afterwards.
-     - own clock report, SRAM clock pins by region, not yet run
+     - own clock report, SRAM clock pins by region, on route 3
    * - DR12
      - A double-width M6 trunk is not a legal M6 width.
      - medium
      - Single width with double spacing.
-     - sign-off ``drc`` on the GDS, not yet run
+     - sign-off ``drc`` on the GDS of route 3
    * - DR13
      - The enable path loses about 110 ps of gate and subtree latency, not 70.
      - low
@@ -151,7 +152,7 @@ check does not exist yet, the row says so.
        cleared only when both sides are halted, by a halt and cleared
        handshake.
      - SBY proof of the handshake (``make proof``), bench ``resets`` and
-       ``reset_sweep``; sign-off ``crossings`` not yet run
+       ``reset_sweep``; sign-off ``crossings`` on route 3
    * - R4
      - After the link fails in mid-frame the path can never be disabled, so
        tables and geometry stay locked.

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design, at the slow corner in
 mode ``func``, with placement parasitics and ideal clocks up to placement and
 the sign-off command's extracted timing for routed runs. Setup figures are for ``clk_core``. Runs whose record decided
-something have a page of their own.
+something have a page of their own. runs/signoff.csv holds the figures of
+the run of record, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -88,4 +89,24 @@ something have a page of their own.
      - 0
      - 2 router markers, 0 in the GDS deck
      - 46,869 placed, 54.6%
+     - :doc:`full-pass`
+   * - route-2
+     - ``074af32``, flow of ``eea086f``
+     - GDS, sign-off run stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`full-pass`
+   * - route-3
+     - ``074af32``, flow of ``c1715bf``
+     - GDS and the whole sign-off run of record (runs/signoff.csv)
+     - +25.5 ps
+     - 0
+     - +12.3 ps in ``func`` (FF), -41.5 ps removal in ``shift``
+     - 0
+     - 0 router markers, 0 in the GDS deck
+     - 46,952 placed, 54.6%
      - :doc:`full-pass`

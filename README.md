@@ -23,10 +23,10 @@ and APB logic in the west column, and the M7 to M9 supply mesh over all.
 
 The design is **not signed off**. The whole flow runs to GDS, and the
 sign-off command has run every group in both modes on the routed layout of
-route 3. Setup and hold are met in `func` at every corner, and DRC, LVS, the
-equivalence checks and the clock budgets pass. The static IR drop and hold
-and removal in `shift` fail, and are listed in signoff/pending with their
-figures.
+route 3. Setup and hold are met in `func` at every corner, and DRC, LVS,
+the equivalence with the synthesized netlist and the project's clock budgets
+pass. The static IR drop, hold and removal in `shift`, and the equivalence
+with the RTL fail, and are listed in signoff/pending with their figures.
 
 The RTL is **frozen** at commit `074af32`. A later RTL change needs a reason
 from a report, a review or a failing test. The outline is fixed in
@@ -39,16 +39,17 @@ flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 | Hold slack in `func`, every corner | +31.2 ps at SS, +22.6 ps at TT, +12.3 ps at FF | sign-off run of route 3 |
 | Hold and removal in `shift` | **fail**: removal -41.5 ps at SS (`rst_core_n` to the core reset synchronizer), hold -39.3 ps at SS (`scan_in[9]` to its first scan flip-flop), 37 endpoints at FF | sign-off run of route 3 |
 | Static IR drop at most 3% per rail | **fail**: 8.11% on VDD, 6.10% on VSS, at the FIFO macro | sign-off run of route 3 |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps | see runs/full-pass.rst | clock report of route 3 |
-| At least 85% of `clk_core` flip-flops behind regional gates | see runs/full-pass.rst | `make figures` on route 3 |
-| SLVT at most 32% of cells | see runs/full-pass.rst | `make figures` on route 3 |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 262.0 to 336.9 ps, 75.0 ps by the project's clock report (FF: 174.7 to 229.1 ps); the sign-off command's own skew figure is 91.0 ps | `make clock-report` and sign-off run of route 3 |
+| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` on route 3 |
+| SLVT at most 32% of cells | 0.9% (410 of 46,952) | `make figures` on route 3 |
 | Starting utilization 54% at 1.25:1 | 54.02% from the synthesised area | CI, `make outline` |
-| About 50,000 placed cells and 18 macros | see runs/full-pass.rst | sign-off run of route 3 |
-| DRC, LVS, routing, equivalence | see runs/full-pass.rst | sign-off run of route 3 |
-| Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
-| Bench runs on the RTL | 11 of 11 pass | CI run of commit `7c0f552` |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | see runs/full-pass.rst | sign-off run of route 3 |
-| Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off run of route 1 |
+| About 50,000 placed cells and 18 macros | 46,952 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off run of route 3 |
+| DRC, LVS, routing markers, equivalence with the synthesized netlist | pass, pass, 0, pass | sign-off run of route 3 |
+| Equivalence with the RTL (`rtl`) | **fail**: 1,098 of 6,799 registers and 13 of 1,100 macro inputs differ; route 1, from the same synthesized netlist, passed | sign-off run of route 3 |
+| Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload`, sign-off run of route 3 |
+| Bench runs on the RTL and on the final netlist | 11 of 11 pass, and the gate-level runs pass | sign-off run of route 3 |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 93.3% and 95.0% | sign-off run of route 3 |
+| Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off run of route 3 |
 
 Route 3 is the netlist of commit `074af32` through the flow of commit
 `c1715bf`. Its figures are recorded in runs/signoff.csv, and the runs are
@@ -87,17 +88,28 @@ described in [runs/](runs/runs.rst).
 - Hold and removal in `shift` (signoff/pending). The flow repairs with the
   `func` constraints only, so the paths that only the one scan clock times
   are not repaired: the scan inputs to their first flip-flops, the reset
-  ports to their synchronizers, and the APB request registers to the gain
-  table's write data. A repair in `shift` after routing is the next step.
+  ports to their synchronizers, and paths across the `func` clock domains
+  (FIFO Gray pointers, event handshakes, APB request registers to the gain
+  tables). A repair in `shift` after routing is the next step.
 - Static IR drop (signoff/pending). The worst node is the FIFO macro's
   supply terminal, but the average drop over every VDD node is already 20 mV
   (3.2%), so the grid as a whole falls short of the limit. Straps of M5 over
   every macro (commit `c1715bf`) did not cure it (8.11% against 7.23%
   before). The sparse M7 set under the M8 straps is the first suspect; it has
   not been measured yet.
-- `make signoff` has run in parts: the flow of route 3 through
-  `make -f flow/flow.mk finish`, and `make signoff-checks` on its layout. It
-  has not run as one command from a clean checkout.
+- `make signoff` has run in parts: route 3 took the synthesis results of
+  route 1 (the same RTL and synthesis settings), ran `make -f flow/flow.mk
+  finish` from the floorplan on, and `make signoff-checks` ran on its
+  layout. It has not run as one command from a clean checkout.
+- Equivalence with the RTL (signoff/pending). The `rtl` check failed on
+  route 3 although route 1, whose synthesized netlist has the same checksum,
+  passed it, and `equiv` proves route 3 equal to that netlist. By that
+  reasoning route 3 matches the RTL, but the check's disagreement is not
+  explained yet, and the check stays open.
+- Clock skew. The project's clock report reads 75.0 ps across `clk_core` at
+  SS, within the 80 ps budget, but the sign-off command's own skew figure
+  for the same layout is 91.0 ps. The two are not defined in the same way,
+  and which one the budget means is not settled.
 - The clock-path slew is not limited in the SDC, so no own slew check runs;
   the sign-off command's clock slew check passes on route 3.
 - The deframer does not check the CRC of an FC frame whose EOF falls within
