@@ -129,8 +129,8 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 31 minutes on a
-clean checkout of commit `7c0f552`.
+database, and the floorplan check with its bad case. It took about 25 minutes on a
+clean checkout of commit `e2121dd`, with an empty home folder.
 
 | Target | What it does |
 |---|---|
