@@ -80,8 +80,11 @@ described in [runs/](runs/runs.rst).
   the content of its inputs changes.
 - Own checks in `make signoff`: the scan shift simulation of the final
   netlist, the clock report at SS and FF, the gated-flop share, the SLVT share
-  and the starting utilization, and the four-state reset check, each seen to
-  fail on a bad input.
+  and the starting utilization, and the four-state reset check. The scan
+  shift simulation, the figures and the four-state check have failing cases
+  of their own in `make signoff`. The clock report was seen to fail on the
+  unrouted database of route 3 and, on its routed database, with the budgets
+  set to 300 ps and 60 ps; it has no failing case in `make signoff`.
 
 ### Open
 
