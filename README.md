@@ -113,10 +113,6 @@ described in [runs/](runs/runs.rst).
   SS, within the 80 ps budget, but the sign-off command's own skew figure
   for the same layout is 91.0 ps. The two are not defined in the same way,
   and which one the budget means is not settled.
-- The locked limit `cells = 100000` is twice the requirements' size of about
-  50,000 placed cells, so the size check would pass a netlist of up to
-  150,000 cells. It is listed in signoff/pending; the design has 46,952
-  placed cells.
 - The clock-path slew is not limited in the SDC, so no own slew check runs;
   the sign-off command's clock slew check passes on route 3.
 - The deframer does not check the CRC of an FC frame whose EOF falls within
