@@ -113,24 +113,42 @@ scan-sim-bad:
 		{ echo "flow: the scan shift simulation failed for another reason"; exit 1; }
 	@echo "flow: the scan shift simulation failed on the broken chain, as it must"
 
-# Clock insertion and skew of every region at both corners, from the routed database
+# Clock insertion and skew of every region in both modes at both corners,
+# from the routed database, with the clk_core budgets checked in func
 CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_INSERTION_LIMIT = 350
 CLOCK_SKEW_LIMIT = 80
+CLOCK_REPORT_CORNERS = slow fast
+CLOCK_REPORT_MODES = func shift
+CLOCK_REPORT_STEM ?= clock_report
+CLOCK_REPORT_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
+CLOCK_REGIONS ?= runs/clock-regions.rst
+CLOCK_REPORT_COMMIT ?=
+CLOCK_REPORT_COMMAND = make -f flow/flow.mk clock-report FLOW_WORK=$(FLOW_WORK)$(if $(filter command line,$(origin CLOCK_REPORT_ODB)), CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))$(if $(CLOCK_REPORT_COMMIT), CLOCK_REPORT_COMMIT=$(CLOCK_REPORT_COMMIT))
 
 .PHONY: clock-report
 
+# Remove the region figures of an earlier run first, so that the region report
+# is written from this run's figures only
 clock-report:
-	@status=0; for corner in slow fast; do \
-		echo "flow: clock report at the $$corner corner"; \
-		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_CLOCK=clk_core \
-			CLOCK_REPORT_INSERTION=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SKEW=$(CLOCK_SKEW_LIMIT) | grep "^clock report" \
+	@rm -f $(FLOW_REPORTS)/$(CLOCK_REPORT_STEM)_regions_*.tsv; \
+	status=0; for corner in $(CLOCK_REPORT_CORNERS); do for mode in $(CLOCK_REPORT_MODES); do \
+		if [ $$mode = func ]; then log=$(CLOCK_REPORT_STEM)_$$corner; else log=$(CLOCK_REPORT_STEM)_$${mode}_$$corner; fi; \
+		echo "flow: clock report in $$mode mode at the $$corner corner"; \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$$log \
+			CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_STEM=$(CLOCK_REPORT_STEM) \
+			CLOCK_REPORT_CORNERS="$(CLOCK_REPORT_CORNERS)" CLOCK_REPORT_MODES="$(CLOCK_REPORT_MODES)" \
+			CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_CLOCK=clk_core \
+			CLOCK_REPORT_INSERTION=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SKEW=$(CLOCK_SKEW_LIMIT) \
+			CLOCK_REPORT_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc CLOCK_REPORT_REGIONS=$(abspath $(CLOCK_REGIONS)) \
+			CLOCK_REPORT_COMMIT="$(CLOCK_REPORT_COMMIT)" CLOCK_REPORT_COMMAND="$(CLOCK_REPORT_COMMAND)" | grep "^clock report" \
 			|| status=1; \
-		grep -q "^clock report: PASS" $(FLOW_WORK)/logs/asap7/daroca_isp/base/clock_report_$$corner.log || status=1; \
-	done; \
+		grep -q "^clock report: PASS" $(CLOCK_REPORT_LOGS)/$$log.log || status=1; \
+	done; done; \
+	grep -q "^clock report: wrote" $(CLOCK_REPORT_LOGS)/$(CLOCK_REPORT_STEM)_$(lastword $(CLOCK_REPORT_MODES))_$(lastword $(CLOCK_REPORT_CORNERS)).log \
+		|| { echo "flow: the region report $(CLOCK_REGIONS) was not written"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "flow: the clock report failed"; exit 1; fi; \
-	echo "flow: the clock report passed at both corners"
+	echo "flow: the clock report passed in both modes at both corners and wrote $(CLOCK_REGIONS)"
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

@@ -1,0 +1,566 @@
+Daroca-ISP integration guide
+============================
+
+Daroca-ISP is a hard block of 340.632 um by 273.240 um in ASAP7 that takes
+one ARINC 818 camera link and sends corrected RGB video east at a 1.0 GHz
+core clock. The enhanced-vision processor places two copies, one per camera
+link. You place a copy as a macro with M1 to M7 closed over its whole area,
+feed it on M9 and drive its three clock pins. The behaviour at the ports is
+given in the *Daroca-ISP specification*, and the ports and registers are
+listed in the *Daroca-ISP interface*.
+
+Every figure in this guide comes from route 3, which is the netlist of
+commit ``074af32`` through the flow of commit ``c1715bf``. The figures will
+be refreshed from a later run. Route 3 is **not signed off**. Hold and
+removal in shift mode, the static IR drop and the equivalence check against
+the RTL are open, and the sections below say where a figure is affected.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route 3
+   * - Outline
+     - 340.632 x 273.240 um (93,074 um2)
+   * - Core
+     - 336.312 x 268.920 um, 2.16 um inside the outline on every side
+   * - Signal routing
+     - M2 to M7, the clock tree on M5 to M7 above its leaves
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M9
+
+Pin positions are pin centres along the edge, measured from the south-west
+corner of the outline in orientation R0. The order within each group is fixed
+by the flow, and the positions follow from the fixed outline.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Position (um)
+     - Pitch
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - 3.18 and 5.15
+     -
+   * - south
+     - M5
+     - ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``,
+       ``scan_out[0]`` to ``scan_out[15]``, west to east
+     - 18.88 to 329.77
+     - about 9.4 um
+   * - west
+     - M4
+     - ``link_data[0]`` to ``[63]``, ``link_kchar[0]`` to ``[7]``,
+       ``clk_rx``, ``rst_rx_n``, ``link_valid``, ``link_kchar[8]`` to
+       ``[15]``, ``link_data[64]`` to ``[127]``, south to north
+     - 11.05 to 266.22 (``clk_rx`` at 136.86)
+     - 1.75 um
+   * - east
+     - M4
+     - ``vid_data[0]`` to ``[71]``, ``vid_ready``, ``vid_valid``,
+       ``vid_sof``, ``vid_eof``, ``vid_sol``, ``vid_eol``, south to north
+     - 6.78 to 99.85
+     - 1.2 um
+   * - north
+     - M5
+     - ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to ``[15]``,
+       ``pstrb[0]`` to ``[3]``, ``pprot[0]`` to ``[2]``, ``pwdata[0]`` to
+       ``[31]``, ``pclk``, ``presetn``, ``pready``, ``pslverr``, ``irq``,
+       ``prdata[0]`` to ``[31]``, west to east
+     - 4.33 to 32.36 (``pclk`` at 21.61)
+     - about 0.3 um
+
+The ``clk_core`` pin sits at the south-west corner, where the chip's PLL
+output arrives. The insertion delays below are counted from this pin, so
+keep the top-level net to it short. The video pins lie along the logic band
+below the macro row, and the APB pins above the west column.
+
+Supply pins
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - Position of the strap centres (um from the west edge)
+   * - ``VDD``
+     - 6
+     - 39.66, 89.66, 139.66, 189.66, 239.66, 289.66
+   * - ``VSS``
+     - 7
+     - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
+
+Each strap is a pin 1.6 um wide that runs north from 2.15 um to 271.09 um,
+the height of the core. Inside the block, M8 straps (1.6 um every 21.6 um)
+and a light M7 set carry the supply down to the M5 and M6 straps and the M1
+and M2 rails, as the *Daroca-ISP specification* describes under Power grid.
+
+Your grid connects to these pins, either by M9 straps laid in line with them
+or by vias from the layer above M9. Feed every strap along its whole length.
+The block's IR drop figures assume an ideal supply at a point every 50 um on
+each strap (30 points on ``VDD``, 35 on ``VSS``), which stand for the chip's
+bumps.
+
+Supply drop and power
+---------------------
+
+.. list-table:: Static IR drop and power, route 3
+   :header-rows: 1
+
+   * - Figure
+     - Route 3
+     - Limit
+   * - Static drop on ``VDD`` at SS
+     - 8.11% (51.1 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_hi``
+     - 3%, fails
+   * - Static drop on ``VSS`` at SS
+     - 6.10% (38.5 mV), at the same macro
+     - 3%, fails
+   * - Power in the sustained workload (bench run ``workload``, func, SS)
+     - 71.95 mW
+     -
+   * - of which the 18 SRAM macros
+     - 63.2 mW
+     -
+   * - of which the clock tree, the registers and the logic
+     - 2.1 mW, 4.0 mW and 2.6 mW
+     -
+   * - leakage, included above
+     - 2.7 mW
+     -
+
+The drop is the block's share, from the feed points on its M9 straps to its
+cells. The drop of your grid from the bumps to those points adds to it.
+Route 3 fails the specification's 3% on both rails. The average drop over
+every ``VDD`` node is already 20 mV (3.2%), so the fault lies with the
+block's grid as a whole and not only at the FIFO macro, and it is not fixed
+yet. The workload keeps the pipeline moving two pixels per ``clk_core``
+cycle, with ``clk_rx`` and ``pclk`` at their nominal periods.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``clk_core``
+     - ``clk_core``, south-west corner
+     - 1.000 ns
+     - func
+   * - ``clk_rx``
+     - ``clk_rx``, west
+     - 6.2745 ns (159.375 MHz)
+     - func
+   * - ``pclk``
+     - ``pclk``, north
+     - 10 ns
+     - func
+   * - ``scan_clk``
+     - ``clk_core``, ``clk_rx`` and ``pclk`` together
+     - 10 ns
+     - shift
+
+In func the three clocks are asynchronous to each other. In shift the chip's
+clock controller delivers ``scan_clk`` on all three clock pins, and the block
+has no clock multiplexer.
+
+.. list-table:: Clock arrival, route 3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, min to max
+     - Skew
+     - Mean arrival at the registers
+   * - ``clk_core``
+     - SS
+     - 262.0 to 336.9 ps
+     - 75.0 ps
+     - 265.8 ps
+   * - ``clk_core``
+     - FF
+     - 174.7 to 229.1 ps
+     - 54.4 ps
+     - 177.6 ps
+   * - ``clk_rx``
+     - SS
+     - 225.2 to 285.3 ps
+     - 60.1 ps
+     - 258.0 ps
+   * - ``clk_rx``
+     - FF
+     - 139.4 to 178.5 ps
+     - 39.0 ps
+     - 158.8 ps
+   * - ``pclk``
+     - SS
+     - 237.3 to 271.1 ps
+     - 33.8 ps
+     - 249.9 ps
+   * - ``pclk``
+     - FF
+     - 152.6 to 172.0 ps
+     - 19.4 ps
+     - 158.4 ps
+   * - ``scan_clk``, shift
+     - SS
+     - 225.2 to 336.9 ps
+     - 111.8 ps
+     - 263.4 ps
+   * - ``scan_clk``, shift
+     - FF
+     - 139.4 to 229.1 ps
+     - 89.6 ps
+     - 172.5 ps
+
+The insertion and skew columns come from the project's clock report
+(``make clock-report``). It takes the latest rising arrival from the clock
+pin at every flip-flop and SRAM clock pin, with the constraints' late derate
+of 5% on cells and nets. The mean arrival is the sign-off command's mean over
+the flip-flops, which is the arrival that the port budgets count from. The
+*Daroca-ISP clock regions* report, which ``make clock-report`` writes into
+the runs folder, gives the same figures for every clock region of each clock,
+in both modes at SS and FF.
+
+The sign-off command counts its clock figures over the flip-flops alone.
+For ``clk_core`` in func at SS its sink list spans 249.0 to 314.7 ps
+(65.7 ps), where the clock report reads 262.0 to 336.9 ps (75.0 ps). The
+SRAM clock pins set the early end of the clock report (a demosaic line
+buffer at 262.0 ps, with the earliest flip-flop at 268.6 ps), and the late
+derate adds about 5% to every arrival. With the derate and the SRAM pins
+left out, the clock report comes within 2 to 8 ps of the command's figure at
+each flip-flop. The command's skew figure of 91.0 ps is ``scan_clk`` in
+shift at SS across all three clock pins, from ``u_apb_regs.irq`` at 223.8 ps
+to ``u_column_gain.sol_stages[5]`` at 314.7 ps. The specification's budget
+(350 ps insertion and 80 ps skew at SS) is met by the clock report, and which
+of the two definitions the budget means is not settled.
+
+What you balance
+~~~~~~~~~~~~~~~~
+
+In func you balance each clock only against the logic on its interface. The
+video and APB budgets count from the mean arrival at the block's registers,
+so treat the ``clk_core`` and ``pclk`` pins as clock sinks whose insertion
+delay is that mean arrival (265.8 ps and 249.9 ps at SS). The link budget
+counts from the ``clk_rx`` edge at the pin itself, so the link data must
+arrive aligned with ``clk_rx`` at the pins.
+
+In shift one ``scan_clk`` drives all three trees. Inside the block the roots
+of ``clk_rx`` and ``pclk`` are delayed to the mean ``clk_core`` arrival, so
+you must deliver ``scan_clk`` to the three pins at the same time. Any skew
+that your tree adds between them adds to the paths between the func clock
+domains, whose hold in shift is open on route 3.
+
+Port budgets
+------------
+
+A budget is the part of the path that lies outside the block, given as an
+input or output delay. The block was closed against these budgets with every
+input driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
+A weaker driver or a larger load takes margin from the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget outside the block
+     - Counted from
+   * - ``link_data``, ``link_kchar``, ``link_valid``
+     - func
+     - 2.5 ns input delay, for setup and hold
+     - the ``clk_rx`` edge at the ``clk_rx`` pin
+   * - ``vid_data``, ``vid_sof``, ``vid_eof``, ``vid_sol``, ``vid_eol``,
+       ``vid_valid``
+     - func
+     - 500 ps output delay, for setup and hold
+     - the mean ``clk_core`` arrival at the registers
+   * - ``vid_ready``
+     - func
+     - 450 ps input delay, for setup and hold
+     - the mean ``clk_core`` arrival at the registers
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``,
+       ``pprot``
+     - func
+     - 5.5 ns input delay, for setup and hold
+     - the mean ``pclk`` arrival at the registers
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - func
+     - 5.5 ns output delay, for setup and hold
+     - the mean ``pclk`` arrival at the registers
+   * - every port but the clocks
+     - shift
+     - 4.0 ns for setup, 0 for hold, in and out
+     - the mean ``scan_clk`` arrival at the registers
+
+The reset and scan ports have no budget in func. They are bounded by the
+exceptions listed under Timing exceptions, and ``scan_mode`` and ``scan_en``
+must be held at 0.
+
+Resets
+------
+
+Each clock domain has an active-low reset. It is asserted asynchronously and
+released through a two-stage synchronizer in its domain, so its clock must
+run while the reset is low. In shift mode the synchronizers pass the ports
+straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone, it
+   * - ``rst_core_n``
+     - 4 ns, 4 cycles of ``clk_core``
+     - clears the core pipeline, the unpacker and the output, empties the
+       FIFO and holds ``vid_valid`` at 0. A frame in progress ends without
+       ``vid_eof``. Registers and tables are kept.
+   * - ``rst_rx_n``
+     - 25.1 ns, 4 cycles of ``clk_rx``
+     - returns the deframer to idle and empties the FIFO. The core pads and
+       flushes the frame in progress, so the sink still sees all its lines.
+   * - ``presetn``
+     - 40 ns, 4 cycles of ``pclk``
+     - returns every register to its reset value and clears
+       ``CONTROL.ENABLE``, so the video path stops at the end of the frame.
+       Tables are kept, and ``pready`` is 0 during the reset.
+
+Overlapping resets each act as above. The *Daroca-ISP specification*
+describes the crossings that a reset clears, under Resets. On route 3 the
+removal check from ``rst_core_n`` to its synchronizer fails in shift by
+41.5 ps at SS.
+
+Test modes and scan chains
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core``, ``clk_rx`` and ``pclk``, asynchronous
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` at 10 ns on all three clock pins
+
+The constraints cover these two modes only. In shift every flip-flop takes
+its scan input, every clock gate is open and the reset synchronizers are
+bypassed. The 16 chains never mix clock domains, and each one is named by
+the clock pin that drives it in func. The flow stitches them by location
+after placement, so the lengths and output polarities below belong to
+route 3 and can change with the next run. The six flip-flops of the three
+reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
+7,365. An inverting chain presents the complement of the shifted data at its
+``scan_out``.
+
+.. list-table:: Scan chains, route 3
+   :header-rows: 1
+
+   * - Chain
+     - In, out
+     - Domain
+     - Length
+     - Output
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_rx``
+     - 437
+     - inverting
+   * - 1 to 3
+     - ``scan_in[1]`` to ``[3]``, ``scan_out[1]`` to ``[3]``
+     - ``clk_rx``
+     - 438 each
+     - true
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 231
+     - inverting
+   * - 5 to 12
+     - ``scan_in[5]`` to ``[12]``, ``scan_out[5]`` to ``[12]``
+     - ``clk_core``
+     - 489 each
+     - inverting
+   * - 13
+     - ``scan_in[13]``, ``scan_out[13]``
+     - ``clk_core``
+     - 488
+     - true
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk_core``
+     - 489
+     - inverting
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_core``
+     - 488
+     - true
+
+On route 3, hold in shift fails on 6 endpoints at SS and 37 at FF, the
+worst by 39.3 ps at SS from ``scan_in[9]`` to its first flip-flop. These are
+paths that only the one scan clock times, and the flow has not yet repaired
+them.
+
+Timing exceptions
+-----------------
+
+These are all the exceptions of both modes. Every other path is timed as a
+single-cycle path of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``scan_mode`` and ``scan_en`` held at 0 by case analysis
+     - Function mode holds the scan multiplexers and the reset bypass on
+       their functional inputs. The flow's constraints leave
+       ``scan_en`` free, so that hold repair also sees the scan links.
+   * - func
+     - maximum delay from ``rst_core_n`` of 1 ns, from ``rst_rx_n`` of
+       6.2745 ns and from ``presetn`` of 10 ns, without clock latency
+     - Each reset is asserted asynchronously and released through its
+       synchronizer, so it is bounded to one period of its own clock.
+   * - func
+     - no hold check from the three reset ports
+     - Asynchronous assertion has no hold requirement, and the release is
+       synchronized.
+   * - func
+     - maximum delay of 1 ns from ``scan_in`` and to ``scan_out``, without
+       clock latency
+     - The scan ports carry no data while ``scan_en`` is 0, so each is
+       bounded to one ``clk_core`` period like a static port.
+   * - func
+     - no hold check from ``scan_in`` or to ``scan_out``
+     - Function mode has no hold requirement on the static scan ports.
+   * - func
+     - maximum delay of 1 ns from ``clk_rx`` and ``pclk`` to ``clk_core``,
+       and from ``clk_core`` to ``clk_rx`` and ``pclk``, without clock
+       latency
+     - Every crossing goes through a two-flop synchronizer or carries data
+       held stable behind one, so it is bounded to one period of the faster
+       clock.
+   * - func
+     - maximum delay of 6.2745 ns between ``clk_rx`` and ``pclk`` in either
+       direction, without clock latency
+     - The same, with ``clk_rx`` the faster clock.
+   * - func
+     - no hold check between any two of the three clocks
+     - The three clocks are asynchronous.
+   * - shift
+     - ``scan_mode`` and ``scan_en`` held at 1 by case analysis
+     - Shift mode selects the scan input of every flip-flop, opens every
+       clock gate and passes the resets straight through.
+
+Placing two copies
+------------------
+
+You may place a copy in R0, MX, MY or R180. The rotated orientations are not
+allowed, because they would turn the preferred routing directions of the
+block and its M9 straps across yours. MX mirrors the pin plan north to south
+and puts ``clk_core`` at the north-west corner. MY mirrors it east to west
+(``clk_core`` at the south-east corner), and R180 does both (north-east). MY
+and R180 also move the supply straps. Measured from the west edge of the
+placed outline, they then lie at 50.97 um and every 50 um up to 300.97 um
+for ``VDD``, and at 25.97 um and every 50 um up to 325.97 um for ``VSS``. R0
+and MX keep the positions listed under Supply pins. The outline is a whole
+number of placement sites (6,308 sites of 0.054 um by 1,012 rows of 0.27
+um), so place each copy on your row grid.
+
+The LEF obstructs M1 to M7 over the whole outline, because the block routes
+its signals on M2 to M7 everywhere inside. You must not route signals across
+the block below M8. On M8 and M9 the block has supply straps and pins, so
+check in the LEF which tracks stay free before you route over it.
+
+Every edge carries signal pins, reached from outside the outline on M4 (west
+and east) or M5 (north and south). The outline already holds a margin of
+2.16 um without cells on every side. Leave enough room between two copies,
+and between a copy and any other block, for your router to reach the facing
+pins. The densest group is the APB interface on the north edge, 95 pins
+within 28 um. The two copies have no connection to each other, and the top
+drives the clock, reset and test pins of each.
+
+Estimated figures
+-----------------
+
+The 18 SRAM macros (``fakeram7_2048x39``, ``fakeram7_256x32`` and
+``fakeregfile_128x64``) are the kit's abstract models. Some figures rest on
+them and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+   * - Setup and hold at SS and FF of every path that starts or ends at a
+       macro, including the worst setup slack in func at SS (+25.5 ps, from
+       a defect-list bank)
+     - the macros' timing views, which are typical only. The constraints add
+       a 10% derate on the macro delays to cover this.
+   * - Insertion delay and skew at the SRAM clock pins
+     - the pin capacitance of the macros' abstract views
+   * - Power (63.2 of the 71.95 mW) and the static IR drop
+     - the macros' Liberty and the specification's power per macro (2.5 mW
+       for each 2048x39, 1.0 mW for each 256x32 and 1.5 mW for each 128x64)
+   * - DRC and LVS of the block
+     - the macro cells, which are empty in the block's GDS. The chip must
+       supply their layouts.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into build/views.
+The target is still being written, so check the exact file names there once
+it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block, with the three macro cells empty, and a note of the
+       macro layouts that the chip must supply
+   * - LEF
+     - the outline, the signal pins on M4 and M5, the supply pins on M9 and
+       the obstruction of M1 to M7 over the whole block
+   * - Liberty
+     - timing models for func at SS, TT and FF, each written from the
+       parasitics of that corner and without the input driving cell, so that
+       your own driver is not counted twice
+   * - Netlists
+     - the final Verilog netlist, with and without the physical-only cells
+   * - SPEF
+     - the block's parasitics at each corner
+   * - SDC
+     - stand-alone constraints for func and shift, with the port delays
+       resolved to numbers at each corner and every exception with its
+       reason
+
+The Liberty models time only the paths from and to the ports, so the slack
+of your top-level run leaves out the paths inside the block. Those are
+covered by the block's sign-off, which route 3 has not passed.
