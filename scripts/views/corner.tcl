@@ -1,0 +1,58 @@
+# Views: one corner of the routed block
+
+set views_start [clock seconds]
+proc views_elapsed {} {
+  return "[expr {[clock seconds] - $::views_start}] s"
+}
+
+# Kit library list of each corner
+set corner_libraries {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES}
+
+proc corner_library_files {corner} {
+  global corner_libraries
+  if {![dict exists $corner_libraries $corner]} {
+    utl::error FLW 1001 "views: unknown corner $corner"
+  }
+  return [concat $::env([dict get $corner_libraries $corner]) $::env(ADDITIONAL_LIBS)]
+}
+
+# Read the corner's Liberty. The clock gates' falling arc carries a condition
+# on ENA and SE, and with either held at 1 OpenSTA passes no rising edge, which
+# leaves every register behind a gate untimed in shift mode. A copy of each
+# library without that condition is read in its place.
+proc read_corner_liberty {corner} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  set folder $::env(VIEWS_WORK)/liberty
+  file mkdir $folder
+  set fixed 0
+  foreach library [corner_library_files $corner] {
+    if {[file extension $library] == ".lib"} {
+      set handle [open $library]
+      set text [read $handle]
+      close $handle
+      set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {$count} {
+        set copy $folder/[file tail $library]
+        set handle [open $copy.[pid] w]
+        puts -nonewline $handle $text
+        close $handle
+        file rename -force $copy.[pid] $copy
+        set library $copy
+        incr fixed $count
+      }
+    }
+    read_liberty $library
+  }
+  if {!$fixed} {
+    utl::error FLW 1002 "views: no clock gate condition found in the $corner libraries"
+  }
+  puts "views: $corner Liberty read, $fixed clock gate conditions dropped"
+}
+
+# Load the corner, the routed database and the corner's parasitics
+proc load_corner {corner} {
+  read_corner_liberty $corner
+  read_db $::env(VIEWS_ODB)
+  read_spef $::env(VIEWS_DIR)/daroca_isp_$corner.spef
+  puts "views: $::env(VIEWS_ODB) read with daroca_isp_$corner.spef"
+}
