@@ -642,17 +642,19 @@ Floorplan
 ---------
 
 The outline follows from the starting utilization of 54%, counting standard
-cells and macros over the core, at a width-to-height ratio of 1.25. The first
-synthesis gave 5,373 um2 of cells, 484 um2 more once the flip-flops become
-scan flip-flops, and 42,610 um2 of macros:
+cells and macros over the core, at a width-to-height ratio of 1.25. The
+synthesis of the frozen RTL gave 5,711.9 um2 of cells, 536.5 um2 more once
+the flip-flops become scan flip-flops, and 42,610.0 um2 of macros:
 
 .. math::
 
-   A_{core} = (5373 + 484 + 42610) / 0.54 = 89{,}754\ \mu m^2
+   A_{core} = (5711.9 + 536.5 + 42610.0) / 0.54 = 90{,}478\ \mu m^2
 
-so the core is 334.96 um by 267.84 um (992 rows of 0.27 um), and the die,
-with a 2.16 um margin on every side, is 339.28 um by 272.16 um. The outline is
-fixed from this synthesis at RTL freeze.
+Snapped to the 0.054 um site and the 0.27 um row, the core is 336.312 um by
+268.920 um (996 rows, 90,441 um2, 54.02%), and the die, with a 2.16 um margin
+on every side, is 340.632 um by 273.240 um (93,074 um2). The outline was
+fixed from this synthesis at RTL freeze, and ``make outline`` checks that the
+current netlist still gives it.
 
 The twelve 166.6 um tall ``fakeram7_2048x39`` macros stand in one row along
 the north edge of the core, flush with its north-east corner, in data-flow
@@ -662,7 +664,7 @@ its pins to the east beside ``MX`` with its pins to the west, with a 10 um pin
 channel inside each pair. After the flip the clock, address and write-enable
 pins lie at the south end of each channel, toward the logic, and the read data
 at the north end. The row is 12 x 20.33 + 6 x 10 = 303.96 um wide, which
-leaves a west column of 31.0 um, and the logic band below it is 101.2 um tall.
+leaves a west column of 32.35 um, and the logic band below it is 102.3 um tall.
 
 The west column holds the deframer and the FIFO beside the link pins, and the
 APB logic beside its pins at the north-west. The four defect-list banks and
@@ -698,13 +700,86 @@ Power grid
 ----------
 
 M1 and M2 carry the rails. Straps on M5 (0.12 um every 5.4 um) and M6
-(0.288 um every 5.4 um) cover the core and reach the macros' M4 supply pins.
-M7 carries a light set (0.544 um every 43.2 um) under the M8 straps, and M8
-(1.6 um every 21.6 um) and M9 (1.6 um every 50 um) form the top mesh, with the
-block's supply pins on M9. Each rail is fed at points 50 um apart on its M9
-straps, which stand for the chip's bumps. The static drop is judged at the slow
-corner with 2.5 mW for each 2048x39 macro, 1.0 mW for each 256x32 and 1.5 mW
-for each 128x64, and must stay within 3% on each rail.
+(0.288 um every 5.4 um) cover the core, and M5 straps at the same pitch cross
+every macro to reach its M4 supply pins. M7 has a VDD and a VSS strap of
+0.544 um in every 5.4 um, M8 has straps of 1.6 um every 10.8 um, and M9
+(1.6 um every 50 um) carries the block's supply pins. Each rail is fed at
+points 50 um apart on its M9 straps, which stand for the chip's bumps. The
+static drop is judged at the slow corner with 2.5 mW for each 2048x39 macro,
+1.0 mW for each 256x32 and 1.5 mW for each 128x64, and must stay within 3% on
+each rail.
+
+The block draws about 72 mW, 63 mW of it in the macros, so each rail carries
+114 mA, and 3% of 0.63 V leaves 18.9 mV. M8 and M9 have 0.4 ohm a square, so a
+1.6 um strap loses 0.25 ohm per um. A VDD feed point serves about 3.8 mA, and
+the points on each strap leave 34 um at its north and south ends that are fed
+from one side only. The grid is sized from the drop split by level. Each
+terminal's drop is followed along the path of steepest rise to its feed point,
+at the worst terminal and averaged over all of them.
+
+.. list-table:: VDD drop by level (mV)
+   :header-rows: 1
+
+   * - Level
+     - Worst, light M7 and M8
+     - Average, light M7 and M8
+     - Worst
+     - Average
+   * - M9 and V8
+     - 33.7
+     - 11.2
+     - 9.4
+     - 3.7
+   * - M8 and V7
+     - 3.5
+     - 4.5
+     - 0.2
+     - 0.8
+   * - M7 and V6
+     - 1.8
+     - 1.2
+     - 0.2
+     - 0.5
+   * - M6 and V5
+     - 8.2
+     - 0.6
+     - 1.8
+     - 0.7
+   * - M5, the stacks to the rails and the macro pins
+     - 4.0
+     - 2.4
+     - 3.5
+     - 0.6
+   * - rails
+     - 0.0
+     - 1.6
+     - 0.0
+     - 0.4
+   * - total
+     - 51.3
+     - 21.6
+     - 15.1
+     - 6.7
+
+The light grid had M7 every 43.2 um and M8 every 21.6 um. Its worst terminal
+is a FIFO macro near the south edge, whose current came down 25 um of M9 from
+the last feed point and then ran up to 21 um sideways on M6. On average, M9
+alone took half the drop, because each feed point handed its current to M8
+only at crossings 21.6 um apart.
+
+M7 every 5.4 um gives about three times the vertical conductance of M9 and
+ends the sideways run on M6. M8 every 10.8 um puts an M8 crossing within
+5.4 um of every feed point. Every via level carries the rail's 114 mA, and up
+to 212 mA between M7 and M8, where some current passes back and forth. No via
+array carries more than 1.2 mA and no M9 segment more than 8 mA. The macros
+draw 88% of the current, so the rails and their via stacks carry only about
+17 mA and lose under 1 mV. What remains at the worst terminal is mostly M9 at
+the south end and about 3 mV in the macro's M4 pins, which the M5 straps over
+the macro reach every 5.4 um.
+
+The M7 straps take 19% of the M7 routing resources, and signals used 0.06% of
+M7 before, so global routing stays free of overflow. M8 and M9 carry no
+signals. The M9 straps keep their places, and with them the feed points.
 
 Clock tree
 ----------
@@ -713,6 +788,19 @@ The ``clk_core`` insertion delay must be at most 350 ps from the corner pin to
 every flip-flop and SRAM clock pin, with at most 80 ps of skew, at the slow
 corner. The farthest sinks lie about 450 um from the pin, at the east end of
 the band and at the macros' clock pins.
+
+Both figures are measured on the routed and extracted layout in mode
+``func`` at SS, at every flip-flop clock pin and every SRAM clock pin of
+``clk_core``, as the latest rising arrival from the ``clk_core`` pin with the
+constraints' late derate of 5%. The insertion delay is the largest of these
+arrivals and the skew is their spread. ``make clock-report`` reports them by
+region at SS and FF. The late arrival is the one that the chip's tree must
+balance against and the one that sets setup into the block, and taking the
+spread of the same arrivals keeps the skew on that scale. The sign-off
+command's own skew figure is different: it is the spread of the midpoints of
+early and late arrival over every clock of a mode, so in ``shift``, where
+``scan_clk`` drives all three trees, it spans the ``pclk``, ``clk_rx`` and
+``clk_core`` registers together.
 
 The trunk runs east along the band on M6, at single width with double
 spacing because M6 allows no double width, with a ``BUFx12f`` about every
