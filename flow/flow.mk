@@ -21,6 +21,18 @@ ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(EARLY_DONT_USE)'
 ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# Hold in each mode, one session a mode. The clock tree step repairs func;
+# shift follows on the placed tree with the flow's margin, and after routing
+# both get an ECO on the extracted layout with a small margin. Neither
+# repair puts a buffer on a net that func needs within the given setup slack.
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
+HOLD_MARGIN_CTS = 20
+HOLD_MARGIN_ECO = 5
+MODE_CRITICAL_SLACK = 150
+MODE_CRITICAL_SLACK_ECO = 60
+MODE_HOLD = mkdir -p $(FLOW_WORK)/mode_hold && $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_hold.tcl \
+	MODE_WORK=$(abspath $(FLOW_WORK))/mode_hold MODE_ROUTED=0
+
 .PHONY: synth floorplan outline place cts route finish flow-clean ci-flow check-place check-floorplan check-floorplan-bad
 
 # A stage is kept while the content of its inputs is unchanged, and redone
@@ -46,11 +58,44 @@ place: floorplan
 cts: place
 	@echo "flow: clock tree"
 	$(ORFS_LATE) cts
+	@if [ ! $(FLOW_RESULTS)/4_2_shift_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
+			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt \
+			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_FREE_PORTS=scan_en \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
+			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) \
+			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_func_report MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_report.odb \
+			MODE_REPAIR=0 > /dev/null || exit 1; \
+		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_LOGS)/4_3_func_report.log; \
+		cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
+		touch $(FLOW_RESULTS)/4_cts.sdc; \
+	fi
 	$(STAMPS) save --work $(FLOW_WORK)
 
+# Routing, then a hold ECO in each mode on the extracted layout, shift first
 route: cts
 	@echo "flow: routing"
 	$(ORFS_LATE) route
+	@if [ ! $(FLOW_RESULTS)/5_4_eco_func.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
+			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt \
+			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK_ECO) > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_FREE_PORTS=scan_en MODE_ROUTED=1 \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb \
+			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \
+			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_func MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_func.odb \
+			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) > /dev/null || exit 1; \
+		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/5_4_eco_shift.log $(FLOW_LOGS)/5_4_eco_func.log; \
+		cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb; \
+		touch $(FLOW_RESULTS)/5_route.sdc; \
+	fi
 	$(STAMPS) save --work $(FLOW_WORK)
 
 finish: route
@@ -70,7 +115,7 @@ outline: synth
 	@echo "flow: the netlist gives the fixed outline"
 
 flow-clean:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/outline.mk $(FLOW_WORK)/stamps
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/outline.mk $(FLOW_WORK)/stamps $(FLOW_WORK)/mode_hold
 
 # Check the placed design
 check-place: place

@@ -1,0 +1,230 @@
+# Hold repair in one mode
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(MODE_NAME)
+set input $::env(MODE_INPUT)
+set output $::env(MODE_OUTPUT)
+set routed $::env(MODE_ROUTED)
+puts "mode hold: $mode constraints on $input"
+read_db $input
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires on the tree's layers, as the clock tree step does
+set_wire_rc -clock -layers {M5 M6}
+
+# Find the parasitics, estimated after the tree and extracted after routing
+proc load_parasitics {} {
+  if {$::routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(MODE_WORK)/mode_hold_$::mode.spef
+    write_spef $spef
+    foreach corner [get_scenes *] {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Read this mode's constraints alone
+# OpenROAD aborts in parasitic estimation with a second mode loaded, so every
+# mode gets a session of its own.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+
+# Free the scan enable from its case analysis, and time no path from it
+# The kit's ICG passes no rising edge in OpenSTA with SE held at 1, which
+# would leave every gated register of shift without a clock here.
+if {[info exists ::env(MODE_FREE_PORTS)]} {
+  foreach port $::env(MODE_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
+  }
+}
+set_propagated_clock [all_clocks]
+load_parasitics
+
+# Count the hold buffers by the pin that they end on
+proc hold_buffers {} {
+  set counts [dict create all 0 "scan input" 0 "data input" 0 reset 0 "memory input" 0 "output port" 0 "logic input" 0]
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    dict incr counts all
+    set seen {}
+    set queue [list $inst]
+    set kinds {}
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      foreach term [$current getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$term getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set sink [$load getInst]
+          set pin [[$load getMTerm] getName]
+          if {[string match hold* [$sink getName]]} {
+            if {[$sink getName] ni $seen} {
+              lappend seen [$sink getName]
+              lappend queue $sink
+            }
+          } elseif {[$sink isBlock]} {
+            lappend kinds "memory input"
+          } elseif {$pin eq "SI"} {
+            lappend kinds "scan input"
+          } elseif {$pin in {RESETN SETN}} {
+            lappend kinds reset
+          } elseif {$pin eq "D"} {
+            lappend kinds "data input"
+          } else {
+            lappend kinds "logic input"
+          }
+        }
+        if {[llength [[$term getNet] getBTerms]]} {
+          lappend kinds "output port"
+        }
+      }
+    }
+    foreach kind [lsort -unique $kinds] {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
+
+proc report_hold_buffers {label counts} {
+  puts -nonewline "mode hold: $::mode $label, hold buffers"
+  dict for {kind count} $counts {
+    puts -nonewline " | $kind $count"
+  }
+  puts ""
+}
+
+proc report_mode {label} {
+  puts "mode hold: $::mode $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay min -group_path_count 10 -format end
+  report_checks -path_delay max -group_path_count 5 -format end
+  foreach corner [get_scenes *] {
+    puts "mode hold: $::mode $label at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format slack_only
+  }
+}
+
+# List the nets whose setup slack is below a bound, by their drivers
+proc critical_nets {bound} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        break
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$pin eq "" && [$bterm getIoType] eq "INPUT"} {
+        set pin [sta::find_pin [$bterm getName]]
+      }
+    }
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $bound} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Report the mode before the repair
+set before [hold_buffers]
+report_hold_buffers "before repair" $before
+report_mode "before repair"
+set violated [expr {[sta::worst_slack_cmd min] < 0}]
+
+# Keep the hold buffers of this mode off the nets that another mode needs fast
+# A hold repair in one mode can't see the other mode's setup, and one hold
+# buffer costs up to 120 ps at SS.
+set protected {}
+if {[info exists ::env(MODE_PROTECT)] && [file exists $::env(MODE_PROTECT)]} {
+  set protected [split [string trim [read [open $::env(MODE_PROTECT)]]] "\n"]
+  foreach name $protected {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  puts "mode hold: $mode repair keeps off [llength $protected] nets"
+}
+
+# Repair hold, recovery and removal with the stage's margin
+set repaired 0
+if {$::env(MODE_REPAIR) && ($violated || !$routed)} {
+  if {$routed} {
+    remove_fillers
+  }
+  repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -setup_margin 0 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  set after [hold_buffers]
+  report_hold_buffers "after repair" $after
+  set repaired 1
+
+  # Route the block again from its global route
+  # An incremental detailed route of a database read from disk lost the
+  # connections of untouched nets and crashed, so every signal wire goes.
+  if {$routed} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+      source $::env(FASTROUTE_TCL)
+    }
+    global_route -congestion_report_file $::env(MODE_WORK)/mode_hold_$mode.congestion.rpt
+    detailed_route -output_drc $::env(MODE_WORK)/mode_hold_$mode.drc -droute_end_iter 64 -verbose 1
+  }
+}
+foreach name $protected {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+# Report the mode after the repair
+if {$repaired} {
+  load_parasitics
+  report_mode "after repair"
+} else {
+  puts "mode hold: $mode needs no repair here"
+}
+
+# Fill the rows again after routing
+if {$routed} {
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+
+# List the nets that the other mode's repair must keep off
+if {[info exists ::env(MODE_CRITICAL)]} {
+  set critical [critical_nets $::env(MODE_CRITICAL_SLACK)]
+  set handle [open $::env(MODE_CRITICAL) w]
+  puts $handle [join $critical "\n"]
+  close $handle
+  puts "mode hold: $mode has [llength $critical] nets below $::env(MODE_CRITICAL_SLACK) ps of setup slack"
+}
+write_db $output
