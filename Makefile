@@ -89,8 +89,10 @@ signoff-checks:
 	@status=0; \
 	echo "make: sign-off run, every group"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-sim scan-sim-bad clock-report figures figures-bad views views-check views-check-bad; do \
-		$(MAKE) -f flow/flow.mk -f flow/views.mk $$target SCAN_SIM_ODB=$(FLOW_RESULTS)/6_final.odb || { echo "make: $$target failed"; status=1; }; \
+	for target in scan-sim scan-sim-bad scan-enable-check scan-enable-check-bad clock-report figures figures-bad \
+		views views-check views-check-bad; do \
+		$(MAKE) -f flow/flow.mk -f flow/views.mk $$target SCAN_SIM_ODB=$(FLOW_RESULTS)/6_final.odb \
+			CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) || { echo "make: $$target failed"; status=1; }; \
 	done; \
 	for target in xcheck xcheck-bad; do \
 		$(MAKE) $$target || { echo "make: $$target failed"; status=1; }; \

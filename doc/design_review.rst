@@ -6,7 +6,8 @@ it and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
-All are settled in the specification in the same way.
+All are settled in the specification in the same way. Closing the layout of
+route 3 found five more (C1 to C5), which changed the flow or its checks.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -169,3 +170,42 @@ check does not exist yet, the row says so.
      - medium
      - Mirroring in whole 2 x 2 tiles, every outside coordinate moved by 4.
      - model self-test, bench ``borders``
+   * - C1
+     - Shift mode times paths that only ``scan_clk`` reaches: scan and reset
+       inputs against the mean arrival of all three trees, and paths across
+       the ``func`` domains. Route 3 read -41.5 ps of removal at
+       ``rst_core_n`` and -39.3 ps of hold at ``scan_in[9]`` at SS.
+     - high
+     - Hold, recovery and removal are repaired in ``shift`` after the clock
+       tree and again by an ECO after routing, each mode in a session of its
+       own, with no buffer on a net within the bound of ``func`` setup slack.
+     - sign-off ``slack`` in both modes on route 4; runs/shift-hold.rst
+   * - C2
+     - With ``scan_en`` held at 1, the kit's ICG passes no clock edge in
+       OpenSTA, so a project session in ``shift`` sees no clock at about
+       5,100 gated registers and repairs nothing there.
+     - high
+     - The project's own shift sessions (hold repair, clock report) free
+       ``scan_en`` and time no path from it.
+     - ``make clock-report`` counts every sink of ``scan_clk`` in shift
+   * - C3
+     - M9 fed every 50 um with M7 every 43.2 um and M8 every 21.6 um left
+       8.11% of static drop at the FIFO macros, and 3.2% on average.
+     - high
+     - M7 every 5.4 um and M8 every 10.8 um, derived from the drop split by
+       level in the specification's power grid section.
+     - sign-off ``ir`` on route 4; runs/ir-grid.rst
+   * - C4
+     - The budget of 80 ps of ``clk_core`` skew met two figures on route 3,
+       75.0 ps from the project's report and 91.0 ps from the sign-off
+       command. The second is ``scan_clk`` in shift across all three trees.
+     - medium
+     - The specification states the measure: latest derated arrival at every
+       flip-flop and SRAM clock pin of ``clk_core`` in ``func`` at SS.
+     - ``make clock-report`` on route 4
+   * - C5
+     - The fixed outline came from the freeze synthesis, but the
+       specification still derived it from the first synthesis.
+     - low
+     - The floorplan section derives the outline from the freeze synthesis.
+     - CI ``make outline``

@@ -158,6 +158,28 @@ scan-sim-bad:
 		{ echo "flow: the scan shift simulation failed for another reason"; exit 1; }
 	@echo "flow: the scan shift simulation failed on the broken chain, as it must"
 
+# Every scan enable pin reaches the port through buffers only, so the chain
+# links are inert in func with scan_en at 0
+SCAN_ENABLE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: scan-enable-check scan-enable-check-bad
+
+scan-enable-check:
+	@echo "flow: scan enable reach in $(SCAN_ENABLE_ODB)"
+	@$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_check.tcl RUN_LOG_NAME_STEM=scan_enable \
+		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) > /dev/null 2>&1; \
+	grep "^scan enable" $(FLOW_LOGS)/scan_enable.log; grep -q "^scan enable: PASS" $(FLOW_LOGS)/scan_enable.log
+
+scan-enable-check-bad:
+	@echo "flow: scan enable reach with an inverter ahead of one SE pin, which must fail"
+	@$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_check.tcl RUN_LOG_NAME_STEM=scan_enable_bad \
+		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_BREAK=1 \
+		> /dev/null 2>&1 && { echo "flow: the scan enable check passed a bad input"; exit 1; }; \
+	grep "^scan enable" $(FLOW_LOGS)/scan_enable_bad.log; \
+	grep -q "^scan enable: FAIL .*through buffers only (via scan_enable_break" $(FLOW_LOGS)/scan_enable_bad.log || \
+		{ echo "flow: the scan enable check failed for another reason"; exit 1; }; \
+	echo "flow: the scan enable check failed on the bad input, as it must"
+
 # Clock insertion and skew of every region in both modes at both corners,
 # from the routed database, with the clk_core budgets checked in func
 CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
