@@ -158,6 +158,14 @@ scan-sim-bad:
 		{ echo "flow: the scan shift simulation failed for another reason"; exit 1; }
 	@echo "flow: the scan shift simulation failed on the broken chain, as it must"
 
+# Pictures of the final layout for the README: cells coloured by unit, and the
+# flow's own routing picture
+.PHONY: pictures
+
+pictures:
+	python3 flow/place_image.py --def $(FLOW_RESULTS)/6_final.def --output runs/placement.png
+	cp $(FLOW_REPORTS)/final_routing.webp.png runs/layout.png
+
 # Every scan enable pin reaches the port through buffers only, so the chain
 # links are inert in func with scan_en at 0
 SCAN_ENABLE_ODB ?= $(FLOW_RESULTS)/6_final.odb

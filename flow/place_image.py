@@ -22,6 +22,7 @@ UNITS = [
 OTHER_COLOUR = "#bcbd22"
 MACRO_COLOUR = "#7f7f7f"
 PIN_COLOUR = "#000000"
+PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
 
 def main():
@@ -48,8 +49,29 @@ def main():
     for index, (unit, _) in enumerate(UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]):
         layers[unit] = layout.layer(index + 1, 0)
     top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
+    # Give a cell without a unit name the unit that most of its neighbours on its nets have
+    units = {}
+    for match in re.finditer(r"- (\S+) (\S+)", components):
+        units[match.group(1)] = next((unit for unit, _ in UNITS if match.group(1).startswith(unit + ".")), None)
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    neighbours = {}
+    for statement in (nets.group(1).split(";") if nets else []):
+        members = re.findall(r"\( (\S+) \S+ \)", statement.split("+")[0])
+        if len(members) > 64:
+            continue
+        for member in members:
+            neighbours.setdefault(member, []).extend(members)
+    for _ in range(3):
+        for name, unit in list(units.items()):
+            if unit is None:
+                votes = [units.get(other) for other in neighbours.get(name, []) if units.get(other)]
+                if votes:
+                    units[name] = max(set(votes), key=votes.count)
+
     for match in re.finditer(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components):
         name, master, x, y, orientation = match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
+        if PHYSICAL_ONLY.match(master):
+            continue
         width, height = sizes.get(master, (0, 0))
         if orientation in ("W", "E", "FW", "FE"):
             width, height = height, width
@@ -57,7 +79,7 @@ def main():
         if height > 0.27:
             layer = layers["macros"]
         else:
-            layer = next((layers[unit] for unit, _ in UNITS if name.startswith(unit + ".")), layers["other"])
+            layer = layers[units[name]] if units.get(name) else layers["other"]
         top.shapes(layer).insert(shape)
     for statement in pins.split(";"):
         match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
