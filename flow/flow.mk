@@ -23,13 +23,13 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Hold in each mode, one session a mode. The clock tree step repairs func;
 # shift follows on the placed tree with the flow's margin, and after routing
-# both get an ECO on the extracted layout with a small margin. Neither
-# repair puts a buffer on a net that func needs within the given setup slack.
+# both get an ECO on the extracted layout with a small margin. A delay cell
+# costs up to 120 ps at SS, so no shift repair puts one on a net with less
+# than 150 ps of func setup slack.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
 HOLD_MARGIN_CTS = 20
 HOLD_MARGIN_ECO = 5
 MODE_CRITICAL_SLACK = 150
-MODE_CRITICAL_SLACK_ECO = 60
 MODE_HOLD = mkdir -p $(FLOW_WORK)/mode_hold && $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_hold.tcl \
 	MODE_WORK=$(abspath $(FLOW_WORK))/mode_hold MODE_ROUTED=0
 
@@ -84,7 +84,7 @@ route: cts
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt \
-			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK_ECO) > /dev/null && \
+			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_FREE_PORTS=scan_en MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb \
 			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \

@@ -31,7 +31,7 @@ OpenROAD session of its own. The clock tree stage now ends with three such
 sessions on the placed tree: ``func`` lists the nets with less than 150 ps of
 setup slack, ``shift`` repairs with a 20 ps margin and puts no buffer on
 those nets, and ``func`` reports again. After routing the same sequence runs
-on the extracted layout as an ECO with a 5 ps margin and a 60 ps bound, and
+on the extracted layout as an ECO with a 5 ps margin and the same bound, and
 routes the block again only where a repair was made. Four things had to be
 found on the way, each on route 3's clock tree database (``4_cts.odb``):
 
@@ -110,3 +110,12 @@ global route, lost the connections of untouched nets (``checkConnectivity
 break``, about 5,760 guides with unvisited pins) and the detailed router then
 crashed, so the ECO now removes every signal wire and routes the block again
 from a new global route.
+
+That ECO, run on route 3's routed database with a bound of 60 ps, found 137
+shift endpoints under the 5 ps margin, added 129 hold buffers and routed the
+block again to no router marker in seven passes. Shift hold rose from -47.5 ps
+to +1.2 ps, but ``func`` setup fell from +25.5 ps to -52.7 ps at
+``vid_sol``: the four ``vid`` port registers had +79 ps of ``func`` setup,
+above the bound, and +2 to +5 ps of shift hold, under the margin, and a delay
+cell that gains a few picoseconds at FF costs about 80 ps at SS. The ECO now
+uses the 150 ps bound of the clock tree stage.
