@@ -4,7 +4,7 @@ Daroca-ISP integration guide
 Daroca-ISP is a hard block of 340.632 um by 273.240 um in ASAP7 that takes
 one ARINC 818 camera link and sends corrected RGB video east at a 1.0 GHz
 core clock. The enhanced-vision processor places two copies, one per camera
-link. You place a copy as a macro with M1 to M7 closed over its whole area,
+link. You place a copy as a macro with M1 to M8 closed over its whole area,
 feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
@@ -101,9 +101,10 @@ Supply pins
      - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
 
 Each strap is a pin 1.6 um wide that runs north from 2.15 um to 271.09 um,
-the height of the core. Inside the block, M8 straps (1.6 um every 21.6 um)
-and a light M7 set carry the supply down to the M5 and M6 straps and the M1
-and M2 rails, as the *Daroca-ISP specification* describes under Power grid.
+the height of the core. Inside the block, M8 straps (1.6 um every 10.8 um)
+and M7 straps (0.544 um every 5.4 um) carry the supply down to the M5 and M6
+straps and the M1 and M2 rails, as the *Daroca-ISP specification* describes
+under Power grid.
 
 Your grid connects to these pins, either by M9 straps laid in line with them
 or by vias from the layer above M9. Feed every strap along its whole length.
@@ -243,11 +244,12 @@ SRAM clock pins set the early end of the clock report (a demosaic line
 buffer at 262.0 ps, with the earliest flip-flop at 268.6 ps), and the late
 derate adds about 5% to every arrival. With the derate and the SRAM pins
 left out, the clock report comes within 2 to 8 ps of the command's figure at
-each flip-flop. The command's skew figure of 91.0 ps is ``scan_clk`` in
-shift at SS across all three clock pins, from ``u_apb_regs.irq`` at 223.8 ps
-to ``u_column_gain.sol_stages[5]`` at 314.7 ps. The specification's budget
-(350 ps insertion and 80 ps skew at SS) is met by the clock report, and which
-of the two definitions the budget means is not settled.
+each flip-flop. The command's own skew figure on route 3, 91.0 ps, is
+``scan_clk`` in shift at SS across all three clock pins, from
+``u_apb_regs.irq`` at 223.8 ps to ``u_column_gain.sol_stages[5]`` at
+314.7 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
+is measured as the clock report does, over the flip-flop and SRAM clock pins
+of ``clk_core`` in func, as its Clock tree section states.
 
 What you balance
 ~~~~~~~~~~~~~~~~
@@ -491,10 +493,11 @@ and MX keep the positions listed under Supply pins. The outline is a whole
 number of placement sites (6,308 sites of 0.054 um by 1,012 rows of 0.27
 um), so place each copy on your row grid.
 
-The LEF obstructs M1 to M7 over the whole outline, because the block routes
-its signals on M2 to M7 everywhere inside. You must not route signals across
-the block below M8. On M8 and M9 the block has supply straps and pins, so
-check in the LEF which tracks stay free before you route over it.
+The LEF obstructs M1 to M8 over the whole outline, because the block routes
+its signals on M2 to M7 everywhere inside and its M8 carries supply straps
+every 10.8 um. You must not route signals across the block below M9. On M9
+the block's supply pins take 1.6 um of every 25 um, and the tracks between
+them are free.
 
 Every edge carries signal pins, reached from outside the outline on M4 (west
 and east) or M5 (north and south). The outline already holds a margin of
@@ -533,34 +536,46 @@ them and are therefore estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into build/views.
-The target is still being written, so check the exact file names there once
-it runs.
+``make views`` builds the views from the final database into build/views,
+and ``make views-check`` reads them back. None of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - the routed block, with the three macro cells empty, and a note of the
-       macro layouts that the chip must supply
+     - ``daroca_isp.gds``, ``daroca_isp_gds.txt``
+     - the routed block with the three macro cells empty, and a note of the
+       macro layouts that the chip must supply (12 ``fakeram7_2048x39``,
+       4 ``fakeram7_256x32``, 2 ``fakeregfile_128x64``)
    * - LEF
-     - the outline, the signal pins on M4 and M5, the supply pins on M9 and
-       the obstruction of M1 to M7 over the whole block
+     - ``daroca_isp.lef``
+     - the outline, 356 signal pins on M4 and M5, the supply pins on M9 and
+       obstructions of M1 to M8 over the whole block
    * - Liberty
-     - timing models for func at SS, TT and FF, each written from the
-       parasitics of that corner and without the input driving cell, so that
-       your own driver is not counted twice
+     - ``daroca_isp_func_SS.lib``, ``_TT``, ``_FF``, and the same for
+       ``shift``
+     - timing models, each written in a session with that corner alone and
+       without the input driving cell, so that your own driver is not
+       counted twice
    * - Netlists
-     - the final Verilog netlist, with and without the physical-only cells
+     - ``daroca_isp.v``, ``daroca_isp_pg.v``
+     - the final Verilog netlist without and with the physical-only cells
+       and supplies
    * - SPEF
-     - the block's parasitics at each corner
+     - ``daroca_isp_SS.spef``, ``_TT``, ``_FF``
+     - the sign-off command's extraction of the final layout (one set of RC
+       rules, so the three files agree)
    * - SDC
-     - stand-alone constraints for func and shift, with the port delays
-       resolved to numbers at each corner and every exception with its
-       reason
+     - ``daroca_isp_func_SS.sdc`` and the rest, for each mode and corner
+     - stand-alone constraints, with the mean arrivals resolved to numbers
+       at that corner and every exception with its reason
 
-The Liberty models time only the paths from and to the ports, so the slack
-of your top-level run leaves out the paths inside the block. Those are
-covered by the block's sign-off, which route 3 has not passed.
+Use the ``shift`` models if you time shift at the top, since the chains may
+run from one copy to the other and the func models have no hold checks on
+``scan_in``. The Liberty models time only the paths from and to the ports,
+so your top-level run leaves out the paths inside the block. Those are
+covered by the block's sign-off.
