@@ -63,7 +63,7 @@ cts: place
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_FREE_PORTS=scan_en \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
 			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt > /dev/null && \
@@ -85,7 +85,7 @@ route: cts
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_FREE_PORTS=scan_en MODE_ROUTED=1 \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb \
 			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt > /dev/null && \

@@ -2,7 +2,19 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] gate_liberty.tcl]
+
+# Read both corners, the clock gates passing the clock in shift as at sign-off
+define_corners {*}$::env(CORNERS)
+set fixed 0
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    incr fixed [read_gate_liberty $library $::env(MODE_WORK)/liberty -corner $corner]
+  }
+}
+if {!$fixed} {
+  utl::error FLW 981 "mode hold: no clock gate condition found in the libraries"
+}
 set mode $::env(MODE_NAME)
 set input $::env(MODE_INPUT)
 set output $::env(MODE_OUTPUT)
@@ -11,6 +23,9 @@ puts "mode hold: $mode constraints on $input"
 read_db $input
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Repair with the flow's cells only, which leaves out the slow delay cells
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate clock wires on the tree's layers, as the clock tree step does
 set_wire_rc -clock -layers {M5 M6}
@@ -36,15 +51,6 @@ proc load_parasitics {} {
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
-# Free the scan enable from its case analysis, and time no path from it
-# The kit's ICG passes no rising edge in OpenSTA with SE held at 1, which
-# would leave every gated register of shift without a clock here.
-if {[info exists ::env(MODE_FREE_PORTS)]} {
-  foreach port $::env(MODE_FREE_PORTS) {
-    unset_case_analysis [get_ports $port]
-    set_false_path -from [get_ports $port]
-  }
-}
 set_propagated_clock [all_clocks]
 load_parasitics
 

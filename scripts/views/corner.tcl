@@ -16,32 +16,14 @@ proc corner_library_files {corner} {
   return [concat $::env([dict get $corner_libraries $corner]) $::env(ADDITIONAL_LIBS)]
 }
 
-# Read the corner's Liberty. The clock gates' falling arc carries a condition
-# on ENA and SE, and with either held at 1 OpenSTA passes no rising edge, which
-# leaves every register behind a gate untimed in shift mode. A copy of each
-# library without that condition is read in its place.
+# Read the corner's Liberty, with the clock gates passing the clock in shift
+source [file join [file dirname [file normalize [info script]]] .. .. flow gate_liberty.tcl]
+
 proc read_corner_liberty {corner} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  set folder $::env(VIEWS_WORK)/liberty
-  file mkdir $folder
   set fixed 0
   foreach library [corner_library_files $corner] {
-    if {[file extension $library] == ".lib"} {
-      set handle [open $library]
-      set text [read $handle]
-      close $handle
-      set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-      if {$count} {
-        set copy $folder/[file tail $library]
-        set handle [open $copy.[pid] w]
-        puts -nonewline $handle $text
-        close $handle
-        file rename -force $copy.[pid] $copy
-        set library $copy
-        incr fixed $count
-      }
-    }
-    read_liberty $library
+    incr fixed [read_gate_liberty $library $::env(VIEWS_WORK)/liberty]
   }
   if {!$fixed} {
     utl::error FLW 1002 "views: no clock gate condition found in the $corner libraries"
