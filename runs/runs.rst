@@ -102,7 +102,7 @@ the run of record, written by the sign-off command's ``--record``.
      - :doc:`full-pass`
    * - route-3
      - ``074af32``, flow of ``c1715bf``
-     - GDS and the whole sign-off run of record (runs/signoff.csv)
+     - GDS and the whole sign-off run
      - +25.5 ps
      - 0
      - +12.3 ps in ``func`` (FF), -41.5 ps removal in ``shift``
@@ -110,3 +110,36 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers, 0 in the GDS deck
      - 46,952 placed, 54.6%
      - :doc:`full-pass`
+   * - grid-trial
+     - route 3's final database with the grid of ``b3397a8``
+     - the sign-off ``ir`` group only
+     - not run
+     - not run
+     - not run
+     - 0 at global route on route 3's tree
+     - not run
+     - route 3's
+     - :doc:`ir-grid`
+   * - eco-trial
+     - route 3's routed database, shift hold ECO with a 60 ps bound
+     - full reroute, OpenROAD extraction
+     - -52.7 ps
+     - not read
+     - +4.9 ps in ``func``, +1.2 ps in ``shift``
+     - 0
+     - 0 router markers
+     - 5,283 hold buffers
+     - :doc:`shift-hold`
+   * - route-4
+     - ``074af32``, flow of ``b0ac37e``, one ``make signoff`` from a clean
+       checkout
+     - GDS, the whole sign-off run of record (runs/signoff.csv) and the own
+       checks
+     - +16.3 ps
+     - 0
+     - +5.1 ps in ``func`` (FF), +1.1 ps in ``shift`` (FF)
+     - 0
+     - 26,757 sign-off routing and 36,121 deck violations after the ECO's
+       reroute
+     - 47,180 placed, 54.6%
+     - :doc:`route-4`

@@ -14,46 +14,58 @@ processor places two copies.
 
 ![Routed block](runs/layout.png)
 
-The picture shows the routed block of route 3: the twelve line-buffer and
-gain-table macros in a row along the north edge as facing pairs, the logic
-band below them with the defect-list banks and the FIFO macros, the link, FIFO
-and APB logic in the west column, and the M7 to M9 supply mesh over all.
+![Placement by unit](runs/placement.png)
+
+The pictures show the routed block of route 4 and its cells coloured by unit:
+the twelve line-buffer and gain-table macros in a row along the north edge as
+facing pairs, the deframer (blue), FIFO (cyan), APB registers (purple),
+unpacker (brown) and column gain (pink) in the west column, the defect stage
+(red) below the gain tables, and the demosaic (green) and output (orange) at
+the east end of the band, beside the video pins.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs to GDS, and the
-sign-off command has run every group in both modes on the routed layout of
-route 3. Setup and hold are met in `func` at every corner, and DRC, LVS,
-the equivalence with the synthesized netlist and the project's clock budgets
-pass. The static IR drop, hold and removal in `shift`, and the equivalence
-with the RTL fail, and are listed in signoff/pending with their figures.
+The design is **not signed off**. Route 4 is the run of record: one
+`make signoff` from a clean checkout of commit `b0ac37e`. The sign-off
+command passed 23 groups, among them setup and hold in both modes at every
+corner, the static IR drop on both rails, the clock tree budgets, equivalence
+with the synthesized netlist, the bench on the RTL and the final netlist,
+coverage and mutants. It failed `routing`, `drc`, `lvs`, `clocks` and
+`electrical`, all from the hold ECO after routing, which rerouted the block
+for a shift hold miss that sign-off does not see (runs/route-4.rst). The
+`rtl` check stays open as a fault of the check (signoff/pending). Commit
+`497ab31` removes the cause of the ECO, and route 5, from a clean checkout of
+that commit, is the next run.
 
 The RTL is **frozen** at commit `074af32`. A later RTL change needs a reason
 from a report, a review or a failing test. The outline is fixed in
 flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 268.920 um, from the starting utilization of 54% at 1.25:1.
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured on route 4 | Source |
 |---|---|---|
-| `clk_core` setup slack in `func`, every corner | +25.5 ps at SS, +207.6 ps at TT, +258.2 ps at FF | sign-off run of route 3 |
-| Hold slack in `func`, every corner | +31.2 ps at SS, +22.6 ps at TT, +12.3 ps at FF | sign-off run of route 3 |
-| Hold and removal in `shift` | **fail**: removal -41.5 ps at SS (`rst_core_n` to the core reset synchronizer), hold -39.3 ps at SS (`scan_in[9]` to its first scan flip-flop), 37 endpoints at FF | sign-off run of route 3 |
-| Static IR drop at most 3% per rail | **fail**: 8.11% on VDD, 6.10% on VSS, at the FIFO macro | sign-off run of route 3 |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 262.0 to 336.9 ps, 75.0 ps by the project's clock report (FF: 174.7 to 229.1 ps); the sign-off command's own skew figure is 91.0 ps | `make clock-report` and sign-off run of route 3 |
-| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` on route 3 |
-| SLVT at most 32% of cells | 0.9% (410 of 46,952) | `make figures` on route 3 |
-| Starting utilization 54% at 1.25:1 | 54.02% from the synthesised area | CI, `make outline` |
-| About 50,000 placed cells and 18 macros | 46,952 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off run of route 3 |
-| DRC, LVS, routing markers, equivalence with the synthesized netlist | pass, pass, 0, pass | sign-off run of route 3 |
-| Equivalence with the RTL (`rtl`) | **fail**: 1,098 of 6,799 registers and 13 of 1,100 macro inputs differ; route 1, from the same synthesized netlist, passed | sign-off run of route 3 |
-| Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload`, sign-off run of route 3 |
-| Bench runs on the RTL and on the final netlist | 11 of 11 pass, and the gate-level runs pass | sign-off run of route 3 |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 93.3% and 95.0% | sign-off run of route 3 |
-| Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off run of route 3 |
+| `clk_core` setup slack in `func`, every corner | +16.3 ps at SS, +209.6 ps at TT, +250.0 ps at FF | sign-off |
+| Hold slack in `func`, every corner | +24.3 ps at SS, +15.9 ps at TT, +5.1 ps at FF | sign-off |
+| Setup and hold in `shift`, every corner | hold +20.1 ps at SS, +15.0 ps at TT, +1.1 ps at FF; setup +4.57 ns at SS | sign-off |
+| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS, at the FIFO macro | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.6 to 338.4 ps, 72.8 ps (FF: see runs/clock-regions.rst) | `make clock-report` |
+| Clock pin slew at most 60 ps (sign-off's bar) | **fail**: 60.8 ps at TT at `u_pixel_unpack.out_data[10]` after the ECO's reroute (57.3 ps on route 3) | sign-off |
+| Routing and DRC | **fail**: 26,757 router-rule and 36,121 deck violations after the ECO's reroute (0 and 0 on route 3) | sign-off |
+| LVS | **fail**: 14 database shapes missing from the GDS after the ECO's reroute | sign-off |
+| Slew at SS | **fail**: 321 ps against 320 ps at one HB delay cell that the ECO added | sign-off |
+| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` |
+| SLVT at most 32% of cells | 0.9% (408 of 47,180) | `make figures` |
+| Starting utilization 54% at 1.25:1 | 54.04% | `make figures`, CI `make outline` |
+| About 50,000 placed cells and 18 macros | 47,180 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off |
+| Equivalence with the synthesized netlist | pass | sign-off `equiv` |
+| Equivalence with the RTL | open, fault of the check (signoff/pending) | sign-off `rtl` |
+| Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
+| Bench runs on the RTL and the final netlist | pass | sign-off `bench`, `gatesim` |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 93.3% and 95.0% | sign-off |
+| Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off |
 
-Route 3 is the netlist of commit `074af32` through the flow of commit
-`c1715bf`. Its figures are recorded in runs/signoff.csv, and the runs are
-described in [runs/](runs/runs.rst).
+Route 4's figures are in runs/signoff.csv (`--record`) and its record is
+runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
 
 ### Closed
 
@@ -62,59 +74,60 @@ described in [runs/](runs/runs.rst).
 - Full-size RTL of every unit with all 18 macros and the project's own
   two-clock model of `fakeregfile_128x64`, frozen at commit `074af32`.
 - Self-checking testbench of eleven runs against the reference model, the
-  throughput figure, mutants and coverage above their bars, all in CI. The
-  unpacker lock-up after a short last row, padded by a LINE_START while
-  FRAME_END or the next frame's start arrives, was found by a unit-level
-  simulation of an earlier unpacker. The unpacker of commit `1a8dc45` and
-  later does not hang there, and the bench run `link_stalls` covers the case.
+  throughput figure, mutants and coverage above their bars, all in CI.
 - A proof of the FIFO reset handshake (`make proof`, outside CI) and a
   four-state reset check in Icarus that is seen to fail on a design that is
   never reset.
 - Constraints for `func` and `shift`, the clock-domain crossings, the
   inserted scan ports and the supply feed points in the sign-off
   configuration.
-- The flow to GDS: macros on the M4 tracks, 16 scan chains stitched by
-  location, the `clk_core` trunk with its regional taps balanced to the
-  farthest one, the SRAM clock pins hung on their regions' trees, repair at
-  both corners, routing without markers, and the GDS. A stage is redone when
-  the content of its inputs changes.
-- Own checks in `make signoff`: the scan shift simulation of the final
-  netlist, the clock report at SS and FF, the gated-flop share, the SLVT share
-  and the starting utilization, and the four-state reset check. The scan
-  shift simulation, the figures and the four-state check have failing cases
-  of their own in `make signoff`. The clock report was seen to fail on the
-  unrouted database of route 3 and, on its routed database, with the budgets
-  set to 300 ps and 60 ps; it has no failing case in `make signoff`.
+- The flow to GDS as one `make signoff`: macros on the M4 tracks, 16 scan
+  chains stitched by location, the `clk_core` trunk with its regional taps
+  balanced to the farthest one, the SRAM clock pins on their regions' trees,
+  repair at both corners, hold repair in `shift` after the clock tree
+  (runs/shift-hold.rst), routing and the GDS. A stage is redone when the
+  content of its inputs changes.
+- Static IR drop: M7 straps every 5.4 um and M8 every 10.8 um, derived from
+  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on route 4.
+- Hold and removal in `shift` pass at every corner on route 4.
+- The clock budgets are defined in the specification (latest derated
+  arrival at every flip-flop and SRAM clock pin of `clk_core` in `func` at
+  SS). The sign-off command's own `clock_skew_ns` is `scan_clk` in `shift`
+  at SS across all three trees: 91.0 ps on route 3 and 94.7 ps on route 4.
+- Own checks in `make signoff`, each with a failing case: the scan shift
+  simulation of the final netlist, the scan enable reach (every SE pin to
+  `scan_en` through buffers only), the clock report by region at SS and FF
+  in both modes (runs/clock-regions.rst), the gated-flop share, the SLVT share
+  and the starting utilization, the hand-off views and their read-back, and
+  the four-state reset check. The clock report was seen to fail with a
+  300 ps insertion limit; it has no failing case inside `make signoff`.
+- Hand-off views (`make views`) and the integration guide
+  (doc/integration.rst).
 
 ### Open
 
-- Hold and removal in `shift` (signoff/pending). The flow repairs with the
-  `func` constraints only, so the paths that only the one scan clock times
-  are not repaired: the scan inputs to their first flip-flops, the reset
-  ports to their synchronizers, and paths across the `func` clock domains
-  (FIFO Gray pointers, event handshakes, APB request registers to the gain
-  tables). A repair in `shift` after routing is the next step.
-- Static IR drop (signoff/pending). The worst node is the FIFO macro's
-  supply terminal, but the average drop over every VDD node is already 20 mV
-  (3.2%), so the grid as a whole falls short of the limit. Straps of M5 over
-  every macro (commit `c1715bf`) did not cure it (8.11% against 7.23%
-  before). The sparse M7 set under the M8 straps is the first suspect; it has
-  not been measured yet.
-- `make signoff` has run in parts: route 3 took the synthesis results of
-  route 1 (the same RTL and synthesis settings), ran `make -f flow/flow.mk
-  finish` from the floorplan on, and `make signoff-checks` ran on its
-  layout. It has not run as one command from a clean checkout.
-- Equivalence with the RTL (signoff/pending). The `rtl` check failed on
-  route 3 although route 1, whose synthesized netlist has the same checksum,
-  passed it, and `equiv` proves route 3 equal to that netlist. By that
-  reasoning route 3 matches the RTL, but the check's disagreement is not
-  explained yet, and the check stays open.
-- Clock skew. The project's clock report reads 75.0 ps across `clk_core` at
-  SS, within the 80 ps budget, but the sign-off command's own skew figure
-  for the same layout is 91.0 ps. The two are not defined in the same way,
-  and which one the budget means is not settled.
-- The clock-path slew is not limited in the SDC, so no own slew check runs;
-  the sign-off command's clock slew check passes on route 3.
+- Route 4's layout fails `routing`, `drc`, `lvs`, `clocks` (60.8 ps of
+  clock slew at TT) and `electrical` (one delay cell at 321 ps of slew). All
+  five come from the hold ECO after routing, which ran for a phantom shift
+  miss: the project's shift sessions freed `scan_en` to clock the gated
+  registers and so timed D pins that shift does not use. Commit `497ab31`
+  reads the ICG Liberty as sign-off does, keeps `scan_en` at 1 and repairs
+  with the flow's cells. On route 4's own routed database the ECO then finds
+  no shift miss, so it would not reroute. Route 5 from that commit has not
+  finished in this state of the repository.
+- The ECO's reroute itself gave a layout that the router called clean and
+  sign-off did not (runs/route-4.rst). It runs only when a routed layout
+  misses hold, and its result must not be trusted until that is found.
+- Equivalence with the RTL (signoff/pending, a fault of the check). The
+  check's result follows the order of the `clk_core` scan links, which are
+  inert in `func`: route 3 relinked in route 1's order passed and route 1 in
+  route 3's order failed. `equiv` with the synthesized netlist, the
+  gate-level bench runs and `make scan-enable-check` stand in.
+- The release bar (`signoff run --release`) has not been run on route 4,
+  and would fail on the open items above.
+- The clock pin slew of `u_pixel_unpack.out_data[10]` sits at 57.3 ps on
+  route 3 against a 60 ps bar, so one leaf of the unpacker's tree has little
+  room.
 - The deframer does not check the CRC of an FC frame whose EOF falls within
   four words of the next SOF, and two FC frames cut back to back can drop
   payload; both break Fibre Channel's own spacing rule and are listed in the
@@ -132,8 +145,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took about 25 minutes on a
-clean checkout of commit `e2121dd`, with an empty home folder.
+database, and the floorplan check with its bad case. It took 19 min 46 s on a
+clean checkout of commit `b0ac37e` with an empty home folder, beside a flow
+run on eight threads, and 1,035 s at the landing of commit `11b16ee`.
 
 | Target | What it does |
 |---|---|
@@ -145,15 +159,20 @@ clean checkout of commit `e2121dd`, with an empty home folder.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages, database saved at each |
 | `make check-place`, `make check-floorplan`, `make outline` | placement, floorplan and outline checks |
 | `make scan-sim` | shifts a pattern through every scan chain of a database |
-| `make clock-report` | insertion and skew of every clock region at SS and FF |
+| `make scan-enable-check` | every scan enable pin reaches `scan_en` through buffers only |
+| `make clock-report` | insertion and skew of every clock region at SS and FF, written to runs/clock-regions.rst |
+| `make views`, `make views-check` | the hand-off views in build/views, and their read-back |
+| `make pictures` | the two pictures of this README from the final layout |
 | `make figures` | gated-flop share, SLVT share and starting utilization |
 | `make power-sources` | the supply feed points for sign-off |
 | `make early` | early sign-off on the placed database |
 | `make cases` | regenerate the test cases from the reference model |
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
-A flow run takes about 75 minutes on eight threads (`FLOW_CORES`), half of it
-in detailed routing, and a whole sign-off run about 40 minutes more.
+A flow run takes about 70 minutes on eight threads (`FLOW_CORES`), 40 of them
+in detailed routing, and the whole sign-off run and own checks about 60
+minutes more (route 4). A hold ECO after routing, where one is needed, routes
+the block again and adds about 40 minutes.
 
 ## Tools
 
@@ -170,3 +189,7 @@ provides.
 - [doc/interface.rst](doc/interface.rst): ports and registers.
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and
   the test or run that covers each finding.
+- [doc/integration.rst](doc/integration.rst): the integration guide for the
+  chip: pins, supplies, clocks, budgets, resets, scan, exceptions and views.
+- [doc/release_notes.rst](doc/release_notes.rst): what the release holds and
+  what is open.
