@@ -9,11 +9,24 @@ feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
-Every figure in this guide comes from route 3, which is the netlist of
-commit ``074af32`` through the flow of commit ``c1715bf``. The figures will
-be refreshed from a later run. Route 3 is **not signed off**. Hold and
-removal in shift mode, the static IR drop and the equivalence check against
-the RTL are open, and the sections below say where a figure is affected.
+Every figure in this guide comes from route 4, one ``make signoff`` from a
+clean checkout of commit ``b0ac37e`` with the RTL frozen at commit
+``074af32``. Route 4 is **not signed off**. Setup and hold pass in both modes
+at every corner, as does the static IR drop, but the sign-off command fails
+``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical`` on its layout.
+
+All five failures come from the hold ECO after routing. The flow's own
+timing in shift reported a hold miss that the sign-off command does not see,
+because it timed data pins that shift does not use, and the ECO then routed
+the block again. The new routing breaks the router's rules in 26,757 places
+and the DRC deck in 36,121, and 14 of its shapes are missing from the GDS.
+It also raised the slew at the clock pin of ``u_pixel_unpack.out_data[10]``
+to 60.8 ps at TT against a limit of 60 ps, and one delay cell that the ECO
+added drives 321 ps at SS against 320 ps. The run record *Route 4* in the
+runs folder gives the cause in full. The equivalence check against the RTL
+is open as a fault of the check. The outline, the pins and the budgets do
+not depend on the routing, but the GDS, the SPEF and the figures will change
+with a later run.
 
 Outline and pins
 ----------------
@@ -22,7 +35,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Route 3
+     - Route 4
    * - Outline
      - 340.632 x 273.240 um (93,074 um2)
    * - Core
@@ -100,11 +113,11 @@ Supply pins
      - 7
      - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
 
-Each strap is a pin 1.6 um wide that runs north from 2.15 um to 271.09 um,
-the height of the core. Inside the block, M8 straps (1.6 um every 10.8 um)
-and M7 straps (0.544 um every 5.4 um) carry the supply down to the M5 and M6
-straps and the M1 and M2 rails, as the *Daroca-ISP specification* describes
-under Power grid.
+In route 4's LEF each strap is a pin 1.6 um wide that runs north from
+2.15 um to 271.09 um, the height of the core. Inside the block, M8 straps
+(1.6 um every 10.8 um) and M7 straps (0.544 um every 5.4 um) carry the supply
+down to the M5 and M6 straps and the M1 and M2 rails, as the *Daroca-ISP
+specification* describes under Power grid.
 
 Your grid connects to these pins, either by M9 straps laid in line with them
 or by vias from the layer above M9. Feed every strap along its whole length.
@@ -115,20 +128,20 @@ bumps.
 Supply drop and power
 ---------------------
 
-.. list-table:: Static IR drop and power, route 3
+.. list-table:: Static IR drop and power, route 4
    :header-rows: 1
 
    * - Figure
-     - Route 3
+     - Route 4
      - Limit
    * - Static drop on ``VDD`` at SS
-     - 8.11% (51.1 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_hi``
-     - 3%, fails
+     - 2.34% (14.8 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_lo``
+     - 3%, passes
    * - Static drop on ``VSS`` at SS
-     - 6.10% (38.5 mV), at the same macro
-     - 3%, fails
+     - 2.01% (12.7 mV), at the same macro
+     - 3%, passes
    * - Power in the sustained workload (bench run ``workload``, func, SS)
-     - 71.95 mW
+     - 71.97 mW
      -
    * - of which the 18 SRAM macros
      - 63.2 mW
@@ -142,11 +155,10 @@ Supply drop and power
 
 The drop is the block's share, from the feed points on its M9 straps to its
 cells. The drop of your grid from the bumps to those points adds to it.
-Route 3 fails the specification's 3% on both rails. The average drop over
-every ``VDD`` node is already 20 mV (3.2%), so the fault lies with the
-block's grid as a whole and not only at the FIFO macro, and it is not fixed
-yet. The workload keeps the pipeline moving two pixels per ``clk_core``
-cycle, with ``clk_rx`` and ``pclk`` at their nominal periods.
+Route 4 meets the specification's 3% on both rails, with the grid that the
+*Daroca-ISP specification* derives under Power grid. The workload keeps the
+pipeline moving two pixels per ``clk_core`` cycle, with ``clk_rx`` and
+``pclk`` at their nominal periods.
 
 Clocks
 ------
@@ -179,7 +191,7 @@ In func the three clocks are asynchronous to each other. In shift the chip's
 clock controller delivers ``scan_clk`` on all three clock pins, and the block
 has no clock multiplexer.
 
-.. list-table:: Clock arrival, route 3
+.. list-table:: Clock arrival, route 4
    :header-rows: 1
 
    * - Clock
@@ -189,44 +201,44 @@ has no clock multiplexer.
      - Mean arrival at the registers
    * - ``clk_core``
      - SS
-     - 262.0 to 336.9 ps
-     - 75.0 ps
-     - 265.8 ps
+     - 265.6 to 338.4 ps
+     - 72.8 ps
+     - 265.9 ps
    * - ``clk_core``
      - FF
-     - 174.7 to 229.1 ps
-     - 54.4 ps
-     - 177.6 ps
+     - 176.4 to 230.4 ps
+     - 54.0 ps
+     - 177.1 ps
    * - ``clk_rx``
      - SS
-     - 225.2 to 285.3 ps
-     - 60.1 ps
-     - 258.0 ps
+     - 225.4 to 288.6 ps
+     - 63.2 ps
+     - 260.8 ps
    * - ``clk_rx``
      - FF
-     - 139.4 to 178.5 ps
-     - 39.0 ps
-     - 158.8 ps
+     - 139.1 to 180.0 ps
+     - 40.9 ps
+     - 160.8 ps
    * - ``pclk``
      - SS
-     - 237.3 to 271.1 ps
-     - 33.8 ps
-     - 249.9 ps
+     - 234.9 to 270.1 ps
+     - 35.2 ps
+     - 248.5 ps
    * - ``pclk``
      - FF
-     - 152.6 to 172.0 ps
-     - 19.4 ps
-     - 158.4 ps
+     - 149.3 to 170.1 ps
+     - 20.8 ps
+     - 156.0 ps
    * - ``scan_clk``, shift
      - SS
-     - 225.2 to 336.9 ps
-     - 111.8 ps
-     - 263.4 ps
+     - 225.4 to 338.4 ps
+     - 113.0 ps
+     - 264.1 ps
    * - ``scan_clk``, shift
      - FF
-     - 139.4 to 229.1 ps
-     - 89.6 ps
-     - 172.5 ps
+     - 139.1 to 230.4 ps
+     - 91.3 ps
+     - 172.6 ps
 
 The insertion and skew columns come from the project's clock report
 (``make clock-report``). It takes the latest rising arrival from the clock
@@ -238,16 +250,16 @@ the runs folder, gives the same figures for every clock region of each clock,
 in both modes at SS and FF.
 
 The sign-off command counts its clock figures over the flip-flops alone.
-For ``clk_core`` in func at SS its sink list spans 249.0 to 314.7 ps
-(65.7 ps), where the clock report reads 262.0 to 336.9 ps (75.0 ps). The
+For ``clk_core`` in func at SS its sink list spans 251.7 to 316.2 ps
+(64.5 ps), where the clock report reads 265.6 to 338.4 ps (72.8 ps). The
 SRAM clock pins set the early end of the clock report (a demosaic line
-buffer at 262.0 ps, with the earliest flip-flop at 268.6 ps), and the late
+buffer at 265.6 ps, with the earliest flip-flop at 271.7 ps), and the late
 derate adds about 5% to every arrival. With the derate and the SRAM pins
-left out, the clock report comes within 2 to 8 ps of the command's figure at
-each flip-flop. The command's own skew figure on route 3, 91.0 ps, is
+left out, the clock report comes within 4 to 8 ps of the command's figure at
+each flip-flop. The command's own skew figure on route 4, 94.7 ps, is
 ``scan_clk`` in shift at SS across all three clock pins, from
-``u_apb_regs.irq`` at 223.8 ps to ``u_column_gain.sol_stages[5]`` at
-314.7 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
+``u_apb_regs.irq`` at 221.5 ps to ``u_column_gain.sol_stages[5]`` at
+316.2 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
 is measured as the clock report does, over the flip-flop and SRAM clock pins
 of ``clk_core`` in func, as its Clock tree section states.
 
@@ -257,15 +269,16 @@ What you balance
 In func you balance each clock only against the logic on its interface. The
 video and APB budgets count from the mean arrival at the block's registers,
 so treat the ``clk_core`` and ``pclk`` pins as clock sinks whose insertion
-delay is that mean arrival (265.8 ps and 249.9 ps at SS). The link budget
+delay is that mean arrival (265.9 ps and 248.5 ps at SS). The link budget
 counts from the ``clk_rx`` edge at the pin itself, so the link data must
 arrive aligned with ``clk_rx`` at the pins.
 
 In shift one ``scan_clk`` drives all three trees. Inside the block the roots
 of ``clk_rx`` and ``pclk`` are delayed to the mean ``clk_core`` arrival, so
-you must deliver ``scan_clk`` to the three pins at the same time. Any skew
-that your tree adds between them adds to the paths between the func clock
-domains, whose hold in shift is open on route 3.
+you must deliver ``scan_clk`` to the three pins at the same time. The
+block's hold in shift is signed off with the three pins aligned, so any skew
+that your tree adds between them comes out of the hold margin of the paths
+between the func clock domains.
 
 Port budgets
 ------------
@@ -343,9 +356,9 @@ straight through.
        Tables are kept, and ``pready`` is 0 during the reset.
 
 Overlapping resets each act as above. The *Daroca-ISP specification*
-describes the crossings that a reset clears, under Resets. On route 3 the
-removal check from ``rst_core_n`` to its synchronizer fails in shift by
-41.5 ps at SS.
+describes the crossings that a reset clears, under Resets. On route 4 the
+removal checks of the three synchronizers in shift pass at every corner, the
+closest by 28.8 ps (``presetn`` at FF).
 
 Test modes and scan chains
 --------------------------
@@ -371,12 +384,12 @@ its scan input, every clock gate is open and the reset synchronizers are
 bypassed. The 16 chains never mix clock domains, and each one is named by
 the clock pin that drives it in func. The flow stitches them by location
 after placement, so the lengths and output polarities below belong to
-route 3 and can change with the next run. The six flip-flops of the three
+route 4 and can change with the next run. The six flip-flops of the three
 reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
 7,365. An inverting chain presents the complement of the shifted data at its
 ``scan_out``.
 
-.. list-table:: Scan chains, route 3
+.. list-table:: Scan chains, route 4
    :header-rows: 1
 
    * - Chain
@@ -420,10 +433,11 @@ reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
      - 488
      - true
 
-On route 3, hold in shift fails on 6 endpoints at SS and 37 at FF, the
-worst by 39.3 ps at SS from ``scan_in[9]`` to its first flip-flop. These are
-paths that only the one scan clock times, and the flow has not yet repaired
-them.
+On route 4, hold in shift passes at every corner. The worst slack is
++20.1 ps at SS, from ``scan_in[0]`` to its first flip-flop, and +15.0 ps at
+TT and +1.1 ps at FF, from ``vid_ready`` to the ``vid_eol`` register. At FF
+the shift budget of 0 for hold at ``vid_ready`` therefore has almost no
+margin behind it.
 
 Timing exceptions
 -----------------
@@ -520,13 +534,13 @@ them and are therefore estimates.
    * - Figure
      - Rests on
    * - Setup and hold at SS and FF of every path that starts or ends at a
-       macro, including the worst setup slack in func at SS (+25.5 ps, from
-       a defect-list bank)
+       macro, including the worst setup slack in func at SS on route 4
+       (+16.3 ps, from a defect-list bank)
      - the macros' timing views, which are typical only. The constraints add
        a 10% derate on the macro delays to cover this.
    * - Insertion delay and skew at the SRAM clock pins
      - the pin capacitance of the macros' abstract views
-   * - Power (63.2 of the 71.95 mW) and the static IR drop
+   * - Power (63.2 of the 71.97 mW on route 4) and the static IR drop
      - the macros' Liberty and the specification's power per macro (2.5 mW
        for each 2048x39, 1.0 mW for each 256x32 and 1.5 mW for each 128x64)
    * - DRC and LVS of the block
