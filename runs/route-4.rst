@@ -107,3 +107,29 @@ analysis, and applies the flow's dont-use list. On route 4's own databases:
 The ECO's reroute itself is still the weak point: if a later layout needs
 it, its detailed route must take the flow's settings, and it has not been
 shown to give a layout that passes the routing check.
+
+Route 5, stopped
+----------------
+
+Route 5 was ``make signoff`` from a clean checkout of commit ``497ab31``.
+The shift repair after the tree now saw what sign-off sees:
+
+.. code-block:: text
+
+   mode hold: shift before repair    worst slack min -35.34
+   mode hold: shift after repair, hold buffers | all 5144 | scan input 4826 | data input 28 | reset 2 | memory input 38 | ...
+   mode hold: shift after repair     worst slack min 16.77
+   mode hold: func before repair     worst slack max 1.05, worst slack min 19.93
+
+After routing (0 router markers), the ECO's sessions on the extracted layout
+read ``func`` setup +17.0 ps and hold +3.1 ps, and ``shift`` hold -2.73 ps at
+``u_column_gain.sof_stages[1]/SI`` (from ``scan_in[9]``) and -1.13 ps at
+``u_pixel_unpack.word_slots[206]/SI``, both at FF. The 20 ps margin after the
+tree was not enough for the scan input ports, whose delay the placement
+estimate puts too high. The ECO inserted 6 buffers and began to route the
+block again, the step that broke route 4's layout, and the run was stopped
+there, as it could not have finished in this state of the repository.
+
+Two changes are left for the next run: a larger shift margin on the scan
+input ports after the tree, so that no ECO is needed, and an ECO whose
+reroute keeps the untouched wiring and is shown to pass the routing check.

@@ -143,3 +143,14 @@ the run of record, written by the sign-off command's ``--record``.
        reroute
      - 47,180 placed, 54.6%
      - :doc:`route-4`
+   * - route-5
+     - ``074af32``, flow of ``497ab31``, ``make signoff`` from a clean
+       checkout
+     - routed, stopped in the ECO's reroute
+     - +17.0 ps (OpenROAD extraction)
+     - 0
+     - +3.1 ps in ``func``, -2.7 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers before the ECO
+     - 5,319 hold buffers
+     - :doc:`route-4`
