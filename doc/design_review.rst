@@ -7,7 +7,8 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
 All are settled in the specification in the same way. Closing the layout of
-route 3 found five more (C1 to C5), which changed the flow or its checks.
+routes 3 to 5 found seven more (C1 to C7), which changed the flow or its
+checks.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -185,8 +186,9 @@ check does not exist yet, the row says so.
        OpenSTA, so a project session in ``shift`` sees no clock at about
        5,100 gated registers and repairs nothing there.
      - high
-     - The project's own shift sessions (hold repair, clock report) free
-       ``scan_en`` and time no path from it.
+     - The clock report frees ``scan_en``. The hold sessions and the views
+       read a Liberty copy without the ICG's falling-arc condition, as
+       sign-off does (C6).
      - ``make clock-report`` counts every sink of ``scan_clk`` in shift
    * - C3
      - M9 fed every 50 um with M7 every 43.2 um and M8 every 21.6 um left
@@ -209,3 +211,19 @@ check does not exist yet, the row says so.
      - low
      - The floorplan section derives the outline from the freeze synthesis.
      - CI ``make outline``
+   * - C6
+     - Freeing ``scan_en`` in the hold sessions also timed the D pins that
+       shift does not use. Route 4 read -11 ps at the ``vid`` port registers,
+       which sign-off passes, and its ECO rerouted the block for them.
+     - high
+     - The hold sessions keep ``scan_en`` at 1 with the Liberty copy of C2
+       and repair with the flow's dont-use list.
+     - route 5's sessions: shift -35.3 ps before and +16.8 ps after the
+       repair on the tree (runs/route-4.rst)
+   * - C7
+     - The ECO's reroute on route 4 reported 0 router markers, but sign-off
+       found 26,757 routing-rule and 36,121 deck violations in its layout.
+     - high
+     - none yet: the cause is not found, and the reroute must not be used
+       until it is
+     - open; sign-off ``routing`` and ``drc`` on route 4

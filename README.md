@@ -34,8 +34,8 @@ coverage and mutants. It failed `routing`, `drc`, `lvs`, `clocks` and
 `electrical`, all from the hold ECO after routing, which rerouted the block
 for a shift hold miss that sign-off does not see (runs/route-4.rst). The
 `rtl` check stays open as a fault of the check (signoff/pending). Commit
-`497ab31` removes the cause of the ECO, and route 5, from a clean checkout of
-that commit, is the next run.
+`497ab31` removes the phantom miss; route 5 from it still needed the ECO for
+two scan input links and was stopped in its reroute.
 
 The RTL is **frozen** at commit `074af32`. A later RTL change needs a reason
 from a report, a review or a failing test. The outline is fixed in
@@ -107,17 +107,22 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
 ### Open
 
 - Route 4's layout fails `routing`, `drc`, `lvs`, `clocks` (60.8 ps of
-  clock slew at TT) and `electrical` (one delay cell at 321 ps of slew). All
-  five come from the hold ECO after routing, which ran for a phantom shift
-  miss: the project's shift sessions freed `scan_en` to clock the gated
-  registers and so timed D pins that shift does not use. Commit `497ab31`
-  reads the ICG Liberty as sign-off does, keeps `scan_en` at 1 and repairs
-  with the flow's cells. On route 4's own routed database the ECO then finds
-  no shift miss, so it would not reroute. Route 5 from that commit has not
-  finished in this state of the repository.
+  clock slew at TT) and `electrical` (one delay cell at 321 ps of slew), each
+  listed in signoff/pending. All five come from the hold ECO after routing,
+  which ran for a phantom shift miss: the project's shift sessions freed
+  `scan_en` to clock the gated registers and so timed D pins that shift does
+  not use. Commit `497ab31` reads the ICG Liberty as sign-off does, keeps
+  `scan_en` at 1 and repairs with the flow's cells. Route 5, from that
+  commit, met the tree's shift repair (+16.8 ps) but after routing missed
+  shift hold by 2.7 ps and 1.1 ps on two scan input links at FF, so the ECO
+  started to reroute, and the run was stopped (runs/route-4.rst). These
+  misses have had one fix so far, not the three attempts that the
+  specification's closure asks for before a miss may stand.
 - The ECO's reroute itself gave a layout that the router called clean and
   sign-off did not (runs/route-4.rst). It runs only when a routed layout
-  misses hold, and its result must not be trusted until that is found.
+  misses hold, and its result must not be trusted until that is found. The
+  next run needs a larger shift margin on the scan input ports after the
+  tree, or an ECO that keeps the untouched wiring.
 - Equivalence with the RTL (signoff/pending, a fault of the check). The
   check's result follows the order of the `clk_core` scan links, which are
   inert in `func`: route 3 relinked in route 1's order passed and route 1 in
@@ -125,9 +130,9 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
   gate-level bench runs and `make scan-enable-check` stand in.
 - The release bar (`signoff run --release`) has not been run on route 4,
   and would fail on the open items above.
-- The clock pin slew of `u_pixel_unpack.out_data[10]` sits at 57.3 ps on
-  route 3 against a 60 ps bar, so one leaf of the unpacker's tree has little
-  room.
+- The clock pin slew of `u_pixel_unpack.out_data[10]` sat at 57.3 ps on
+  route 3, without the ECO, against the 60 ps bar, so that leaf of the
+  unpacker's tree has little room even when the ECO does not run.
 - The deframer does not check the CRC of an FC frame whose EOF falls within
   four words of the next SOF, and two FC frames cut back to back can drop
   payload; both break Fibre Channel's own spacing rule and are listed in the
