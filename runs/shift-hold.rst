@@ -119,3 +119,7 @@ to +1.2 ps, but ``func`` setup fell from +25.5 ps to -52.7 ps at
 above the bound, and +2 to +5 ps of shift hold, under the margin, and a delay
 cell that gains a few picoseconds at FF costs about 80 ps at SS. The ECO now
 uses the 150 ps bound of the clock tree stage.
+
+Routes 4 and 5 (see their record) showed that this reroute gives a layout
+that sign-off's routing check and the DRC deck fail, so the routed sessions
+now only report until its cause is found.

@@ -119,10 +119,11 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
   misses have had one fix so far, not the three attempts that the
   specification's closure asks for before a miss may stand.
 - The ECO's reroute itself gave a layout that the router called clean and
-  sign-off did not (runs/route-4.rst). It runs only when a routed layout
-  misses hold, and its result must not be trusted until that is found. The
-  next run needs a larger shift margin on the scan input ports after the
-  tree, or an ECO that keeps the untouched wiring.
+  sign-off did not (runs/route-4.rst). The routed sessions therefore only
+  report now (`HOLD_ECO_REPAIR = 0` in flow/flow.mk, after route 5), so a
+  routed hold miss reaches sign-off as a miss. The next run needs a larger
+  shift margin on the scan input ports after the tree, or an ECO that keeps
+  the untouched wiring. `make signoff` at this commit has not been run.
 - Equivalence with the RTL (signoff/pending, a fault of the check). The
   check's result follows the order of the `clk_core` scan links, which are
   inert in `func`: route 3 relinked in route 1's order passed and route 1 in
