@@ -75,8 +75,9 @@ Open items
      - 26,757 router-rule and 36,121 deck violations, 14 shapes missing
        from the GDS
      - the hold ECO rerouted the block for a shift miss that sign-off does
-       not see; commit ``497ab31`` removes that miss, and route 5 from it is
-       the next run
+       not see, and its reroute gives a layout that sign-off fails; commit
+       ``497ab31`` removes that miss and commit ``c4d610a`` stops the routed
+       sessions from repairing
    * - ``clocks``
      - 60.8 ps of clock pin slew at TT against 60 ps
      - the same reroute; 57.3 ps on route 3
@@ -88,3 +89,8 @@ Open items
      - 1,098 of 6,799 registers and 13 of 1,100 macro inputs unpaired
      - a fault of the check, whose result follows the order of the inert
        ``clk_core`` scan links; listed in signoff/pending
+   * - shift hold after routing, route 5
+     - -2.7 ps and -1.1 ps at FF on two scan input links
+     - route 5 (commit ``497ab31``) was stopped in the ECO's reroute; a
+       larger shift margin on the scan input ports after the clock tree is
+       the next step

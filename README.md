@@ -177,8 +177,8 @@ run on eight threads, and 1,035 s at the landing of commit `11b16ee`.
 
 A flow run takes about 70 minutes on eight threads (`FLOW_CORES`), 40 of them
 in detailed routing, and the whole sign-off run and own checks about 60
-minutes more (route 4). A hold ECO after routing, where one is needed, routes
-the block again and adds about 40 minutes.
+minutes more (route 4). The hold sessions after routing take about 10
+minutes and only report for now.
 
 ## Tools
 
