@@ -28,11 +28,12 @@ the east end of the band, beside the video pins.
 The design is **not signed off**. Route 4 is the run of record: one
 `make signoff` from a clean checkout of commit `b0ac37e`. The sign-off
 command passed 23 groups, among them setup and hold in both modes at every
-corner, the static IR drop on both rails, the clock tree budgets, equivalence
-with the synthesized netlist, the bench on the RTL and the final netlist,
-coverage and mutants. It failed `routing`, `drc`, `lvs`, `clocks` and
-`electrical`, all from the hold ECO after routing, which rerouted the block
-for a shift hold miss that sign-off does not see (runs/route-4.rst). The
+corner, the static IR drop on both rails, equivalence with the synthesized
+netlist, the bench on the RTL and the final netlist, coverage and mutants,
+and every own check passed, the clock budgets among them. It failed `routing`, `drc`, `lvs` and `clocks`, from
+the hold ECO after routing, which rerouted the block for a shift hold miss
+that sign-off does not see, and `electrical`, from a delay cell that the
+project's shift repair took against the flow's cell list (runs/route-4.rst). The
 `rtl` check stays open as a fault of the check (signoff/pending). Commit
 `497ab31` removes the phantom miss; route 5 from it still needed the ECO for
 two scan input links and was stopped in its reroute.
@@ -52,7 +53,7 @@ flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 | Clock pin slew at most 60 ps (sign-off's bar) | **fail**: 60.8 ps at TT at `u_pixel_unpack.out_data[10]` after the ECO's reroute (57.3 ps on route 3) | sign-off |
 | Routing and DRC | **fail**: 26,757 router-rule and 36,121 deck violations after the ECO's reroute (0 and 0 on route 3) | sign-off |
 | LVS | **fail**: 14 database shapes missing from the GDS after the ECO's reroute | sign-off |
-| Slew at SS | **fail**: 321 ps against 320 ps at one HB delay cell that the ECO added | sign-off |
+| Slew at SS | **fail**: 321 ps against 320 ps at one HB delay cell of the project's shift repair | sign-off |
 | At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` |
 | SLVT at most 32% of cells | 0.9% (408 of 47,180) | `make figures` |
 | Starting utilization 54% at 1.25:1 | 54.04% | `make figures`, CI `make outline` |
@@ -108,16 +109,17 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
 
 - Route 4's layout fails `routing`, `drc`, `lvs`, `clocks` (60.8 ps of
   clock slew at TT) and `electrical` (one delay cell at 321 ps of slew), each
-  listed in signoff/pending. All five come from the hold ECO after routing,
-  which ran for a phantom shift miss: the project's shift sessions freed
+  listed in signoff/pending. The first four come from the hold ECO after
+  routing, and the fifth from a delay cell of the shift repair. The ECO ran
+  for a phantom shift miss: the project's shift sessions freed
   `scan_en` to clock the gated registers and so timed D pins that shift does
   not use. Commit `497ab31` reads the ICG Liberty as sign-off does, keeps
   `scan_en` at 1 and repairs with the flow's cells. Route 5, from that
   commit, met the tree's shift repair (+16.8 ps) but after routing missed
   shift hold by 2.7 ps and 1.1 ps on two scan input links at FF, so the ECO
   started to reroute, and the run was stopped (runs/route-4.rst). These
-  misses have had one fix so far, not the three attempts that the
-  specification's closure asks for before a miss may stand.
+  misses have had one fix so far, not the three different attempts after
+  which a miss may stand as listed.
 - The ECO's reroute itself gave a layout that the router called clean and
   sign-off did not (runs/route-4.rst). The routed sessions therefore only
   report now (`HOLD_ECO_REPAIR = 0` in flow/flow.mk, after route 5), so a
