@@ -15,15 +15,15 @@ clean checkout of commit ``b0ac37e`` with the RTL frozen at commit
 at every corner, as does the static IR drop, but the sign-off command fails
 ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical`` on its layout.
 
-All five failures come from the hold ECO after routing. The flow's own
+The first four failures come from the hold ECO after routing. The flow's own
 timing in shift reported a hold miss that the sign-off command does not see,
 because it timed data pins that shift does not use, and the ECO then routed
 the block again. The new routing breaks the router's rules in 26,757 places
 and the DRC deck in 36,121, and 14 of its shapes are missing from the GDS.
 It also raised the slew at the clock pin of ``u_pixel_unpack.out_data[10]``
-to 60.8 ps at TT against a limit of 60 ps, and one delay cell that the ECO
-added drives 321 ps at SS against 320 ps. The run record *Route 4* in the
-runs folder gives the cause in full. The equivalence check against the RTL
+to 60.8 ps at TT against a limit of 60 ps. The fifth is one delay cell of the
+flow's shift repair that drives 321 ps at SS against 320 ps. The run record
+*Route 4* in the runs folder gives the cause in full. The equivalence check against the RTL
 is open as a fault of the check. The outline, the pins and the budgets do
 not depend on the routing, but the GDS, the SPEF and the figures will change
 with a later run.
