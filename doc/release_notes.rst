@@ -8,8 +8,12 @@ Release 1.0 is the block as it stands after closure work on the frozen RTL
 of commit ``074af32``. It is **not signed off**. Its run of record is route
 4, one ``make signoff`` from a clean checkout of commit ``b0ac37e``, and the
 figures below are that run's, recorded in runs/signoff.csv. The release bar
-of the sign-off command (``signoff run --release``) requires that nothing be
-open, so it fails on this release; it has not been run on route 4.
+of the sign-off command requires that nothing be open, and its run on route
+4's layout (``signoff run signoff/daroca_isp.toml --release``) failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 24 passed; failed: rtl, routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, levels, faults
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
