@@ -131,8 +131,9 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
   inert in `func`: route 3 relinked in route 1's order passed and route 1 in
   route 3's order failed. `equiv` with the synthesized netlist, the
   gate-level bench runs and `make scan-enable-check` stand in.
-- The release bar (`signoff run --release`) has not been run on route 4,
-  and would fail on the open items above.
+- The release bar (`signoff run --release`) on route 4 failed on `rtl`,
+  `routing`, `drc`, `lvs`, `clocks` and `electrical`, with 24 groups passed
+  (doc/release_notes.rst).
 - The clock pin slew of `u_pixel_unpack.out_data[10]` sat at 57.3 ps on
   route 3, without the ECO, against the 60 ps bar, so that leaf of the
   unpacker's tree has little room even when the ECO does not run.
