@@ -25,7 +25,8 @@ the east end of the band, beside the video pins.
 
 ## Status
 
-The design is **not signed off**. Route 4 is the run of record: one
+Release 1.0 is commit `9792c37` (doc/release_notes.rst). The design is
+**not signed off**. Route 4 is the run of record: one
 `make signoff` from a clean checkout of commit `b0ac37e`. The sign-off
 command passed 23 groups, among them setup and hold in both modes at every
 corner, the static IR drop on both rails, equivalence with the synthesized
