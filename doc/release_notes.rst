@@ -5,9 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 is commit ``9792c37``, the block as it stands after closure work
-on the frozen RTL of commit ``074af32``. It is **not signed off**. Its run of record is route
-4, one ``make signoff`` from a clean checkout of commit ``b0ac37e``, and the
-figures below are that run's, recorded in runs/signoff.csv. The release bar
+on the frozen RTL of commit ``074af32``. It is **not signed off**. Its run of
+record is route 4, one ``make signoff`` from a clean checkout of commit
+``b0ac37e``, and the figures below are that run's, recorded in
+runs/signoff.csv. The release bar
 of the sign-off command requires that nothing be open, and its run on route
 4's layout (``signoff run signoff/daroca_isp.toml --release``) failed:
 
