@@ -66,7 +66,7 @@ proc resolve_delay {command variable} {
   return $command
 }
 
-# Run each command, and write what it set without variables or helpers
+# Run each command, and write what it set without variables or procedure calls
 proc resolve {commands} {
   global arrivals texts pending body
   foreach entry $commands {
