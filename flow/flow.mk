@@ -23,17 +23,16 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Hold in each mode, one session a mode. The clock tree step repairs func;
 # shift follows on the placed tree with the flow's margin, and after routing
-# both get an ECO on the extracted layout with a small margin. A delay cell
-# costs up to 120 ps at SS, so no shift repair puts one on a net with less
-# than 150 ps of func setup slack.
+# both get an ECO on the extracted layout with a small margin, made of
+# threshold-voltage swaps that move no cell and touch no wire
+# (flow/vt_swap.tcl). A delay cell costs up to 120 ps at SS, so no shift
+# repair puts one on a net with less than 150 ps of func setup slack, and no
+# swap slows a cell with less than that in the mode's own setup.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
 HOLD_MARGIN_CTS = 20
 HOLD_MARGIN_ECO = 5
 MODE_CRITICAL_SLACK = 150
-# The routed sessions only report for now. The ECO's reroute on route 4 gave a
-# layout with 0 router markers that failed sign-off's routing check and the
-# DRC deck, and its cause is not found.
-HOLD_ECO_REPAIR ?= 0
+HOLD_ECO_REPAIR ?= 1
 MODE_HOLD = mkdir -p $(FLOW_WORK)/mode_hold && $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_hold.tcl \
 	MODE_WORK=$(abspath $(FLOW_WORK))/mode_hold MODE_ROUTED=0
 
@@ -91,11 +90,11 @@ route: cts
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb \
-			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \
+			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_func MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_func.odb \
-			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) > /dev/null || exit 1; \
+			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null || exit 1; \
 		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/5_4_eco_shift.log $(FLOW_LOGS)/5_4_eco_func.log; \
 		cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb; \
 		touch $(FLOW_RESULTS)/5_route.sdc; \

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join [file dirname [file normalize [info script]]] gate_liberty.tcl]
+source [file join [file dirname [file normalize [info script]]] vt_swap.tcl]
 
 # Read both corners, the clock gates passing the clock in shift as at sign-off
 define_corners {*}$::env(CORNERS)
@@ -161,7 +162,8 @@ proc critical_nets {bound} {
 set before [hold_buffers]
 report_hold_buffers "before repair" $before
 report_mode "before repair"
-set violated [expr {[sta::worst_slack_cmd min] < 0}]
+set hold_margin [expr {[info exists ::env(MODE_HOLD_MARGIN)] ? $::env(MODE_HOLD_MARGIN) : 0}]
+set violated [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 
 # Keep the hold buffers of this mode off the nets that another mode needs fast
 # A hold repair in one mode can't see the other mode's setup, and one hold
@@ -176,11 +178,17 @@ if {[info exists ::env(MODE_PROTECT)] && [file exists $::env(MODE_PROTECT)]} {
 }
 
 # Repair hold, recovery and removal with the stage's margin
+# After the tree, hold buffers go in and the cells are legalised. After
+# routing, only threshold-voltage swaps: they move no cell and touch no wire.
+# The ECO that buffered and routed the block again (route 4) gave a layout
+# that the router called clean and sign-off's routing check and DRC deck did
+# not, with the cause not found.
 set repaired 0
-if {$::env(MODE_REPAIR) && ($violated || !$routed)} {
-  if {$routed} {
-    remove_fillers
-  }
+if {$::env(MODE_REPAIR) && $routed && $violated} {
+  set swaps [vt_swap_hold $hold_margin $protected $::env(MODE_CRITICAL_SLACK)]
+  puts "mode hold: $mode swapped $swaps cells to a slower flavour"
+  set repaired 1
+} elseif {$::env(MODE_REPAIR) && !$routed} {
   repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -setup_margin 0 -verbose
   detailed_placement
   check_placement -verbose
@@ -188,30 +196,17 @@ if {$::env(MODE_REPAIR) && ($violated || !$routed)} {
   set after [hold_buffers]
   report_hold_buffers "after repair" $after
   set repaired 1
-
-  # Route the block again from its global route
-  # An incremental detailed route of a database read from disk lost the
-  # connections of untouched nets and crashed, so every signal wire goes.
-  if {$routed} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
-      source $::env(FASTROUTE_TCL)
-    }
-    global_route -congestion_report_file $::env(MODE_WORK)/mode_hold_$mode.congestion.rpt
-    detailed_route -output_drc $::env(MODE_WORK)/mode_hold_$mode.drc -droute_end_iter 64 -verbose 1
-  }
 }
 foreach name $protected {
   [$block findNet $name] setDoNotTouch 0
 }
 
 # Report the mode after the repair
+# A swap keeps every wire, so the routed parasitics stand.
 if {$repaired} {
-  load_parasitics
+  if {!$routed} {
+    load_parasitics
+  }
   report_mode "after repair"
 } else {
   puts "mode hold: $mode needs no repair here"
