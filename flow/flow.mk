@@ -30,6 +30,9 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # swap slows a cell with less than that in the mode's own setup.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
 HOLD_MARGIN_CTS = 20
+# Input ports get this much more after the tree: their hold counts from the
+# register nearest the mean arrival, and routing moves far registers against it
+HOLD_PORT_MARGIN = 20
 HOLD_MARGIN_ECO = 5
 MODE_CRITICAL_SLACK = 150
 HOLD_ECO_REPAIR ?= 1
@@ -63,37 +66,43 @@ cts: place
 	$(ORFS_LATE) cts
 	@if [ ! $(FLOW_RESULTS)/4_2_shift_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
-			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT= \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
-			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) \
+			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_shift_report MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_func_report MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
-			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_report.odb \
-			MODE_REPAIR=0 > /dev/null || exit 1; \
-		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_LOGS)/4_3_func_report.log; \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null || exit 1; \
+		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_LOGS)/4_3_shift_report.log $(FLOW_LOGS)/4_3_func_report.log; \
 		cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
 		touch $(FLOW_RESULTS)/4_cts.sdc; \
 	fi
 	$(STAMPS) save --work $(FLOW_WORK)
 
 # Routing, then a hold ECO in each mode on the extracted layout, shift first
+# The first session extracts the layout and writes no database; the ECO
+# sessions read its SPEF, since extraction drops the router's patches from the
+# database in memory.
 route: cts
 	@echo "flow: routing"
 	$(ORFS_LATE) route
 	@if [ ! $(FLOW_RESULTS)/5_4_eco_func.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
-			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_WORK))/mode_hold/func_check.odb \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT= \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb \
+			MODE_SPEF=$(abspath $(FLOW_WORK))/mode_hold/mode_hold_func.spef \
 			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_func MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_func.odb \
+			MODE_SPEF=$(abspath $(FLOW_WORK))/mode_hold/mode_hold_func.spef \
 			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null || exit 1; \
 		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/5_4_eco_shift.log $(FLOW_LOGS)/5_4_eco_func.log; \
 		cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb; \

@@ -32,13 +32,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layers {M5 M6}
 
 # Find the parasitics, estimated after the tree and extracted after routing
+# A routed session reads the SPEF that an earlier session extracted
+# (MODE_SPEF), or extracts its own and then must not write the database:
+# extract_parasitics drops the router's patches from it, and sign-off then
+# finds those shapes missing from the GDS.
+set ::extracted 0
 proc load_parasitics {} {
   if {$::routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(MODE_WORK)/mode_hold_$::mode.spef
-    write_spef $spef
-    foreach corner [get_scenes *] {
+    if {[info exists ::env(MODE_SPEF)] && $::env(MODE_SPEF) ne ""} {
+      set spef $::env(MODE_SPEF)
+    } else {
+      set spef $::env(MODE_WORK)/mode_hold_$::mode.spef
+      if {!$::extracted} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+        set ::extracted 1
+      }
+    }
+    foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
     }
   } else {
@@ -46,12 +58,15 @@ proc load_parasitics {} {
   }
 }
 
-# Read this mode's constraints alone
-# OpenROAD aborts in parasitic estimation with a second mode loaded, so every
-# mode gets a session of its own.
+# Read this mode's constraints alone, after the parasitics, as sign-off does
+# The port budgets count from the register whose clock arrival is nearest the
+# mean, which the constraints pick as they are read, so the parasitics come
+# first; they are read again after the constraints' loads. OpenROAD aborts in
+# parasitic estimation with a second mode loaded, so every mode gets a
+# session of its own.
 set ::clock_tree_built 1
+load_parasitics
 read_sdc $::env(MODE_SDC)
-
 set_propagated_clock [all_clocks]
 load_parasitics
 
@@ -189,6 +204,17 @@ if {$::env(MODE_REPAIR) && $routed && $violated} {
   puts "mode hold: $mode swapped $swaps cells to a slower flavour"
   set repaired 1
 } elseif {$::env(MODE_REPAIR) && !$routed} {
+  # Input ports get more margin than the rest. Their hold counts from the
+  # register nearest the mean clock arrival, and routing moved the arrival of
+  # some far registers 26 to 35 ps against it on route 5, more than the links
+  # between neighbouring registers moved. The budget is tightened for this
+  # repair only; the database is reported with the true budget by a session
+  # of its own.
+  if {[info exists ::env(MODE_PORT_MARGIN)] && $::env(MODE_PORT_MARGIN) > 0} {
+    set budget [at_mean_arrival $::env(MODE_PORT_CLOCK)]
+    set_input_delay {*}$budget -min [expr {-$::env(MODE_PORT_MARGIN)}] [all_inputs -no_clocks]
+    puts "mode hold: $mode repair counts the input ports $::env(MODE_PORT_MARGIN) ps early, from $budget"
+  }
   repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -setup_margin 0 -verbose
   detailed_placement
   check_placement -verbose
@@ -228,4 +254,9 @@ if {[info exists ::env(MODE_CRITICAL)]} {
   close $handle
   puts "mode hold: $mode has [llength $critical] nets below $::env(MODE_CRITICAL_SLACK) ps of setup slack"
 }
-write_db $output
+if {$output ne ""} {
+  if {$::extracted} {
+    utl::error FLW 983 "mode hold: $mode extracted the layout in this session, which drops the router's patches, so it writes no database"
+  }
+  write_db $output
+}
