@@ -7,7 +7,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
 All are settled in the specification in the same way. Closing the layout of
-routes 3 to 5 found seven more (C1 to C7), which changed the flow or its
+routes 3 to 5 found nine more (C1 to C9), which changed the flow or its
 checks.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
@@ -178,9 +178,11 @@ check does not exist yet, the row says so.
        ``rst_core_n`` and -39.3 ps of hold at ``scan_in[9]`` at SS.
      - high
      - Hold, recovery and removal are repaired in ``shift`` after the clock
-       tree and again by an ECO after routing, each mode in a session of its
-       own, with no buffer on a net within the bound of ``func`` setup slack.
-     - sign-off ``slack`` in both modes on route 4; runs/shift-hold.rst
+       tree, and by an ECO after routing (C7), each mode in a session of its
+       own, with no buffer or swap on a net within the bound of ``func``
+       setup slack.
+     - sign-off ``slack`` in both modes on routes 4 and 6;
+       runs/shift-hold.rst
    * - C2
      - With ``scan_en`` held at 1, the kit's ICG passes no clock edge in
        OpenSTA, so a project session in ``shift`` sees no clock at about
@@ -224,6 +226,29 @@ check does not exist yet, the row says so.
      - The ECO's reroute on route 4 reported 0 router markers, but sign-off
        found 26,757 routing-rule and 36,121 deck violations in its layout.
      - high
-     - none yet: the cause is not found, and the reroute must not be used
-       until it is
-     - open; sign-off ``routing`` and ``drc`` on route 4
+     - The cause is the extraction in the routed sessions, which drops the
+       router's patches from the database that they then wrote; route 5's
+       layout failed the same way with no reroute. The first routed session
+       now writes only the SPEF, and the ECO sessions read it and swap cells
+       on short paths to a slower threshold flavour, whose LEF differs only in
+       the implant layer (flow/vt_swap.tcl), in place of buffering and routing
+       again.
+     - swap trial on route 5's routed database (runs/shift-hold.rst); sign-off
+       ``routing``, ``drc``, ``lvs`` and ``slack`` on route 6
+   * - C8
+     - The project's hold sessions read the constraints before the
+       parasitics, so the port budgets counted from another reference
+       register than sign-off's: on route 5 the session read +0.73 ps of
+       shift hold at a scan input where sign-off read -3.54 ps.
+     - high
+     - Parasitics first and again after the constraints, as sign-off reads
+       them; input ports get 20 ps more hold margin after the tree.
+     - the sessions on route 5's databases (runs/shift-hold.rst); sign-off
+       ``slack`` on route 6
+   * - C9
+     - One clock pin of route 5 had 60.4 ps of slew at TT against 60 ps, at
+       the far end of a 57 um clock net.
+     - medium
+     - Clock nets that reach a register more than 40 um away get twice the
+       width on M5 to M7 (flow/clock_wide.tcl).
+     - sign-off ``clocks`` on route 6

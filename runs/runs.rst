@@ -154,3 +154,29 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers before the ECO
      - 5,319 hold buffers
      - :doc:`route-4`
+   * - margin-trial
+     - route 5's tree (``4_1_cts.odb``), shift repair with 30 and 40 ps of
+       margin in place of 20
+     - the tree stage's shift session only
+     - not run
+     - not run
+     - +16.8 ps in ``shift`` (FF) at 30 ps, held by the nets kept for
+       ``func``; not reached at 40 ps
+     - not run
+     - not run
+     - 10,450 hold buffers at 30 ps (5,473 added); at 40 ps the repair
+       stopped at its buffer limit (RSZ-0060) after adding 10,483; 5,144 at
+       20 ps
+     - :doc:`shift-hold`
+   * - swap-trial
+     - route 5's routed database, the threshold-voltage swap of ``578a11a``
+     - both routed sessions, OpenROAD extraction
+     - +17.0 ps
+     - 0
+     - +5.8 ps in ``func``, +0.7 ps in ``shift`` (FF); sign-off read
+       -3.5 ps in ``shift``, from another reference register
+     - 0
+     - no wire changed; sign-off's routing check and the GDS comparison
+       failed on the router's patches, dropped by the extraction
+     - six cells swapped, 5,319 hold buffers
+     - :doc:`shift-hold`

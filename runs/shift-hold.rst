@@ -121,5 +121,102 @@ cell that gains a few picoseconds at FF costs about 80 ps at SS. The ECO now
 uses the 150 ps bound of the clock tree stage.
 
 Routes 4 and 5 (see their record) showed that this reroute gives a layout
-that sign-off's routing check and the DRC deck fail, so the routed sessions
-now only report until its cause is found.
+that sign-off's routing check and the DRC deck fail, and its cause is not
+found. Commit ``578a11a`` therefore replaces it with an ECO that moves no cell
+and touches no wire.
+
+Threshold-voltage swap after routing
+------------------------------------
+
+Every ASAP7 cell comes in SLVT, LVT and RVT flavours, and the kit's three LEF
+libraries give all 212 cells of each flavour the same size, pins and
+blockages: the macros differ only in the threshold implant layer (compared
+line by line with the suffix and the implant layer names set aside). Swapping
+a cell to a slower flavour adds delay on a hold path and leaves the routed
+layout, its extraction and its GDS valid. flow/vt_swap.tcl walks back from
+each endpoint under the margin through the net drivers (through the input with
+the least hold slack at a cell with several inputs) to a port or a register,
+and swaps the path's logic one step slower, or the launching register when the
+path has no other cell to swap. It leaves alone any cell with an output under
+150 ps of setup slack in its session's mode, or on a net that the ``func``
+session lists as critical. The hold buffers are RVT already.
+
+The trial ran on route 5's routed database (``5_2_route.odb`` of the clean
+checkout of ``497ab31``), extracted by RCX, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Swaps
+     - After
+   * - ``shift``
+     - hold -2.73 ps at FF (``u_column_gain.sof_stages[1]/SI`` from
+       ``scan_in[9]``), -1.15 ps at SS; six endpoints under 5 ps
+     - six: ``scan_in_buffer_3``, ``_7``, ``_8``, ``_9`` (BUFx2 LVT to RVT),
+       the launching registers ``u_defect_fix.u_pixel_odd.pixel_4[6]`` and
+       ``u_defect_fix.stage_flush[2]`` (SDFHx1 LVT to RVT)
+     - hold +0.73 ps at FF, +9.97 ps at SS; two endpoints stay under 5 ps
+       with no cell left to swap
+   * - ``func``
+     - setup +17.00 ps, hold +5.82 ps
+     - none
+     - unchanged
+
+The worst endpoint, ``sof_stages[1]``, is fed from the scan input port through
+an RVT hold buffer, the port buffer and 27 ps of wire, so +0.73 ps is all that
+the swap can reach there. Across the 13,038 shift endpoints under 60 ps at FF
+after routing, hold read a median of 0.2 ps worse than the tree stage's
+estimate after the shift repair, with a tail of a few endpoints 26 to 35 ps
+worse; a larger margin after the tree would have had to cover that tail
+everywhere (5,473 more buffers at 30 ps; at 40 ps the repair stopped at its
+buffer limit after 10,483), so the margin stays at 20 ps and the swap mends
+the tail.
+
+Sign-off's reading of the swap trial
+------------------------------------
+
+The trial's database, finished and read by the sign-off command (a run of
+route 5's checkout in its own folder, not a run of record), gave:
+
+* ``slack``: shift hold at FF -3.54 ps at ``sof_stages[1]``, where the session
+  read +0.73 ps. The constraints' port budgets count from the register whose
+  clock arrival is nearest the mean, picked as the constraints are read.
+  Sign-off reads the parasitics first and picks ``u_demosaic.cross_sum[3]``
+  (164.0 ps at FF); the session read the constraints first and counted from a
+  register at 168.2 ps. Commit ``e582fa1`` loads the parasitics before the
+  constraints and again after, as sign-off does; the session then reads
+  -4.54 ps before the swaps and -1.07 ps after.
+* ``routing``: 21,526 minimum-area markers on M2, 1,315 on M3 and corner
+  spacing on M2 to M6; ``lvs`` and ``drc``: 13 M2 shapes of the database
+  missing from the GDS. No cell had moved and no wire had been rerouted. The
+  sign-off command's layout help says that extract_parasitics drops the
+  router's patches: the routed sessions extracted the layout and then wrote
+  their database. Route 4's failures of these groups, put down to the ECO's
+  reroute, have the same signature. Since ``e582fa1`` the first routed
+  session extracts and writes only the SPEF and the list of critical nets,
+  the ECO sessions read that SPEF, and a session that extracted refuses to
+  write a database.
+* ``clocks``: 60.4 ps of clock pin slew at TT at
+  ``u_pixel_unpack.out_data[10]``, 44 um from its driver on a clock net that
+  reaches registers 57 um away. Commit ``7154806`` gives the six clock nets
+  of this tree that reach a register more than 40 um away twice the width on
+  M5 to M7 (flow/clock_wide.tcl).
+* ``electrical``, ``ir``, ``equiv``, ``gatesim`` and the other groups that it
+  reached passed; ``drc`` was stopped.
+
+Port margin after the tree
+--------------------------
+
+The port paths are the ones that the swaps cannot mend: ``sof_stages[1]`` has
+an RVT hold buffer and the port buffer, already swapped, and nothing else. Its
+hold counts from the reference register, whose arrival routing moves
+independently of the far register's, so the shift repair after the tree now
+counts every input port 20 ps early (``HOLD_PORT_MARGIN``, on top of the 20 ps
+margin) and a session of its own then reports shift with the true budget. On
+route 5's tree (``4_1_cts.odb``) this added 474 hold buffers in place of 167
+(data inputs 107, logic 621, scan links 4,832, resets 4, memory inputs 38),
+with shift hold at +4.97 ps (the four ``vid`` port registers, whose nets are
+kept for ``func``) and ``func`` unchanged at +1.05 ps setup and +19.93 ps hold
+with the placement estimate.
