@@ -7,8 +7,8 @@ source $clock_flow_dir/sram_clocks.tcl
 detailed_placement
 source $clock_flow_dir/clock_balance.tcl
 
-# Widen the long clock nets to registers, for the clock pin slew bar
-source $clock_flow_dir/clock_wide.tcl
+# Move long leaf nets' buffers to their registers, for the clock pin slew bar
+source $clock_flow_dir/clock_leaf.tcl
 
 # Repair timing against the built tree
 source $clock_flow_dir/post_cts.tcl

@@ -92,10 +92,9 @@ export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 8
 export CLOCK_ZONE_MIN_SINKS = 1
-# Clock nets that reach a register farther than this (um) get twice the width
-# on the clock's routing layers (flow/clock_wide.tcl)
-export CLOCK_WIDE_REACH = 40
-export CLOCK_WIDE_NDR_WIDTH = M1:M4 *1 M5:M7 *2 M8:Pad *1
+# A leaf clock buffer whose registers lie farther than this (um) moves to
+# their median (flow/clock_leaf.tcl)
+export CLOCK_LEAF_REACH = 40
 export CLOCK_TREE_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
 	-distance_between_buffers 40 -sink_clustering_max_diameter 30 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -106,6 +105,9 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+# Slew margin (percent) of the repair after global routing (flow/route_margin.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_margin.tcl
+export ROUTE_SLEW_MARGIN = 10
 # The kit's technology LEF has no antenna rules, and the check alone took 13 minutes
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

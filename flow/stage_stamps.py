@@ -26,11 +26,11 @@ STAGES = [
      FLOW_SETTINGS + ["flow/scan_stitch.tcl", "flow/global_connect.tcl"]),
     ("cts", ["4_*"], "4_cts.odb",
      FLOW_SETTINGS + ["flow/clock_procs.tcl", "flow/clock_trunk.tcl", "flow/sram_clocks.tcl",
-                      "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_wide.tcl", "flow/post_cts.tcl",
+                      "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_leaf.tcl", "flow/post_cts.tcl",
                       "flow/mode_hold.tcl", "flow/gate_liberty.tcl", "flow/vt_swap.tcl",
                       "constraints/shift.sdc"]),
     ("route", ["5_*", "route.guide", "maze.log", "congestion.rpt", "drt*", "grt*"], "5_route.odb",
-     FLOW_SETTINGS),
+     FLOW_SETTINGS + ["flow/route_margin.tcl"]),
     ("finish", ["6_*"], "6_final.gds",
      FLOW_SETTINGS + ["flow/layer_rc.tcl"]),
 ]
