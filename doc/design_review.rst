@@ -7,7 +7,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
 All are settled in the specification in the same way. Closing the layout of
-routes 3 to 5 found nine more (C1 to C9), which changed the flow or its
+routes 3 to 6 found ten more (C1 to C10), which changed the flow or its
 checks.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
@@ -234,7 +234,8 @@ check does not exist yet, the row says so.
        the implant layer (flow/vt_swap.tcl), in place of buffering and routing
        again.
      - swap trial on route 5's routed database (runs/shift-hold.rst); sign-off
-       ``routing``, ``drc``, ``lvs`` and ``slack`` on route 6
+       ``routing``, ``drc``, ``lvs`` and ``slack`` on route 6, whose layout
+       passed each (runs/route-6.rst)
    * - C8
      - The project's hold sessions read the constraints before the
        parasitics, so the port budgets counted from another reference
@@ -244,11 +245,22 @@ check does not exist yet, the row says so.
      - Parasitics first and again after the constraints, as sign-off reads
        them; input ports get 20 ps more hold margin after the tree.
      - the sessions on route 5's databases (runs/shift-hold.rst); sign-off
-       ``slack`` on route 6
+       ``slack`` on route 6, +2.4 ps of shift hold at FF
    * - C9
      - One clock pin of route 5 had 60.4 ps of slew at TT against 60 ps, at
-       the far end of a 57 um clock net.
+       the far end of a 57 um clock net. Twice the width on M5 to M7 for such
+       nets gave 68.5 ps on route 6: the global router keeps the clock layers
+       for clock nets above the leaves only, and the leaf nets ran on M2 and
+       M3 (9,280 um, against 47 um above M4).
      - medium
-     - Clock nets that reach a register more than 40 um away get twice the
-       width on M5 to M7 (flow/clock_wide.tcl).
-     - sign-off ``clocks`` on route 6
+     - A leaf clock buffer whose registers lie over 40 um away moves to the
+       centre of their bounding box (flow/clock_leaf.tcl), so that the long
+       wire is the clock net to its input, on M5 to M7.
+     - runs/route-6.rst; sign-off ``clocks`` on route 7
+   * - C10
+     - One scan enable net of route 6 reached a clock gate's SE pin 86 um
+       from its BUFx3 and read 324 ps of slew at SS against 320 ps; the
+       repair after global routing fixes only nets over the limit.
+     - medium
+     - That repair alone gets a 10% slew margin (flow/route_margin.tcl).
+     - runs/route-6.rst; sign-off ``electrical`` on route 7

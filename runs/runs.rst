@@ -180,3 +180,15 @@ the run of record, written by the sign-off command's ``--record``.
        failed on the router's patches, dropped by the extraction
      - six cells swapped, 5,319 hold buffers
      - :doc:`shift-hold`
+   * - route-6
+     - ``074af32``, flow of ``c5e96c8``, one ``make signoff`` from a clean
+       checkout
+     - GDS, the whole sign-off run and the own checks
+     - +19.5 ps
+     - 0
+     - +11.7 ps in ``func`` (FF), +2.4 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, deck and GDS checks passed the
+       layout
+     - 47,423 placed, 54.6%
+     - :doc:`route-6`

@@ -200,9 +200,11 @@ route 5's checkout in its own folder, not a run of record), gave:
   write a database.
 * ``clocks``: 60.4 ps of clock pin slew at TT at
   ``u_pixel_unpack.out_data[10]``, 44 um from its driver on a clock net that
-  reaches registers 57 um away. Commit ``7154806`` gives the six clock nets
+  reaches registers 57 um away. Commit ``7154806`` gave the six clock nets
   of this tree that reach a register more than 40 um away twice the width on
-  M5 to M7 (flow/clock_wide.tcl).
+  M5 to M7. Route 6 showed that this missed the cause (the leaf nets route
+  on M2 and M3) and read 68.5 ps; commit ``c736575`` moves the leaf buffers
+  instead (runs/route-6.rst).
 * ``electrical``, ``ir``, ``equiv``, ``gatesim`` and the other groups that it
   reached passed; ``drc`` was stopped.
 
