@@ -1,28 +1,17 @@
-# Leaf clock buffers moved to their registers
-#
-# The clock pin slew bar is 60 ps at TT. The global router keeps the clock's
-# layer range (M5 to M7) for clock nets that drive other clock cells only; a
-# leaf net, which drives register clock pins, is routed on the signal layers,
-# mostly M2 and M3. Route 6 had 9,280 um of leaf clock wire on M2 and M3 and
-# 47 um above M4. On the pixel unpacker's tree the tree builder put a leaf
-# BUFx12f 30 um from its ten registers: its net ran 79 um on M2 and M3 and its
-# far pin read 68.5 ps of slew at TT. A width rule on M5 to M7 (the previous
-# remedy) cannot reach those layers.
-#
-# A leaf net of a tree buffer (clkbuf_*) whose registers lie farther than
-# CLOCK_LEAF_REACH um (Manhattan, from the driver's pin) gets its driver, and
-# the tree builder's dummy loads (clkload*) on the net, moved to the centre of
-# its register clock pins' bounding box, which shortens the path to the far
-# pins; a move that would not shorten the reach is undone. The wire to the buffer's input is a clock net above
-# the leaves and is routed on M5 to M7. Nets with other loads (SRAM clock pins,
-# clock gates) are only reported. The caller legalizes the placement.
+# Leaf clock buffers near their registers
+
+# The global router keeps the clock layers (M5 to M7) for clock nets above the
+# leaves only, so a long leaf net runs on M2 and M3 and its far pins break the
+# 60 ps clock slew bar. A tree buffer (clkbuf_*) whose registers lie over
+# CLOCK_LEAF_REACH um away moves, with the tree builder's dummy loads, to the
+# centre of their bounding box; nets with other loads are only reported.
 
 proc clock_leaf_is_register {term} {
   expr {[[$term getMTerm] getName] eq "CLK"
         && [regexp {^(DFF|SDF|DHL|DLL)} [[[$term getInst] getMaster] getName]]}
 }
 
-# The farthest register clock pin of a net from its driver's pin, in um
+# Farthest register clock pin, in um
 proc clock_leaf_reach {net driver} {
   lassign [$driver getAvgXY] found dx dy
   set far 0
@@ -48,6 +37,7 @@ proc clock_leaf_move {} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    # Sort the net's pins
     set driver ""
     set xs {}
     set ys {}
@@ -69,6 +59,7 @@ proc clock_leaf_move {} {
     if {$driver eq "" || [llength $xs] == 0} {
       continue
     }
+    # Skip short nets and nets with other loads
     set reach [clock_leaf_reach $net $driver]
     if {$reach <= $::env(CLOCK_LEAF_REACH)} {
       continue
@@ -80,6 +71,7 @@ proc clock_leaf_move {} {
       incr kept
       continue
     }
+    # Move the buffer and its dummy loads
     set mx [clock_leaf_centre $xs]
     set my [clock_leaf_centre $ys]
     set master [$inst getMaster]
@@ -96,6 +88,7 @@ proc clock_leaf_move {} {
       $dummy setPlacementStatus PLACED
       incr offset [[$dummy getMaster] getWidth]
     }
+    # Undo a move that does not shorten the reach
     set now [clock_leaf_reach $net $driver]
     if {$now >= $reach} {
       $inst setLocation {*}$home
@@ -115,6 +108,7 @@ proc clock_leaf_move {} {
   return $moved
 }
 
+# Legalize the moved cells
 if {[clock_leaf_move] > 0} {
   detailed_placement
 }
