@@ -181,7 +181,7 @@ check does not exist yet, the row says so.
        tree, and by an ECO after routing (C7), each mode in a session of its
        own, with no buffer or swap on a net within the bound of ``func``
        setup slack.
-     - sign-off ``slack`` in both modes on routes 4 and 6;
+     - sign-off ``slack`` in both modes on routes 4, 6 and 7;
        runs/shift-hold.rst
    * - C2
      - With ``scan_en`` held at 1, the kit's ICG passes no clock edge in
@@ -256,11 +256,13 @@ check does not exist yet, the row says so.
      - A leaf clock buffer whose registers lie over 40 um away moves to the
        centre of their bounding box (flow/clock_leaf.tcl), so that the long
        wire is the clock net to its input, on M5 to M7.
-     - runs/route-6.rst; sign-off ``clocks`` on route 7
+     - runs/route-6.rst; sign-off ``clocks`` on route 7, 49.5 ps at most
+       (runs/route-7.rst)
    * - C10
      - One scan enable net of route 6 reached a clock gate's SE pin 86 um
        from its BUFx3 and read 324 ps of slew at SS against 320 ps; the
        repair after global routing fixes only nets over the limit.
      - medium
      - That repair alone gets a 10% slew margin (flow/route_margin.tcl).
-     - runs/route-6.rst; sign-off ``electrical`` on route 7
+     - runs/route-6.rst; sign-off ``electrical`` on route 7, 288.4 ps at
+       most (runs/route-7.rst)

@@ -9,24 +9,23 @@ feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
-Every figure in this guide comes from route 4, one ``make signoff`` from a
-clean checkout of commit ``b0ac37e`` with the RTL frozen at commit
-``074af32``. Route 4 is **not signed off**. Setup and hold pass in both modes
-at every corner, as does the static IR drop, but the sign-off command fails
-``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical`` on its layout.
+Every figure in this guide comes from route 7, one ``make signoff`` from a
+clean checkout of commit ``c736575`` with the RTL frozen at commit
+``074af32``. Route 7 is **not signed off**. On its layout the sign-off
+command passes ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical``,
+setup and hold in both modes at every corner, and the static IR drop. Every
+other group that applies to the block passes too, except ``rtl``, the
+equivalence check against the RTL.
 
-The first four failures come from the hold ECO after routing. The flow's own
-timing in shift reported a hold miss that the sign-off command does not see,
-because it timed data pins that shift does not use, and the ECO then routed
-the block again. The new routing breaks the router's rules in 26,757 places
-and the DRC deck in 36,121, and 14 of its shapes are missing from the GDS.
-It also raised the slew at the clock pin of ``u_pixel_unpack.out_data[10]``
-to 60.8 ps at TT against a limit of 60 ps. The fifth is one delay cell of the
-flow's shift repair that drives 321 ps at SS against 320 ps. The run record
-*Route 4* in the runs folder gives the cause in full. The equivalence check against the RTL
-is open as a fault of the check. The outline, the pins and the budgets do
-not depend on the routing, but the GDS, the SPEF and the figures will change
-with a later run.
+That group stays open as a fault of the check. The check pairs RTL and
+netlist registers differently with the order of the ``clk_core`` scan links,
+which are inert in func. On route 7 it finds 1,098 of 6,799 registers and 13
+of 1,100 macro inputs unequal, the same counts as on routes 3, 4 and 6. The
+equivalence check against the synthesized netlist and the gate-level bench
+runs stand in for it, and both pass on route 7. The run record *Route 7* in
+the runs folder gives the results in full. The outline, the pins and the
+budgets do not depend on the routing, but the GDS, the SPEF and the figures
+will change if the block is routed again.
 
 Outline and pins
 ----------------
@@ -35,7 +34,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Route 4
+     - Route 7
    * - Outline
      - 340.632 x 273.240 um (93,074 um2)
    * - Core
@@ -113,7 +112,7 @@ Supply pins
      - 7
      - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
 
-In route 4's LEF each strap is a pin 1.6 um wide that runs north from
+In route 7's LEF each strap is a pin 1.6 um wide that runs north from
 2.15 um to 271.09 um, the height of the core. Inside the block, M8 straps
 (1.6 um every 10.8 um) and M7 straps (0.544 um every 5.4 um) carry the supply
 down to the M5 and M6 straps and the M1 and M2 rails, as the *Daroca-ISP
@@ -128,11 +127,11 @@ bumps.
 Supply drop and power
 ---------------------
 
-.. list-table:: Static IR drop and power, route 4
+.. list-table:: Static IR drop and power, route 7
    :header-rows: 1
 
    * - Figure
-     - Route 4
+     - Route 7
      - Limit
    * - Static drop on ``VDD`` at SS
      - 2.34% (14.8 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_lo``
@@ -141,7 +140,7 @@ Supply drop and power
      - 2.01% (12.7 mV), at the same macro
      - 3%, passes
    * - Power in the sustained workload (bench run ``workload``, func, SS)
-     - 71.97 mW
+     - 72.00 mW
      -
    * - of which the 18 SRAM macros
      - 63.2 mW
@@ -155,7 +154,7 @@ Supply drop and power
 
 The drop is the block's share, from the feed points on its M9 straps to its
 cells. The drop of your grid from the bumps to those points adds to it.
-Route 4 meets the specification's 3% on both rails, with the grid that the
+Route 7 meets the specification's 3% on both rails, with the grid that the
 *Daroca-ISP specification* derives under Power grid. The workload keeps the
 pipeline moving two pixels per ``clk_core`` cycle, with ``clk_rx`` and
 ``pclk`` at their nominal periods.
@@ -191,7 +190,7 @@ In func the three clocks are asynchronous to each other. In shift the chip's
 clock controller delivers ``scan_clk`` on all three clock pins, and the block
 has no clock multiplexer.
 
-.. list-table:: Clock arrival, route 4
+.. list-table:: Clock arrival, route 7
    :header-rows: 1
 
    * - Clock
@@ -201,44 +200,44 @@ has no clock multiplexer.
      - Mean arrival at the registers
    * - ``clk_core``
      - SS
-     - 265.6 to 338.4 ps
-     - 72.8 ps
-     - 265.9 ps
+     - 264.1 to 335.7 ps
+     - 71.6 ps
+     - 267.6 ps
    * - ``clk_core``
      - FF
-     - 176.4 to 230.4 ps
-     - 54.0 ps
-     - 177.1 ps
+     - 175.7 to 227.9 ps
+     - 52.2 ps
+     - 178.7 ps
    * - ``clk_rx``
      - SS
-     - 225.4 to 288.6 ps
-     - 63.2 ps
-     - 260.8 ps
+     - 227.7 to 293.5 ps
+     - 65.8 ps
+     - 265.7 ps
    * - ``clk_rx``
      - FF
-     - 139.1 to 180.0 ps
-     - 40.9 ps
-     - 160.8 ps
+     - 139.4 to 183.4 ps
+     - 44.0 ps
+     - 163.6 ps
    * - ``pclk``
      - SS
-     - 234.9 to 270.1 ps
-     - 35.2 ps
-     - 248.5 ps
+     - 231.2 to 267.7 ps
+     - 36.5 ps
+     - 246.0 ps
    * - ``pclk``
      - FF
-     - 149.3 to 170.1 ps
-     - 20.8 ps
-     - 156.0 ps
+     - 146.0 to 168.1 ps
+     - 22.1 ps
+     - 154.1 ps
    * - ``scan_clk``, shift
      - SS
-     - 225.4 to 338.4 ps
-     - 113.0 ps
-     - 264.1 ps
+     - 227.7 to 335.7 ps
+     - 108.0 ps
+     - 266.5 ps
    * - ``scan_clk``, shift
      - FF
-     - 139.1 to 230.4 ps
-     - 91.3 ps
-     - 172.6 ps
+     - 139.4 to 227.9 ps
+     - 88.5 ps
+     - 174.3 ps
 
 The insertion and skew columns come from the project's clock report
 (``make clock-report``). It takes the latest rising arrival from the clock
@@ -250,16 +249,16 @@ the runs folder, gives the same figures for every clock region of each clock,
 in both modes at SS and FF.
 
 The sign-off command counts its clock figures over the flip-flops alone.
-For ``clk_core`` in func at SS its sink list spans 251.7 to 316.2 ps
-(64.5 ps), where the clock report reads 265.6 to 338.4 ps (72.8 ps). The
-SRAM clock pins set the early end of the clock report (a demosaic line
-buffer at 265.6 ps, with the earliest flip-flop at 271.7 ps), and the late
+For ``clk_core`` in func at SS its sink list spans 251.2 to 313.5 ps
+(62.3 ps), where the clock report reads 264.1 to 335.7 ps (71.6 ps). An
+SRAM clock pin sets the early end of the clock report (a demosaic line
+buffer at 264.1 ps, with the earliest flip-flop at 270.9 ps), and the late
 derate adds about 5% to every arrival. With the derate and the SRAM pins
 left out, the clock report comes within 4 to 8 ps of the command's figure at
-each flip-flop. The command's own skew figure on route 4, 94.7 ps, is
+each flip-flop. The command's own skew figure on route 7, 95.6 ps, is
 ``scan_clk`` in shift at SS across all three clock pins, from
-``u_apb_regs.irq`` at 221.5 ps to ``u_column_gain.sol_stages[5]`` at
-316.2 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
+``u_apb_regs.irq`` at 217.9 ps to ``u_column_gain.sol_stages[5]`` at
+313.5 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
 is measured as the clock report does, over the flip-flop and SRAM clock pins
 of ``clk_core`` in func, as its Clock tree section states.
 
@@ -269,7 +268,7 @@ What you balance
 In func you balance each clock only against the logic on its interface. The
 video and APB budgets count from the mean arrival at the block's registers,
 so treat the ``clk_core`` and ``pclk`` pins as clock sinks whose insertion
-delay is that mean arrival (265.9 ps and 248.5 ps at SS). The link budget
+delay is that mean arrival (267.6 ps and 246.0 ps at SS). The link budget
 counts from the ``clk_rx`` edge at the pin itself, so the link data must
 arrive aligned with ``clk_rx`` at the pins.
 
@@ -356,9 +355,9 @@ straight through.
        Tables are kept, and ``pready`` is 0 during the reset.
 
 Overlapping resets each act as above. The *Daroca-ISP specification*
-describes the crossings that a reset clears, under Resets. On route 4 the
+describes the crossings that a reset clears, under Resets. On route 7 the
 removal checks of the three synchronizers in shift pass at every corner, the
-closest by 28.8 ps (``presetn`` at FF).
+closest by 29.3 ps (``rst_rx_n`` at FF).
 
 Test modes and scan chains
 --------------------------
@@ -384,12 +383,12 @@ its scan input, every clock gate is open and the reset synchronizers are
 bypassed. The 16 chains never mix clock domains, and each one is named by
 the clock pin that drives it in func. The flow stitches them by location
 after placement, so the lengths and output polarities below belong to
-route 4 and can change with the next run. The six flip-flops of the three
+route 7 and can change with the next run. The six flip-flops of the three
 reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
 7,365. An inverting chain presents the complement of the shifted data at its
 ``scan_out``.
 
-.. list-table:: Scan chains, route 4
+.. list-table:: Scan chains, route 7
    :header-rows: 1
 
    * - Chain
@@ -433,11 +432,11 @@ reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
      - 488
      - true
 
-On route 4, hold in shift passes at every corner. The worst slack is
-+20.1 ps at SS, from ``scan_in[0]`` to its first flip-flop, and +15.0 ps at
-TT and +1.1 ps at FF, from ``vid_ready`` to the ``vid_eol`` register. At FF
-the shift budget of 0 for hold at ``vid_ready`` therefore has almost no
-margin behind it.
+On route 7, hold in shift passes at every corner. The worst slack is
++11.1 ps at SS and +18.0 ps at TT, from ``scan_in[0]`` to its first
+flip-flop, and +3.2 ps at FF, from ``vid_ready`` to the ``vid_eol``
+register. At FF the shift budget of 0 for hold at ``vid_ready`` therefore has
+little margin behind it.
 
 Timing exceptions
 -----------------
@@ -534,13 +533,13 @@ them and are therefore estimates.
    * - Figure
      - Rests on
    * - Setup and hold at SS and FF of every path that starts or ends at a
-       macro, including the worst setup slack in func at SS on route 4
-       (+16.3 ps, from a defect-list bank)
+       macro, including the worst setup slack in func at SS on route 7
+       (+19.7 ps, from a defect-list bank)
      - the macros' timing views, which are typical only. The constraints add
        a 10% derate on the macro delays to cover this.
    * - Insertion delay and skew at the SRAM clock pins
      - the pin capacitance of the macros' abstract views
-   * - Power (63.2 of the 71.97 mW on route 4) and the static IR drop
+   * - Power (63.2 of the 72.00 mW on route 7) and the static IR drop
      - the macros' Liberty and the specification's power per macro (2.5 mW
        for each 2048x39, 1.0 mW for each 256x32 and 1.5 mW for each 128x64)
    * - DRC and LVS of the block
@@ -551,7 +550,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into build/views,
-and ``make views-check`` reads them back. None of them is kept in the
+and ``make views-check`` reads them back. The sign-off run of route 7 built
+all 20 files, and the check passed on them. None of them is kept in the
 repository.
 
 .. list-table::

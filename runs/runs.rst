@@ -192,3 +192,15 @@ the run of record, written by the sign-off command's ``--record``.
        layout
      - 47,423 placed, 54.6%
      - :doc:`route-6`
+   * - route-7
+     - ``074af32``, flow of ``c736575``, one ``make signoff`` from a clean
+       checkout
+     - GDS, the whole sign-off run of record (runs/signoff.csv) and the own
+       checks
+     - +19.7 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,437 placed, 54.6%
+     - :doc:`route-7`

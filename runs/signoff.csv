@@ -1,15 +1,15 @@
 name,figure,value
 daroca_isp,bench_pixels_per_cycle,2
-daroca_isp,cell_area_um2,6632.37
+daroca_isp,cell_area_um2,6647.61
 daroca_isp,core_area_um2,90441
 daroca_isp,die_area_um2,93074.3
 daroca_isp,excepted_endpoints,958
 daroca_isp,exceptions,18
-daroca_isp,hold_slack_ns,0.001061
+daroca_isp,hold_slack_ns,0.003195
 daroca_isp,max_delays_ns,17.2745
 daroca_isp,period_ns,1
-daroca_isp,power_mw,71.9662
-daroca_isp,setup_slack_ns,0.016269
+daroca_isp,power_mw,71.9951
+daroca_isp,setup_slack_ns,0.01968
 daroca_isp,synth_cells,43720
 daroca_isp,timed_endpoints,31191
-daroca_isp,wire_length_um,376177
+daroca_isp,wire_length_um,377457

@@ -16,7 +16,7 @@ processor places two copies.
 
 ![Placement by unit](runs/placement.png)
 
-The pictures show the routed block of route 4 and its cells coloured by unit:
+The pictures show the routed block of route 7 and its cells coloured by unit:
 the twelve line-buffer and gain-table macros in a row along the north edge as
 facing pairs, the deframer (blue), FIFO (cyan), APB registers (purple),
 unpacker (brown) and column gain (pink) in the west column, the defect stage
@@ -25,40 +25,39 @@ the east end of the band, beside the video pins.
 
 ## Status
 
-Release 1.0 is commit `9792c37` (doc/release_notes.rst). The design is
-**not signed off**. Route 4 is the run of record: one
-`make signoff` from a clean checkout of commit `b0ac37e`. The sign-off
-command passed 23 groups, among them setup and hold in both modes at every
-corner, the static IR drop on both rails, equivalence with the synthesized
-netlist, the bench on the RTL and the final netlist, coverage and mutants,
-and every own check passed, the clock budgets among them. It failed `routing`, `drc`, `lvs` and `clocks`, from
-the hold ECO after routing, which rerouted the block for a shift hold miss
-that sign-off does not see, and `electrical`, from a delay cell that the
-project's shift repair took against the flow's cell list (runs/route-4.rst). The
-`rtl` check stays open as a fault of the check (signoff/pending). Commit
-`497ab31` removes the phantom miss; route 5 from it still needed the ECO for
-two scan input links and was stopped in its reroute.
+The design is **not signed off**. Route 7 is the run of record: one
+`make signoff` from a clean checkout of commit `c736575`, started with
+`build/` empty, on eight threads (runs/route-7.rst). The sign-off command
+passed all 28 groups that it runs on this block, among them routing, DRC and
+LVS, setup and hold in both modes at every corner, clocks, electrical, the
+static IR drop on both rails, equivalence with the synthesized netlist, the
+bench on the RTL and the final netlist, coverage and mutants. Every own check
+passed. The verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`, because the `rtl`
+group (equivalence with the RTL) stays open as a fault of the check
+(signoff/pending). The commits after `c736575` change comments and documents
+only.
+
+Release 1.0 is commit `9792c37` (doc/release_notes.rst), from route 4.
 
 The RTL is **frozen** at commit `074af32`. A later RTL change needs a reason
 from a report, a review or a failing test. The outline is fixed in
 flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 268.920 um, from the starting utilization of 54% at 1.25:1.
 
-| Target (the specification's) | Measured on route 4 | Source |
+| Target (the specification's) | Measured on route 7 | Source |
 |---|---|---|
-| `clk_core` setup slack in `func`, every corner | +16.3 ps at SS, +209.6 ps at TT, +250.0 ps at FF | sign-off |
-| Hold slack in `func`, every corner | +24.3 ps at SS, +15.9 ps at TT, +5.1 ps at FF | sign-off |
-| Setup and hold in `shift`, every corner | hold +20.1 ps at SS, +15.0 ps at TT, +1.1 ps at FF; setup +4.57 ns at SS | sign-off |
-| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS, at the FIFO macro | sign-off |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.6 to 338.4 ps, 72.8 ps (FF: see runs/clock-regions.rst) | `make clock-report` |
-| Clock pin slew at most 60 ps (sign-off's bar) | **fail**: 60.8 ps at TT at `u_pixel_unpack.out_data[10]` after the ECO's reroute (57.3 ps on route 3) | sign-off |
-| Routing and DRC | **fail**: 26,757 router-rule and 36,121 deck violations after the ECO's reroute (0 and 0 on route 3) | sign-off |
-| LVS | **fail**: 14 database shapes missing from the GDS after the ECO's reroute | sign-off |
-| Slew at SS | **fail**: 321 ps against 320 ps at one HB delay cell of the project's shift repair | sign-off |
+| `clk_core` setup slack in `func`, every corner | +19.7 ps at SS, +207.1 ps at TT, +240.1 ps at FF | sign-off |
+| Hold slack in `func`, every corner | +32.2 ps at SS, +25.1 ps at TT, +13.5 ps at FF | sign-off |
+| Setup and hold in `shift`, every corner | hold +11.1 ps at SS, +18.0 ps at TT, +3.2 ps at FF; removal +29.3 ps at FF; setup +4.59 ns at SS | sign-off |
+| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV), at the FIFO macro | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 264.1 to 335.7 ps, 71.6 ps (FF: 175.7 to 227.9 ps, 52.2 ps) | `make clock-report` |
+| Clock pin slew at most 60 ps (sign-off's bar) | 49.5 ps at TT | sign-off |
+| Slew at most 320 ps, every corner | 288.4 ps at SS | sign-off |
+| Routing, DRC and LVS | pass: 0 router and 0 judged deck violations, the GDS matches the database | sign-off |
 | At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` |
-| SLVT at most 32% of cells | 0.9% (408 of 47,180) | `make figures` |
+| SLVT at most 32% of cells | 0.9% (409 of 47,437) | `make figures` |
 | Starting utilization 54% at 1.25:1 | 54.04% | `make figures`, CI `make outline` |
-| About 50,000 placed cells and 18 macros | 47,180 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off |
+| About 50,000 placed cells and 18 macros | 47,437 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off |
 | Equivalence with the synthesized netlist | pass | sign-off `equiv` |
 | Equivalence with the RTL | open, fault of the check (signoff/pending) | sign-off `rtl` |
 | Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
@@ -66,8 +65,8 @@ flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 | Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 93.3% and 95.0% | sign-off |
 | Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off |
 
-Route 4's figures are in runs/signoff.csv (`--record`) and its record is
-runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
+Route 7's figures are in runs/signoff.csv (`--record`) and
+runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
 
 ### Closed
 
@@ -86,16 +85,25 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
 - The flow to GDS as one `make signoff`: macros on the M4 tracks, 16 scan
   chains stitched by location, the `clk_core` trunk with its regional taps
   balanced to the farthest one, the SRAM clock pins on their regions' trees,
-  repair at both corners, hold repair in `shift` after the clock tree
-  (runs/shift-hold.rst), routing and the GDS. A stage is redone when the
-  content of its inputs changes.
+  long leaf clock buffers moved to their registers, repair at both corners,
+  hold repair in `shift` after the clock tree with 20 ps more margin on the
+  input ports, a threshold-voltage swap ECO on the routed database that moves
+  no cell and touches no wire, routing and the GDS (runs/shift-hold.rst,
+  runs/route-6.rst). A stage is redone when the content of its inputs changes.
+- Routing, DRC and LVS: the routed sessions write the database before the
+  extraction, which drops the router's patches (the cause of route 4's
+  failures), and pass on routes 6 and 7.
+- Hold and removal in `shift` pass at every corner on routes 4, 6 and 7.
 - Static IR drop: M7 straps every 5.4 um and M8 every 10.8 um, derived from
-  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on route 4.
-- Hold and removal in `shift` pass at every corner on route 4.
+  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on route 7.
+- Clock pin slew (49.5 ps) and slew at SS (288.4 ps) on route 7, after route
+  6's misses (runs/route-6.rst).
 - The clock budgets are defined in the specification (latest derated
   arrival at every flip-flop and SRAM clock pin of `clk_core` in `func` at
-  SS). The sign-off command's own `clock_skew_ns` is `scan_clk` in `shift`
-  at SS across all three trees: 91.0 ps on route 3 and 94.7 ps on route 4.
+  SS). The sign-off command's own `clock_skew_ns` reads 95.6 ps on route 7.
+  It is `scan_clk` in `shift` at SS across the flip-flops of all three trees,
+  from `u_apb_regs.irq` at 217.9 ps to `u_column_gain.sol_stages[5]` at
+  313.5 ps in the command's sink list.
 - Own checks in `make signoff`, each with a failing case: the scan shift
   simulation of the final netlist, the scan enable reach (every SE pin to
   `scan_en` through buffers only), the clock report by region at SS and FF
@@ -108,41 +116,34 @@ runs/route-4.rst. The runs are listed in [runs/](runs/runs.rst).
 
 ### Open
 
-- Route 4's layout fails `routing`, `drc`, `lvs`, `clocks` (60.8 ps of
-  clock slew at TT) and `electrical` (one delay cell at 321 ps of slew), each
-  listed in signoff/pending. The first four come from the hold ECO after
-  routing, and the fifth from a delay cell of the shift repair. The ECO ran
-  for a phantom shift miss: the project's shift sessions freed
-  `scan_en` to clock the gated registers and so timed D pins that shift does
-  not use. Commit `497ab31` reads the ICG Liberty as sign-off does, keeps
-  `scan_en` at 1 and repairs with the flow's cells. Route 5, from that
-  commit, met the tree's shift repair (+16.8 ps) but after routing missed
-  shift hold by 2.7 ps and 1.1 ps on two scan input links at FF, so the ECO
-  started to reroute, and the run was stopped (runs/route-4.rst). These
-  misses have had one fix so far, not the three different attempts after
-  which a miss may stand as listed.
-- The ECO's reroute itself gave a layout that the router called clean and
-  sign-off did not (runs/route-4.rst). The routed sessions therefore only
-  report now (`HOLD_ECO_REPAIR = 0` in flow/flow.mk, after route 5), so a
-  routed hold miss reaches sign-off as a miss. The next run needs a larger
-  shift margin on the scan input ports after the tree, or an ECO that keeps
-  the untouched wiring. `make signoff` at this commit has not been run.
 - Equivalence with the RTL (signoff/pending, a fault of the check). The
   check's result follows the order of the `clk_core` scan links, which are
   inert in `func`: route 3 relinked in route 1's order passed and route 1 in
-  route 3's order failed. `equiv` with the synthesized netlist, the
-  gate-level bench runs and `make scan-enable-check` stand in.
-- The release bar (`signoff run --release`) on route 4 failed on `rtl`,
-  `routing`, `drc`, `lvs`, `clocks` and `electrical`, with 24 groups passed
-  (doc/release_notes.rst).
-- The clock pin slew of `u_pixel_unpack.out_data[10]` sat at 57.3 ps on
-  route 3, without the ECO, against the 60 ps bar, so that leaf of the
-  unpacker's tree has little room even when the ECO does not run.
+  route 3's order failed. Version 1.6d of the command gave the same 1,098 of
+  6,799 registers and 13 of 1,100 macro inputs on routes 4, 6 and 7. `equiv`
+  with the synthesized netlist, the gate-level bench runs and
+  `make scan-enable-check` stand in. Until the check is mended the design
+  cannot reach `SIGNOFF PASS`.
+- Thin margins on route 7: shift hold +3.2 ps at FF (`vid_ready` to
+  `u_video_out.vid_eol`), `clk_core` insertion 335.7 of 350 ps and skew
+  71.6 of 80 ps at SS, func setup +19.7 ps at SS. A change to the flow can
+  move each of them.
+- The release bar (`signoff run --release`) has not been run on route 7.
+- The sign-off DRC ran its deck on 196 of the die's 980 windows and does not
+  judge 180,851 markers in 18 rules that stock blocks break too. LVS traces
+  metal and vias to the cells' pins, as the kit has no LVS deck. Paths, power
+  and IR drop through the SRAMs rest on typical-only models and are
+  estimates.
 - The deframer does not check the CRC of an FC frame whose EOF falls within
   four words of the next SOF, and two FC frames cut back to back can drop
   payload; both break Fibre Channel's own spacing rule and are listed in the
-  specification. One mutant of the draw (the deframer's command-queue room)
-  survives, because only back-to-back cut FC frames reach it.
+  specification.
+- Three mutants of the draw survive on route 7, although the group passes:
+  the deframer's command-queue room (`rtl/link_payload_packer.sv`, line 47),
+  which only back-to-back cut FC frames reach, the unpacker's `ahead_moved`
+  (`rtl/pixel_unpack.sv`, line 415) and one demosaic sum in the control draw
+  (`rtl/demosaic.sv`, line 568). The second and third have no better test
+  yet, and why the bench misses them was not traced.
 
 ## Using the repository
 
@@ -155,9 +156,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 19 min 46 s on a
-clean checkout of commit `b0ac37e` with an empty home folder, beside a flow
-run on eight threads, and 1,035 s at the landing of commit `11b16ee`.
+database, and the floorplan check with its bad case. It took 23 min 5 s on a
+clean checkout of commit `c736575` with an empty home folder and six threads,
+beside a flow run on eight threads.
 
 | Target | What it does |
 |---|---|
@@ -179,10 +180,10 @@ run on eight threads, and 1,035 s at the landing of commit `11b16ee`.
 | `make cases` | regenerate the test cases from the reference model |
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
-A flow run takes about 70 minutes on eight threads (`FLOW_CORES`), 40 of them
-in detailed routing, and the whole sign-off run and own checks about 60
-minutes more (route 4). The hold sessions after routing take about 10
-minutes and only report for now.
+A flow run takes about 80 minutes on eight threads (`FLOW_CORES`), 45 of them
+in detailed routing, and the whole sign-off run about 30 minutes more, with
+the own checks after it (route 7). The hold sessions after routing take
+about 5 minutes.
 
 ## Tools
 
