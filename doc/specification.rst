@@ -806,7 +806,12 @@ The trunk runs east along the band on M6, at single width with double
 spacing because M6 allows no double width, with a ``BUFx12f`` about every
 100 um. It is balanced, so every regional clock gate and the ungated branch
 see the clock at the arrival of the farthest tap, with delay added at the
-nearer taps. The tree below each gate is built by CTS. The SRAM clock pins are
+nearer taps. The tree below each gate is built by CTS. The router keeps the
+clock on M5 to M7 only for the nets above the leaves, and a leaf net runs on
+M2 and M3, so a leaf buffer whose registers lie more than 40 um away is moved
+to the centre of their bounding box after the tree is built. Without the move
+the far clock pins of such a net exceed the 60 ps clock pin slew limit at TT.
+The SRAM clock pins are
 taken off the net before CTS, because the tree builder would otherwise put
 them on a macro tree of their own, and each is hung on its region's tree
 afterwards through its own buffer.
