@@ -156,9 +156,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 23 min 5 s on a
-clean checkout of commit `c736575` with an empty home folder and six threads,
-beside a flow run on eight threads.
+database, and the floorplan check with its bad case. It took 22 min 9 s on a
+clean checkout of commit `26150af` with an empty home folder and the default
+thread counts, alone on the machine.
 
 | Target | What it does |
 |---|---|
