@@ -184,9 +184,10 @@ comes within four words of the next SOF, that FC frame's CRC is not checked.
 When two FC frames in a row are cut by an SOF with fewer than two ordered sets
 before it, the deframer can drop payload up to the next marker with
 ``OVERFLOW`` set although the FIFO is not full, and can lose a FRAME_END, for
-which the next FRAME_START then stands in. An SOF may fall
-on any of the four word positions, and the deframer aligns the frame's words
-from there.
+which the next FRAME_START then stands in. When several lines in a row are cut
+this way, a LINE_START can be lost as well (seen with 24-pixel lines), which
+also sets ``LINE_MISSING`` and ``LINE_LONG``. An SOF may fall on any of the four word positions, and the deframer
+aligns the frame's words from there.
 
 FC frames
 ~~~~~~~~~
@@ -408,6 +409,10 @@ padding rows that were never opened sets ``LINE_MISSING``. A repeated
 LINE_START for the open row therefore sets ``LINE_ORDER``. When
 the FIFO is emptied by a ``clk_rx`` reset, the unpacker acts as for
 FRAME_CUT.
+
+Padding runs at one pair per cycle, but each change into or out of padding
+costs 4 to 8 cycles, so a 128 x 8 frame of short rows comes out at 1.95
+pixels per cycle in the testbench (case ``padded_rows``).
 
 After the last row the unpacker runs the flush: four rows of flush pairs, each
 ``WIDTH/2`` advances long, then 64 empty advances that carry the last outputs

@@ -138,12 +138,26 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   four words of the next SOF, and two FC frames cut back to back can drop
   payload; both break Fibre Channel's own spacing rule and are listed in the
   specification.
-- Three mutants of the draw survive on route 7, although the group passes:
-  the deframer's command-queue room (`rtl/link_payload_packer.sv`, line 47),
-  which only back-to-back cut FC frames reach, the unpacker's `ahead_moved`
-  (`rtl/pixel_unpack.sv`, line 415) and one demosaic sum in the control draw
-  (`rtl/demosaic.sv`, line 568). The second and third have no better test
-  yet, and why the bench misses them was not traced.
+- Of the three mutants that survived on route 7, two are now caught by new
+  bench cases: the deframer's command-queue room (`rtl/link_payload_packer.sv`,
+  line 47) by `cut_frames` in the `link_faults` run, and the unpacker's
+  `ahead_moved` (`rtl/pixel_unpack.sv`, line 415) by `padded_rows` in the
+  `link_stalls` run, which times each padded line. The third, a demosaic sum
+  in the control draw (`rtl/demosaic.sv`, line 568), still survives. It only
+  keeps one register from clearing at reset, and the next advance overwrites
+  it with a pair that is never valid. A hash of `vid_valid`, the markers and
+  `vid_data` in every core cycle was identical with and without it in all
+  eleven runs, so no port test can catch it.
+- Legal link streams never fill the deframer's command queue: the new
+  `cut_frames` case reaches it only with several lines in a row cut by the
+  next SOF, which breaks Fibre Channel's spacing rule. With 24-pixel lines
+  such cuts also lose a LINE_START, which the specification's deframer section
+  now states. The bench keeps that case at 16-pixel lines, where only payload
+  is lost, and has no case with the lost LINE_START.
+- Padding moves one pair per cycle, but each change into or out of padding
+  costs 4 to 8 cycles, so a frame of short rows comes out at 1.95 pixels per
+  cycle (the specification's unpacker section). The throughput bar of 1.99
+  applies to full rows and passes.
 
 ## Using the repository
 
