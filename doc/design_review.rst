@@ -7,8 +7,8 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
 All are settled in the specification in the same way. Closing the layout of
-routes 3 to 6 found ten more (C1 to C10), which changed the flow or its
-checks.
+routes 3 to 7 found eleven more (C1 to C11), which changed the flow, its
+checks or the bench.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -266,3 +266,17 @@ check does not exist yet, the row says so.
      - That repair alone gets a 10% slew margin (flow/route_margin.tcl).
      - runs/route-6.rst; sign-off ``electrical`` on route 7, 288.4 ps at
        most (runs/route-7.rst)
+   * - C11
+     - Two mutants survived the bench on route 7. One overestimates the
+       deframer's command-queue room, so a full queue loses an entry, and
+       the other makes the unpacker lose cycles while it pads. No case
+       filled the queue, and none timed the padded lines.
+     - medium
+     - Case ``cut_frames`` cuts six or seven lines in a row by the next SOF
+       and requires ``OVERFLOW`` on any frame that lost payload. Case
+       ``padded_rows`` times each padded line with ``vid_ready`` high. The
+       cases also showed that such cuts can lose a LINE_START and that each
+       change into or out of padding costs 4 to 8 cycles, which the
+       specification now states.
+     - bench ``link_faults`` and ``link_stalls``; sign-off ``mutants`` on
+       route 8, 30 of 30 caught (runs/route-8.rst)

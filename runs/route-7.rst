@@ -1,7 +1,8 @@
 Route 7
 =======
 
-Route 7 is the run of record: one ``make signoff`` from a clean checkout of
+Route 7 was the run of record until route 8 (runs/route-8.rst) repeated its
+database. It is one ``make signoff`` from a clean checkout of
 commit ``c736575``, with ``--record`` and eight threads, started with
 ``build/`` empty. It differs from route 6 in two flow steps, both from route
 6's misses (runs/route-6.rst): the long leaf clock nets get their buffers moved

@@ -195,8 +195,7 @@ the run of record, written by the sign-off command's ``--record``.
    * - route-7
      - ``074af32``, flow of ``c736575``, one ``make signoff`` from a clean
        checkout
-     - GDS, the whole sign-off run of record (runs/signoff.csv) and the own
-       checks
+     - GDS, the whole sign-off run and the own checks
      - +19.7 ps
      - 0
      - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
@@ -204,3 +203,15 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers; sign-off's routing, DRC and LVS passed
      - 47,437 placed, 54.6%
      - :doc:`route-7`
+   * - route-8
+     - ``074af32``, flow of ``c736575``, bench of ``670d7d4``, one
+       ``make signoff`` from a clean checkout
+     - GDS, the whole sign-off run of record (runs/signoff.csv) and the own
+       checks; the database repeats route 7's exactly
+     - +19.7 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,437 placed, 54.6%
+     - :doc:`route-8`

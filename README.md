@@ -16,7 +16,8 @@ processor places two copies.
 
 ![Placement by unit](runs/placement.png)
 
-The pictures show the routed block of route 7 and its cells coloured by unit:
+The pictures show the routed block of route 7, whose database route 8 repeats
+exactly, and its cells coloured by unit:
 the twelve line-buffer and gain-table macros in a row along the north edge as
 facing pairs, the deframer (blue), FIFO (cyan), APB registers (purple),
 unpacker (brown) and column gain (pink) in the west column, the defect stage
@@ -25,17 +26,18 @@ the east end of the band, beside the video pins.
 
 ## Status
 
-The design is **not signed off**. Route 7 is the run of record: one
-`make signoff` from a clean checkout of commit `c736575`, started with
-`build/` empty, on eight threads (runs/route-7.rst). The sign-off command
-passed all 28 groups that it runs on this block, among them routing, DRC and
-LVS, setup and hold in both modes at every corner, clocks, electrical, the
-static IR drop on both rails, equivalence with the synthesized netlist, the
-bench on the RTL and the final netlist, coverage and mutants. Every own check
-passed. The verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`, because the `rtl`
-group (equivalence with the RTL) stays open as a fault of the check
-(signoff/pending). The commits after `c736575` change comments and documents
-only.
+The design is **not signed off**. Route 8 is the run of record: one
+`make signoff` from a clean checkout of commit `670d7d4`, started with
+`build/` empty, on eight threads (runs/route-8.rst). Its final database has
+the same SHA-256 as route 7's, so every layout figure repeats route 7's. The
+sign-off command passed all 28 groups that it runs on this block, among them
+routing, DRC and LVS, setup and hold in both modes at every corner, clocks,
+electrical, the static IR drop on both rails, equivalence with the
+synthesized netlist, the bench on the RTL and the final netlist, coverage and
+mutants. Every own check passed. The verdict is `SIGNOFF OPEN`, not
+`SIGNOFF PASS`, because the `rtl` group (equivalence with the RTL) stays open
+as a fault of the check (signoff/pending). The commits after `670d7d4` change
+documents only.
 
 Release 1.0 is commit `9792c37` (doc/release_notes.rst), from route 4.
 
@@ -44,7 +46,7 @@ from a report, a review or a failing test. The outline is fixed in
 flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 268.920 um, from the starting utilization of 54% at 1.25:1.
 
-| Target (the specification's) | Measured on route 7 | Source |
+| Target (the specification's) | Measured on route 8 | Source |
 |---|---|---|
 | `clk_core` setup slack in `func`, every corner | +19.7 ps at SS, +207.1 ps at TT, +240.1 ps at FF | sign-off |
 | Hold slack in `func`, every corner | +32.2 ps at SS, +25.1 ps at TT, +13.5 ps at FF | sign-off |
@@ -62,10 +64,10 @@ flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
 | Equivalence with the RTL | open, fault of the check (signoff/pending) | sign-off `rtl` |
 | Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
 | Bench runs on the RTL and the final netlist | pass | sign-off `bench`, `gatesim` |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 93.3% and 95.0% | sign-off |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 95.0% (19 of 20) | sign-off |
 | Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off |
 
-Route 7's figures are in runs/signoff.csv (`--record`) and
+Route 8's figures are in runs/signoff.csv (`--record`) and
 runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
 
 ### Closed
@@ -120,15 +122,16 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   check's result follows the order of the `clk_core` scan links, which are
   inert in `func`: route 3 relinked in route 1's order passed and route 1 in
   route 3's order failed. Version 1.6d of the command gave the same 1,098 of
-  6,799 registers and 13 of 1,100 macro inputs on routes 4, 6 and 7. `equiv`
+  6,799 registers and 13 of 1,100 macro inputs on routes 4, 6, 7 and 8. `equiv`
   with the synthesized netlist, the gate-level bench runs and
   `make scan-enable-check` stand in. Until the check is mended the design
   cannot reach `SIGNOFF PASS`.
-- Thin margins on route 7: shift hold +3.2 ps at FF (`vid_ready` to
+- Thin margins on routes 7 and 8: shift hold +3.2 ps at FF (`vid_ready` to
   `u_video_out.vid_eol`), `clk_core` insertion 335.7 of 350 ps and skew
   71.6 of 80 ps at SS, func setup +19.7 ps at SS. A change to the flow can
   move each of them.
-- The release bar (`signoff run --release`) has not been run on route 7.
+- The release bar (`signoff run --release`) has not been run on route 8, as
+  the `rtl` group is open and the bar allows nothing open.
 - The sign-off DRC ran its deck on 196 of the die's 980 windows and does not
   judge 180,851 markers in 18 rules that stock blocks break too. LVS traces
   metal and vias to the cells' pins, as the kit has no LVS deck. Paths, power
@@ -170,9 +173,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 22 min 9 s on a
-clean checkout of commit `26150af` with an empty home folder and the default
-thread counts, alone on the machine.
+database, and the floorplan check with its bad case. It took 16 min 8 s on a
+clean checkout of commit `670d7d4` with an empty home folder and the default
+thread counts, beside the first 16 minutes of route 8 on the same machine.
 
 | Target | What it does |
 |---|---|
@@ -194,10 +197,10 @@ thread counts, alone on the machine.
 | `make cases` | regenerate the test cases from the reference model |
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
-A flow run takes about 80 minutes on eight threads (`FLOW_CORES`), 45 of them
-in detailed routing, and the whole sign-off run about 30 minutes more, with
-the own checks after it (route 7). The hold sessions after routing take
-about 5 minutes.
+A flow run takes about 62 minutes on eight threads (`FLOW_CORES`), 36 of them
+in detailed routing, and the whole sign-off run with the own checks after it
+about 32 minutes more (route 8). The hold sessions after routing take
+about 3.5 minutes.
 
 ## Tools
 
