@@ -94,15 +94,17 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   runs/route-6.rst). A stage is redone when the content of its inputs changes.
 - Routing, DRC and LVS: the routed sessions write the database before the
   extraction, which drops the router's patches (the cause of route 4's
-  failures), and pass on routes 6 and 7.
-- Hold and removal in `shift` pass at every corner on routes 4, 6 and 7.
+  failures), and pass on routes 6, 7 and 8.
+- Hold and removal in `shift` pass at every corner on routes 4, 6, 7 and 8.
 - Static IR drop: M7 straps every 5.4 um and M8 every 10.8 um, derived from
-  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on route 7.
-- Clock pin slew (49.5 ps) and slew at SS (288.4 ps) on route 7, after route
+  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on routes 7
+  and 8.
+- Clock pin slew (49.5 ps) and slew at SS (288.4 ps) on routes 7 and 8, after route
   6's misses (runs/route-6.rst).
 - The clock budgets are defined in the specification (latest derated
   arrival at every flip-flop and SRAM clock pin of `clk_core` in `func` at
-  SS). The sign-off command's own `clock_skew_ns` reads 95.6 ps on route 7.
+  SS). The sign-off command's own `clock_skew_ns` reads 95.6 ps on routes 7
+  and 8.
   It is `scan_clk` in `shift` at SS across the flip-flops of all three trees,
   from `u_apb_regs.irq` at 217.9 ps to `u_column_gain.sol_stages[5]` at
   313.5 ps in the command's sink list.
@@ -150,10 +152,13 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   keeps one register from clearing at reset, and the next advance overwrites
   it with a pair that is never valid. A hash of `vid_valid`, the markers and
   `vid_data` in every core cycle was identical with and without it in all
-  eleven runs, so no port test can catch it.
-- Legal link streams never fill the deframer's command queue: the new
-  `cut_frames` case reaches it only with several lines in a row cut by the
-  next SOF, which breaks Fibre Channel's spacing rule. With 24-pixel lines
+  eleven runs. It looks equivalent at the ports, but that is not proved: the
+  command's bounded check found no difference in seven frames and its deeper
+  proof did not finish.
+- In every bench run and in the variants tried, legal link streams filled at
+  most three of the deframer's four command-queue entries. The new
+  `cut_frames` case fills it only with several lines in a row cut by the next
+  SOF, which breaks Fibre Channel's spacing rule. With 24-pixel lines
   such cuts also lose a LINE_START, which the specification's deframer section
   now states. The bench keeps that case at 16-pixel lines, where only payload
   is lost, and has no case with the lost LINE_START.
