@@ -79,7 +79,10 @@ Not run or not judged
 ---------------------
 
 As on route 7, the DRC deck ran on 196 of the die's 980 windows and does not
-judge 180,851 markers in 18 rules that stock blocks break too. LVS traces
+judge 180,851 markers in 18 rules that stock blocks break too. Two more draws
+on this layout, ``signoff run --only drc`` with ``--seed 2`` and ``--seed 3``,
+each on 196 windows, also passed (181,665 and 180,826 unjudged markers). The
+draws overlap, and no run has covered every window. LVS traces
 metal and vias to the cells' pins, paths, power and IR drop through the SRAMs
 rest on typical-only models and are estimates, and the release bar
 (``signoff run --release``) was not run, as ``rtl`` is open.

@@ -134,8 +134,11 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   move each of them.
 - The release bar (`signoff run --release`) has not been run on route 8, as
   the `rtl` group is open and the bar allows nothing open.
-- The sign-off DRC ran its deck on 196 of the die's 980 windows and does not
-  judge 180,851 markers in 18 rules that stock blocks break too. LVS traces
+- The sign-off DRC runs its deck on a draw of 196 of the die's 980 windows
+  and does not judge the markers in 18 rules that stock blocks break too
+  (180,851 on route 8). Two more draws on route 8's layout (`--only drc` with
+  `--seed 2` and `--seed 3`) passed as well. No run has covered every
+  window. LVS traces
   metal and vias to the cells' pins, as the kit has no LVS deck. Paths, power
   and IR drop through the SRAMs rest on typical-only models and are
   estimates.
