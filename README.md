@@ -181,9 +181,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 16 min 8 s on a
-clean checkout of commit `670d7d4` with an empty home folder and the default
-thread counts, beside the first 16 minutes of route 8 on the same machine.
+database, and the floorplan check with its bad case. It took 14 min 54 s on a
+clean checkout of commit `d513201` with an empty home folder and the default
+thread counts, alone on the machine.
 
 | Target | What it does |
 |---|---|
