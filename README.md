@@ -163,8 +163,12 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   `cut_frames` case fills it only with several lines in a row cut by the next
   SOF, which breaks Fibre Channel's spacing rule. With 24-pixel lines
   such cuts also lose a LINE_START, which the specification's deframer section
-  now states. The bench keeps that case at 16-pixel lines, where only payload
-  is lost, and has no case with the lost LINE_START.
+  now states. The `cut_lines_wide` case in the `link_faults` run loses a
+  LINE_START in three of its four hit frames and requires `OVERFLOW` with any
+  damaged line, `LINE_ORDER` clear and the next frame exact. Because every
+  hit also loses payload, a design that set `OVERFLOW` for lost payload only
+  would still pass, and a lost FRAME_END is seen only through the frame shape
+  and the exact frame after it.
 - Padding moves one pair per cycle, but each change into or out of padding
   costs 4 to 8 cycles, so a frame of short rows comes out at 1.95 pixels per
   cycle (the specification's unpacker section). The throughput bar of 1.99
