@@ -273,7 +273,7 @@ check does not exist yet, the row says so.
        filled the queue, and none timed the padded lines.
      - medium
      - Two cases cut six or seven lines in a row by the next SOF
-       and requires ``OVERFLOW`` on any frame that lost payload, at 16 and
+       and require ``OVERFLOW`` on any frame that lost payload, at 16 and
        24 pixels a line (``cut_frames``, ``cut_lines_wide``). Case
        ``padded_rows`` times each padded line with ``vid_ready`` high. The
        cases also showed that such cuts can lose a LINE_START and that each
