@@ -37,7 +37,10 @@ synthesized netlist, the bench on the RTL and the final netlist, coverage and
 mutants. Every own check passed. The verdict is `SIGNOFF OPEN`, not
 `SIGNOFF PASS`, because the `rtl` group (equivalence with the RTL) stays open
 as a fault of the check (signoff/pending). The commits after `670d7d4` change
-documents only.
+documents, except `116b661`, which adds the bench case `cut_lines_wide`. With
+it, sign-off's `bench` and `gatesim` groups passed on route 8's netlists
+(`--only bench,gatesim`), and the CI on a clean checkout of `2091ca6` passed
+with the same mutant and coverage figures.
 
 Release 1.0 is commit `9792c37` (doc/release_notes.rst), from route 4.
 
@@ -187,7 +190,8 @@ and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
 database, and the floorplan check with its bad case. It took 14 min 54 s on a
 clean checkout of commit `d513201` with an empty home folder and the default
-thread counts, alone on the machine.
+thread counts, alone on the machine. On commit `2091ca6` it took 14 min 37 s,
+beside a six-thread sign-off run for its first ten minutes.
 
 | Target | What it does |
 |---|---|
