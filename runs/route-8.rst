@@ -77,9 +77,9 @@ its deeper proof did not finish, so it stays counted as a survivor.
 
 Commit ``116b661`` then added the bench case ``cut_lines_wide`` (24-pixel
 lines cut back to back, which lose a LINE_START). Sign-off's ``bench`` and
-``gatesim`` groups, run alone on route 8's netlists from a checkout of
-``2091ca6``, passed with it (22 of 22 gate-level items, the slowest
-``link_faults`` run 27.9 s), and the CI on a clean checkout of ``2091ca6``
+``gatesim`` groups, run with ``--only`` on route 8's netlists from a checkout of
+``2091ca6``, passed with it (22 of 22 gate-level items, the final netlist's
+``link_faults`` runs 27.1 to 27.9 s beside the CI), and the CI on a clean checkout of ``2091ca6``
 caught 30 of 30 and 19 of 20 mutants.
 
 Not run or not judged
