@@ -188,10 +188,9 @@ bench, coverage and mutant checks, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 14 min 54 s on a
-clean checkout of commit `d513201` with an empty home folder and the default
-thread counts, alone on the machine. On commit `2091ca6` it took 14 min 37 s,
-beside a six-thread sign-off run for its first ten minutes.
+database, and the floorplan check with its bad case. It took 14 min 30 s on a
+clean checkout of commit `c0c407d` with an empty home folder and the default
+thread counts, alone on the machine.
 
 | Target | What it does |
 |---|---|
