@@ -8,7 +8,10 @@ was written. A second reading of the plan against the requirements found four
 more cases (R1 to R4), and writing the reference model showed a fifth (R5).
 All are settled in the specification in the same way. Closing the layout of
 routes 3 to 7 found eleven more (C1 to C11), which changed the flow, its
-checks or the bench.
+checks or the bench. The plan of ECO 1 (the *Functional ECO 1* document) got
+the same review from a reviewer who saw only the requirements, the
+specification and that plan, before the patch was made. Its ten findings (E1
+to E10) changed the specification and the plan.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -281,3 +284,85 @@ check does not exist yet, the row says so.
        specification now states.
      - bench ``link_faults`` and ``link_stalls``; sign-off ``mutants`` on
        route 8, 30 of 30 caught (runs/route-8.rst)
+   * - E1
+     - EOF, 2 idles, SOF B, B cut by an idle, then 1 idle and SOF C. The
+       specification checked only the first SOF after an EOF, while the
+       interface and the plan's count (ordered sets since the last EOF) would
+       flag C as well.
+     - medium
+     - Every SOF ends the count, so only the first SOF after an EOF is
+       checked. The interface row and the plan say so.
+     - bench ``spacing`` (case ``spacing_frames``) and the model's self-test
+   * - E2
+     - ``rst_rx_n`` released in mid-frame, then payload, EOF, idle and SOF in
+       the first accepted cycle. One sentence left the first SOF after a
+       reset unchecked, another let the EOF start a count, and the first
+       accepted edge was not named.
+     - medium
+     - An SOF is checked only when an EOF has arrived since the reset. Link
+       words are accepted from the third ``clk_rx`` edge after ``rst_rx_n``
+       rises.
+     - bench ``spacing`` (case ``spacing_resets``, SOF at the first to fourth
+       edge after the reset)
+   * - E3
+     - A bad CRC, EOF, 3 idles, SOF. Which FC frame's CRC went unchecked, and
+       at which distance, was open, so ``CRC_ERROR`` could not be predicted.
+     - medium
+     - The specification names the FC frame that the EOF ends and four words
+       or fewer, says that its ``CRC_ERROR`` may stay clear, and repeats the
+       exception in the CRC paragraph.
+     - bench ``spacing`` (case ``spacing_frames``, CRC error before a short
+       spacing)
+   * - E4
+     - ``FC_ERROR`` was to read 1 from an exact ``pclk`` edge across an
+       asynchronous crossing, with no APB phase named.
+     - medium
+     - The time is a bound on a read transfer, with one edge of tolerance,
+       and 300 ns in every case.
+     - bench ``spacing`` (a read at the bound and one at 300 ns after each
+       short spacing)
+   * - E5
+     - A spacing event queued behind an earlier event, then a reset 82 ns
+       later, outside the 8-cycle windows of *Resets* but before the event
+       arrives.
+     - medium
+     - The spacing section says that a reset of either domain before the
+       event reaches ``IRQ_STATUS`` may lose it, or after an APB reset let it
+       set the bit, as for every event.
+     - none; the outcome is allowed both ways
+   * - E6
+     - Spacing of 6 or 7 and the reset cases expect no error, so they could
+       not fail on revision 1 as the plan required.
+     - medium
+     - Only the cases that expect ``FC_ERROR`` and the ``ID`` read must fail
+       on revision 1. Each no-error case is followed by a short spacing.
+     - bench ``spacing`` on revision 1: 326 errors, ``ID`` in every run
+   * - E7
+     - Placing the patch removes filler cells, against a ``cells_removed``
+       target of 0.
+     - medium
+     - Every filler that no new cell overlaps goes back with its name and
+       place. The plan says how the fillers under the new cells are counted.
+     - sign-off ``frozen`` and ``goals`` on ECO 1
+   * - E8
+     - "Cut by an SOF with fewer than two ordered sets before it" cannot
+       happen under the FC frame rules, and its outcomes are only "can".
+     - medium
+     - None in ECO 1. The sentence describes revision 1's cut FC frames, and
+       the bench checks those cases as before; its wording is left for a
+       later revision of the specification.
+     - bench ``link_faults`` (cases ``cut_frames``, ``cut_lines_wide``)
+   * - E9
+     - The ``ID`` reset value and the primitive row described only one
+       revision.
+     - low
+     - ``ID`` reads ``0xDA18rr0n`` with the revision in the fields, and the
+       primitive row says that revision 2 counts it.
+     - bench, every run reads ``ID``
+   * - E10
+     - The plan held the base runs to 2.00 pixels per cycle, the
+       specification to 1.99.
+     - low
+     - The plan gives the specification's bar and keeps 2.00 as the figure
+       that revision 2 must not lose, since the patch adds no cycle.
+     - bench ``workload``, 2.00

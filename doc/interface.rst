@@ -201,8 +201,9 @@ are ignored without an error.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0xDA1801nn``
-     - [31:16] block code ``0xDA18``, [15:8] revision 1, [3:0] ``GRAD_DIRS``
+     - ``0xDA18rr0n``
+     - [31:16] block code ``0xDA18``, [15:8] revision ``rr`` (1 for the
+       base netlist, 2 after ECO 1), [3:0] ``GRAD_DIRS``
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -279,7 +280,9 @@ later.
      - an FC frame's CRC word is wrong
    * - 2
      - ``FC_ERROR``
-     - an FC frame is cut, too long, too short or holds a K character
+     - an FC frame is cut, too long, too short or holds a K character; in
+       revision 2 also the first SOF after an EOF when fewer than 6 ordered
+       sets came between them
    * - 3
      - ``HEADER_ERROR``
      - a container header fails its checks

@@ -175,12 +175,18 @@ set) and whose other three K flags are clear. The deframer recognises:
      - end of an FC frame
    * - any other ordered set
      - primitive
-     - ignored outside FC frames
+     - ignored outside FC frames, except that revision 2 counts it for the
+       spacing check
 
 Outside FC frames, words that are not ordered sets are ignored. At least 6
 ordered sets must separate an EOF from the next SOF, as Fibre Channel
-requires. The deframer relies on this and does not check it. When an EOF
-comes within four words of the next SOF, that FC frame's CRC is not checked.
+requires. When an SOF comes four words or fewer after an EOF (three or
+fewer words between them), the CRC of the FC frame that the EOF ends may not
+be checked, so ``CRC_ERROR`` may stay clear for it. Revision 1 of the block (``ID`` bits [15:8] read
+1) relies on the spacing and does not check it. Revision 2 checks it and sets
+``IRQ_STATUS.FC_ERROR`` when the spacing is short, as described under
+*Ordered-set spacing* below, so that an FC frame whose CRC went unchecked
+never passes without a status bit.
 When two FC frames in a row are cut by an SOF with fewer than two ordered sets
 before it, the deframer can drop payload up to the next marker with
 ``OVERFLOW`` set although the FIFO is not full, and can lose a FRAME_END, for
@@ -188,6 +194,47 @@ which the next FRAME_START then stands in. When several lines in a row are cut
 this way, a LINE_START can be lost as well (seen with 24-pixel lines), which
 also sets ``LINE_MISSING`` and ``LINE_LONG``. An SOF may fall on any of the four word positions, and the deframer
 aligns the frame's words from there.
+
+Ordered-set spacing
+~~~~~~~~~~~~~~~~~~~
+
+This check is in revision 2 only. The deframer counts, in link order, the
+ordered sets that follow each EOF, at every word position. The EOF itself and
+the SOF are not counted. Words that are not ordered sets, cycles with
+``link_valid`` low and the link time-out add nothing to the count and do not
+end it, so the count runs on across ``link_valid`` gaps. When the EOF and
+the SOF arrive in the same cycle, the ordered sets between them in that cycle
+count.
+
+The first SOF after an EOF, SOFi3 or SOFn3, sets ``IRQ_STATUS.FC_ERROR`` when
+fewer than 6 ordered sets came between them. Only that SOF is checked: every
+SOF ends the count, so a later SOF with no EOF between (which cuts the open
+FC frame and sets ``FC_ERROR`` for that reason) is not checked again, and
+neither is an SOF that follows such a cut. Every EOF, within an FC frame or
+not, starts a new count. The FC frame that the SOF starts and the one that
+the EOF ends are otherwise handled exactly as in revision 1: payload, markers
+and every other status bit are the same for both revisions.
+
+After a reset of the ``clk_rx`` domain, an SOF is checked only when an EOF
+has arrived since the reset ended. Link words are accepted from the third
+rising edge of ``clk_rx`` after ``rst_rx_n`` rises; words sampled at earlier
+edges are discarded. So an ``rst_rx_n`` pulse between an EOF and the next SOF
+leaves that SOF unchecked, whatever the spacing, and so does an SOF at the
+first edge at which words are accepted again.
+
+The event is registered at the second rising edge of ``clk_rx`` after the
+edge at which the SOF is sampled at the port, in the register that holds the
+deframer's other FC errors, and then crosses to ``pclk`` like the deframer's
+other events. When no earlier event is still crossing, a read of
+``IRQ_STATUS`` whose setup phase ends at or after the sixth rising edge of
+``pclk`` that follows the fourth rising edge of ``clk_rx`` after the SOF's
+edge returns ``FC_ERROR`` at 1, and one that ends earlier may return 0 or 1.
+An earlier event that is still crossing delays it by at most one round trip
+of the crossing (two synchronizers each way), so at the nominal clock periods
+a read whose setup phase ends 300 ns or more after the SOF's edge returns 1 in
+every case. A reset of either domain before that time may lose the event, and
+an APB reset may let it set the bit after the reset, as for every event (see
+*Resets*).
 
 FC frames
 ~~~~~~~~~
@@ -237,7 +284,8 @@ Payload is passed on as it arrives, before the CRC word is seen, so a CRC
 error cannot withdraw it. It sets ``IRQ_STATUS.CRC_ERROR``.
 
 The CRC is checked on every FC frame that ends with an EOF at least 7 words
-after its SOF, whether or not it carries video.
+after its SOF, whether or not it carries video, except where the next SOF
+follows the EOF within four words (see *Link input*).
 
 An FC frame is in error, and sets ``IRQ_STATUS.FC_ERROR``, in these cases:
 
