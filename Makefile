@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco1.mk
 
 # Reference model self-test
 model-test:
@@ -75,15 +76,21 @@ early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: the flow to GDS, every group of the command, then the own
-# checks on the final layout. Each part runs even if an earlier one failed.
+# Whole sign-off: the base flow to GDS, ECO 1 on its routed database, every
+# group of the command on both, then the own checks on both layouts. Each part
+# runs even if an earlier one failed.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@echo "make: flow to GDS"
 	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml
-	$(MAKE) signoff-checks
+	@status=0; \
+	echo "make: ECO 1 on the routed base"; \
+	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
 
 signoff-checks:
 	@status=0; \
@@ -92,7 +99,8 @@ signoff-checks:
 	for target in scan-sim scan-sim-bad scan-enable-check scan-enable-check-bad clock-report figures figures-bad \
 		views views-check views-check-bad; do \
 		$(MAKE) -f flow/flow.mk -f flow/views.mk $$target SCAN_SIM_ODB=$(FLOW_RESULTS)/6_final.odb \
-			CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) || { echo "make: $$target failed"; status=1; }; \
+			VIEWS_DIR=build/views_base CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) \
+			|| { echo "make: $$target failed"; status=1; }; \
 	done; \
 	for target in xcheck xcheck-bad; do \
 		$(MAKE) $$target || { echo "make: $$target failed"; status=1; }; \
@@ -101,7 +109,7 @@ signoff-checks:
 	echo "make: sign-off and the own checks passed"
 
 # Test command of the README
-ci: model-test function xcheck xcheck-bad check-place outline early check-floorplan check-floorplan-bad
+ci: model-test function eco1-bench xcheck xcheck-bad check-place outline early check-floorplan check-floorplan-bad
 	@echo "make: ci passed"
 
 clean: flow-clean

@@ -2,7 +2,8 @@
 
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
-VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 
@@ -12,7 +13,7 @@ VIEWS_SUPPLY_LAYER = M9
 VIEWS_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
 
 SIGNOFF_OUT ?= build/signoff_runs
-VIEWS_SIGNOFF = $(SIGNOFF_OUT)/full
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/full
 PYTHON_EXE ?= python3
 
 # One openroad session with the platform's settings: logs and scratch files in
@@ -49,7 +50,7 @@ views-abstract:
 
 views-gds: views-abstract
 	@echo "views: GDS and its macro note"
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/daroca_isp.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/daroca_isp.gds
 	$(PYTHON_EXE) scripts/views/gds_note.py --gds $(VIEWS_DIR)/daroca_isp.gds --macros $(VIEWS_WORK)/macros.tsv \
 		--output $(VIEWS_DIR)/daroca_isp_gds.txt
 

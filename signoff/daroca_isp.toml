@@ -1,5 +1,5 @@
 # Daroca-ISP sign-off configuration
-include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
 design = "design.json"
 patience = 4
 
@@ -10,92 +10,3 @@ flow = "build/flow"
 synth = "$flow/results/asap7/daroca_isp/base/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/base/6_final.odb"
 gds = "$flow/results/asap7/daroca_isp/base/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Macros
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# Clock domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.control_enable", "u_apb_regs.enable_echo", "u_apb_regs.enable_request", "u_apb_regs.idle_report",
-  "u_apb_regs.table_request", "u_apb_regs.u_table_engine.acknowledge",
-  "u_apb_regs.u_core_events.request", "u_apb_regs.u_core_events.acknowledge",
-  "u_apb_regs.u_rx_events.request", "u_apb_regs.u_rx_events.acknowledge",
-  "u_cdc_fifo.write_gray", "u_cdc_fifo.read_gray",
-  "u_cdc_fifo.u_write_handshake.halt", "u_cdc_fifo.u_write_handshake.cleared",
-  "u_cdc_fifo.u_read_handshake.halt", "u_cdc_fifo.u_read_handshake.cleared"]
-reason = "enable, idle and table-access handshakes, event request and acknowledge, FIFO Gray pointers and the FIFO reset handshake, each through sync_2ff"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_rx_n", "presetn"]
-to = ["u_reset_core.stage", "u_reset_rx.stage", "u_reset_apb.stage"]
-modes = ["func"]
-reason = "each port reset is asserted asynchronously and released through the reset_sync of its domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_apb.stage[1]", "u_reset_core.stage[1]"]
-reason = "the APB and core resets reach the other domains only through the sync_2ff of the event and table handshakes"
-
-[[crossing]]
-scheme = "static"
-from = ["u_apb_regs.mode_static_en", "u_apb_regs.mode_dynamic_en", "u_apb_regs.mode_gain_en", "u_apb_regs.mode_bayer",
-  "u_apb_regs.threshold_hot", "u_apb_regs.threshold_cold", "u_apb_regs.geometry_width", "u_apb_regs.geometry_height",
-  "u_apb_regs.link_timeout"]
-reason = "geometry, mode, threshold and time-out registers can be written only while the path is disabled and idle, and are captured at frame start"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.table_defect", "u_apb_regs.table_entry"]
-reason = "a table access holds its request registers until the core acknowledges it, and the core acts on them only after the synchronised table request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.u_table_engine.response_error", "u_apb_regs.u_table_engine.response_rdata"]
-reason = "the table response is held until the APB side has seen the synchronised acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.u_rx_events.held", "u_apb_regs.u_core_events.held"]
-reason = "event bits are held until the APB side has seen the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_fifo.marker_bits"]
-reason = "FIFO words are read only below the synchronised Gray write pointer"
-
-# Generated settings
-[[rebuilt]]
-committed = "signoff/power_sources.toml"
-built = "$flow/power_sources.toml"
-
-# Inputs that the register map does not read
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pprot", "pwdata[29]", "pwdata[30]"]
-reason = "register accesses are word-aligned, pprot is accepted and ignored, and no register or table entry has a field in bits 30:29"

@@ -1,0 +1,34 @@
+# Daroca-ISP ECO 1 sign-off configuration
+include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
+design = "build/eco1/design.json"
+patience = 4
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/results/asap7/daroca_isp/eco1/1_2_yosys.v"
+odb = "$flow/results/asap7/daroca_isp/eco1/6_final.odb"
+gds = "$flow/results/asap7/daroca_isp/eco1/6_final.gds"
+
+# The routed base is the start
+[frozen]
+start = "$flow/results/asap7/daroca_isp/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Targets of the ECO plan
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
