@@ -5,9 +5,14 @@ Route 8 is the run of record: one ``make signoff`` from a clean checkout of
 commit ``670d7d4``, with ``--record`` and eight threads, started with
 ``build/`` empty. The flow's inputs are those of route 7. The commit adds two
 bench cases that catch two of route 7's three surviving mutants, and the run
-also tries the ``rtl`` group again. The final database has the same SHA-256
-as route 7's (runs/clock-regions.rst), so the layout repeats exactly at a
-fixed thread count.
+also tries the ``rtl`` group again. On this machine the final database has
+the same SHA-256 as route 7's (runs/clock-regions.rst), so the layout
+repeated exactly at a fixed thread count. A ``make signoff --record`` of
+commit ``a15635d`` on another machine of the same kind, eight threads and
+``build/`` empty, gave the same runs/signoff.csv and the same clock report,
+but a database with another SHA-256 (``9f44bdd2...``). What repeats across
+machines is therefore the figures, not the file. The times below are this
+machine's; that run took 2 h 19 min.
 
 .. list-table::
    :header-rows: 1
