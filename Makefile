@@ -76,19 +76,24 @@ early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: the base flow to GDS, ECO 1 on its routed database, every
-# group of the command on both, then the own checks on both layouts. Each part
-# runs even if an earlier one failed.
+# Whole sign-off: the base flow to GDS, then the base's sign-off and own checks
+# beside ECO 1 on its routed database, then the ECO's. Each part runs even if
+# an earlier one failed.
 SIGNOFF_FLAGS ?=
+# The base's checks share the machine with the ECO's detailed routing, which
+# takes about 27 GB, so they run fewer jobs at once
+SIGNOFF_SIDE_CORES ?= 4
 
 signoff:
 	@echo "make: flow to GDS"
 	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml
-	@status=0; \
-	echo "make: ECO 1 on the routed base"; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	echo "make: the base's sign-off beside ECO 1 on the routed base, its log in $(SIGNOFF_OUT)/base_checks.log"; \
+	$(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/base_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
-	$(MAKE) signoff-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/base_checks.log; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
