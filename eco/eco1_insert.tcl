@@ -486,37 +486,69 @@ foreach inst $new_insts {
 }
 puts [format "eco: new cells placed, at most %.2f um from their targets" [expr {$moved / double([$block getDbUnitsPerMicron])}]]
 
-# Put back every filler that no new cell overlaps, then fill the gaps left
+# Put back every filler that no new cell overlaps, then fill the rest of
+# each removed filler's sites around the new cells
+# The placer's own filler step would not see the fillers put back, so the
+# gaps are filled here, widest filler first.
 set boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} {
+    lappend fill_masters [list [$master getWidth] $master]
+  }
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
 set restored 0
+set refilled 0
 foreach filler $fillers {
   lassign $filler name master_name location orient
   set master [$db findMaster $master_name]
   lassign $location x y
   set x2 [expr {$x + [$master getWidth]}]
   set y2 [expr {$y + [$master getHeight]}]
-  set clear 1
+  set covers {}
   foreach box $boxes {
     lassign $box bx1 by1 bx2 by2
     if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
-      set clear 0
-      break
+      lappend covers [list [expr {max($x, $bx1)}] [expr {min($x2, $bx2)}]]
     }
   }
-  if {$clear} {
+  if {![llength $covers]} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr restored
+    continue
+  }
+
+  # Fill the free stretches of this filler's sites
+  set start $x
+  foreach cover [concat [lsort -integer -index 0 $covers] [list [list $x2 $x2]]] {
+    lassign $cover cover_start cover_end
+    while {$start < $cover_start} {
+      foreach entry $fill_masters {
+        lassign $entry width fill_master
+        if {$width <= $cover_start - $start} {
+          break
+        }
+      }
+      set inst [odb::dbInst_create $block $fill_master ECO1_FILLER_$refilled]
+      $inst setOrient $orient
+      $inst setLocation $start $y
+      $inst setPlacementStatus PLACED
+      incr refilled
+      set start [expr {$start + $width}]
+    }
+    set start [expr {max($start, $cover_end)}]
   }
 }
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-puts "eco: [expr {[llength $fillers] - $restored}] filler cells gave way to the new cells"
+puts "eco: [expr {[llength $fillers] - $restored}] filler cells gave way to the new cells, $refilled fill the sites left"
 
 # Connect the supplies of the new cells
 source $::env(ECO_FLOW_DIR)/global_connect.tcl
