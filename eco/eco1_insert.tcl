@@ -59,72 +59,6 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Find the net of a buffer tree that lies nearest a point
-# Buffers pass the value unchanged, so every net of the tree below the root
-# carries it.
-proc nearest_tree_net {root point} {
-  set best $root
-  set best_distance -1
-  set queue [list $root]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set where [inst_centre [$iterm getInst]]
-        set distance [expr {abs([lindex $where 0] - [lindex $point 0]) + abs([lindex $where 1] - [lindex $point 1])}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-        continue
-      }
-      set load [$iterm getInst]
-      if {[is_buffer $load]} {
-        foreach term [$load getITerms] {
-          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend queue [$term getNet]
-          }
-        }
-      }
-    }
-  }
-  return $best
-}
-
-# Find a synchronized reset from its synchronizer's last stage
-# The reset is the first cell past the stage's buffers that is not a buffer:
-# the scan-mode select of reset_sync.
-proc reset_root {stage} {
-  set net [pin_net $stage QN]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[is_buffer $load]} {
-        set next [pin_net $load Y]
-        continue
-      }
-      foreach term [$load getITerms] {
-        if {[$term isOutputSignal]} {
-          return [$term getNet]
-        }
-      }
-    }
-    if {$next eq ""} {
-      utl::error FLW 953 "eco: no reset select found after [$stage getName]"
-    }
-    set net $next
-  }
-}
-
 # Find the net behind a port's input buffer
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
@@ -147,13 +81,13 @@ set fc_error [find_register u_link_deframer.event_fc_error]
 set in_transfer [find_register u_apb_regs.in_transfer]
 set prdata8 [find_register {u_apb_regs.prdata[8]}]
 set prdata9 [find_register {u_apb_regs.prdata[9]}]
-set rx_point [inst_centre $current_valid]
-set apb_point [inst_centre $prdata8]
 
 # Map the patch's ports to the layout's nets
 set port_nets [dict create]
 dict set port_nets clk_rx [pin_net [find_register "$align.current_eof\[0\]"] CLK]
-dict set port_nets rx_reset [nearest_tree_net [reset_root [find_register {u_reset_rx.stage[1]}]] $rx_point]
+dict set port_nets scan_mode [port_net scan_mode]
+dict set port_nets rst_rx_n [port_net rst_rx_n]
+dict set port_nets rx_stage_n [pin_net [find_register {u_reset_rx.stage[1]}] QN]
 dict set port_nets word_valid_n [pin_net $current_valid QN]
 foreach kind {ordered sof eof} {
   for {set word 0} {$word < 4} {incr word} {
@@ -161,7 +95,8 @@ foreach kind {ordered sof eof} {
   }
 }
 dict set port_nets fc_error_next [pin_net $fc_error D]
-dict set port_nets apb_reset [nearest_tree_net [reset_root [find_register {u_reset_apb.stage[1]}]] $apb_point]
+dict set port_nets presetn [port_net presetn]
+dict set port_nets apb_stage_n [pin_net [find_register {u_reset_apb.stage[1]}] QN]
 dict set port_nets psel [port_net psel]
 dict set port_nets pwrite [port_net pwrite]
 dict set port_nets in_transfer_n [pin_net $in_transfer QN]

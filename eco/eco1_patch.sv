@@ -2,14 +2,17 @@
 
 module eco1_patch (
     input  logic        clk_rx,
-    input  logic        rx_reset,
+    input  logic        scan_mode,
+    input  logic        rst_rx_n,
+    input  logic        rx_stage_n,
     input  logic        word_valid_n,
     input  logic [3:0]  word_ordered_n,
     input  logic [3:0]  word_sof_n,
     input  logic [3:0]  word_eof_n,
     input  logic        fc_error_next,
     output logic        fc_error_patched,
-    input  logic        apb_reset,
+    input  logic        presetn,
+    input  logic        apb_stage_n,
     input  logic        psel,
     input  logic        pwrite,
     input  logic        in_transfer_n,
@@ -19,6 +22,16 @@ module eco1_patch (
     output logic        prdata8_patched,
     output logic        prdata9_patched
 );
+
+    // Rebuild each domain's reset as reset_sync drives it
+    // The layout has no single reset net to tap: synthesis spreads the
+    // select into both polarities, so the patch reads the synchronizer's
+    // last stage and the ports.
+    logic rx_reset;
+    logic apb_reset;
+
+    assign rx_reset = scan_mode ? ~rst_rx_n : rx_stage_n;
+    assign apb_reset = scan_mode ? ~presetn : apb_stage_n;
 
     // Check the spacing on the aligner's classified words
     // The layout's flip-flops have only an inverted output, so the patch
