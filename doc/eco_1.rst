@@ -38,8 +38,12 @@ in eco/ and proved afterwards: the sign-off command compares the patched
 layout's netlist with a fresh synthesis of the patched RTL (``equiv``) and
 with the patched RTL itself (``rtl``).
 
-The patch has three parts:
+The patch has four parts:
 
+* The two domain resets, rebuilt as ``reset_sync`` drives them
+  (``scan_mode ? ~rst_n : ~stage[1]``) from the synchronizer's last stage
+  and the ports. Synthesis spread each reset select into cells of both
+  polarities, so the layout has no single reset net to tap.
 * The spacing check, instantiated from the patched RTL's own
   ``link_spacing_check``. Its inputs are the outputs of the existing
   ``current_*`` flip-flops, and its three count flip-flops are new.
@@ -55,8 +59,10 @@ The patch has three parts:
   ``next | (id_read & ~pwrite & ~reset)``. Every other bit keeps its cone.
 
 Yosys maps the patch to the cells that the flow allows. With the regular
-threshold for logic and the flow's flip-flop, it has 82 cells, 3 of them
-flip-flops. The flip-flops are swapped for their scan twins, as the flow
+threshold for logic and the flow's flip-flop, it has 91 cells, 3 of them
+flip-flops. The targets below were set from the first version of 82 cells,
+which tapped a reset net; the rebuilt resets add 9 cells and stay within
+them. The flip-flops are swapped for their scan twins, as the flow
 does.
 
 Placement, clocks and scan
@@ -74,10 +80,11 @@ few that give way, they are listed under its ``except`` with that reason.
 
 The count flip-flops take the clock pin net of the ``current_eof``
 flip-flops, so they hang on the same ``clk_rx`` leaf and see its insertion
-delay. They are stitched into the scan chain that holds those flip-flops,
-between two links next to each other, and take that link's scan enable net.
-The chain then has three more flip-flops, and the scan shift simulation
-reads the chains from the final netlist, so it covers them.
+delay. They are stitched into the nearest link of a ``clk_rx`` chain whose
+two ends are deframer flip-flops, so that no synchronizer stage is split from
+its partner, and take that link's scan enable net. The chain then has three
+more flip-flops. The script writes the chain list with them, and the scan
+shift simulation of the ECO's database reads that list, so it covers them.
 
 Routing and repair
 ------------------
@@ -86,9 +93,12 @@ Global routing runs incrementally over the new nets and the nets whose pins
 changed, and only their wires are destroyed before detailed routing. Where
 the router stops on a pin without an access point (DRT-1231) on a net that
 was not touched, that net's wires are destroyed too and the route is run
-again. Hold, then setup, are repaired in both modes on the extracted ECO
-layout with the base flow's margins, by buffers and sizing of new cells. The
-flow's finishing steps then write the ECO's final database and GDS.
+again. The hold buffers of the new scan links go in before routing, from an
+estimate at the new cells' places with the 20 ps margin of the flow's shift
+repair after the clock tree. A repair after routing would refill every row
+under new filler names, so the routed ECO is timed in both modes on the
+extracted layout, and a miss there would need another round of this script.
+The flow's finishing steps then write the ECO's final database and GDS.
 
 The patch lies on ``clk_rx`` (6.27 ns) and ``pclk`` (10 ns) paths, so setup
 is not at risk. Hold is: the new scan links need the same hold padding at
