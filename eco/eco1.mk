@@ -100,6 +100,7 @@ eco1-finish: eco1-timing
 # The release's views come from the ECO's database and its sign-off run
 VIEWS_RESULTS = $(ECO1_RESULTS)
 VIEWS_SIGNOFF = $(SIGNOFF_OUT)/eco1
+VIEWS_FROZEN_START = $(ECO1_START)
 
 # The ECO's bench on the patched RTL, for the CI
 eco1-bench: eco1-src
@@ -112,7 +113,7 @@ ECO1_CHECK_ARGS = FLOW_RESULTS=$(ECO1_RESULTS) SCAN_SIM_ODB=$(ECO1_RESULTS)/6_fi
 	SCAN_SIM_WORK=$(FLOW_WORK)/eco1_scan_sim SCAN_ENABLE_ODB=$(ECO1_RESULTS)/6_final.odb \
 	CLOCK_REPORT_ODB=$(ECO1_RESULTS)/6_final.odb CLOCK_REPORT_STEM=eco1_clock_report \
 	CLOCK_REGIONS=runs/eco-1-clock-regions.rst FIGURES_ODB=$(ECO1_RESULTS)/6_final.odb \
-	VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/eco1 VIEWS_DIR=build/views
+	VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/eco1 VIEWS_DIR=build/views VIEWS_FROZEN_START=$(ECO1_START)
 ECO1_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))" 2>/dev/null)
 
 eco1-checks:

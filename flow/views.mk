@@ -14,6 +14,8 @@ VIEWS_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
 
 SIGNOFF_OUT ?= build/signoff_runs
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/full
+# An ECO's sign-off run also reads its frozen start database
+VIEWS_FROZEN_START ?=
 PYTHON_EXE ?= python3
 
 # One openroad session with the platform's settings: logs and scratch files in
@@ -60,7 +62,7 @@ views-spef:
 	@echo "views: parasitics from $(VIEWS_SIGNOFF)"
 	@mkdir -p $(VIEWS_DIR)
 	$(PYTHON_EXE) scripts/views/signoff_spef.py --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) \
-		--corners $(VIEWS_CORNERS) --output $(VIEWS_DIR)
+		--corners $(VIEWS_CORNERS) --output $(VIEWS_DIR) $(if $(VIEWS_FROZEN_START),--frozen-start $(VIEWS_FROZEN_START))
 
 views-timing: views-spef
 	@echo "views: constraints and timing models, $(VIEWS_MODES) at $(VIEWS_CORNERS)"

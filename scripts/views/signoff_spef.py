@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off run's folder")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--frozen-start", help="an ECO's start database, which its run also reads")
     arguments = parser.parse_args()
 
     # Check that the sign-off run read this database
@@ -33,7 +34,8 @@ def main():
     with open(report_path) as handle:
         inputs = json.load(handle).get("inputs", {})
     digest = sha256(arguments.odb)
-    read = [path for path, value in inputs.items() if path.endswith("6_final.odb")]
+    start = os.path.abspath(arguments.frozen_start) if arguments.frozen_start else None
+    read = [path for path in inputs if path.endswith("6_final.odb") and os.path.abspath(path) != start]
     if not read or any(inputs[path] != digest for path in read):
         print(f"views: FAIL the sign-off run in {arguments.signoff} read another database than {arguments.odb}: {read}")
         return 1
