@@ -9,23 +9,68 @@ feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
-Every figure in this guide comes from route 7, one ``make signoff`` from a
-clean checkout of commit ``c736575`` with the RTL frozen at commit
-``074af32``. Route 7 is **not signed off**. On its layout the sign-off
-command passes ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical``,
-setup and hold in both modes at every corner, and the static IR drop. Every
-other group that applies to the block passes too, except ``rtl``, the
-equivalence check against the RTL.
+Release 1.1 is revision 2 of the block (``ID`` bits [15:8] read 2), made by
+ECO 1 on the routed base. Its run of record is route 9, one ``make signoff``
+from a clean checkout of commit ``f7f9c04`` that builds the base, applies
+ECO 1 and signs off both layouts (the run record *ECO 1* in the runs folder).
+Tables marked "base" give the layout of revision 1, which routes 7, 8 and 9
+repeat with the same figures; the table under *What revision 2 changes for
+the chip* gives every figure that ECO 1 moved. The block is **not signed off**. On its layout the sign-off command
+passes ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical``, setup and
+hold in both modes at every corner, and the static IR drop. Two groups stay
+open as faults of the check: ``rtl``, the equivalence check against the RTL,
+which pairs registers differently with the order of the inert ``clk_core``
+scan links, and ``equiv``, which pairs merged registers by the name that
+synthesis kept and so cannot follow a synthesis of the patched RTL. The
+base's equivalence checks, the ECO's frozen figures and the gate-level bench
+runs on the final netlist stand in for them.
 
-That group stays open as a fault of the check. The check pairs RTL and
-netlist registers differently with the order of the ``clk_core`` scan links,
-which are inert in func. On route 7 it finds 1,098 of 6,799 registers and 13
-of 1,100 macro inputs unequal, the same counts as on routes 3, 4 and 6. The
-equivalence check against the synthesized netlist and the gate-level bench
-runs stand in for it, and both pass on route 7. The run record *Route 7* in
-the runs folder gives the results in full. The outline, the pins and the
-budgets do not depend on the routing, but the GDS, the SPEF and the figures
-will change if the block is routed again.
+What revision 2 changes for the chip
+------------------------------------
+
+Revision 2 adds one cause of ``IRQ_STATUS.FC_ERROR``: an SOF that follows
+the last EOF by fewer than 6 ordered sets, as the *Daroca-ISP specification*
+describes under *Ordered-set spacing*. Software that reads ``ID`` can tell the
+two netlists apart. Nothing else changes at the ports. ECO 1 added cells
+next to the deframer and the APB registers without moving any cell of the
+base, and the frozen check confirms that the ports, pin shapes, pin order,
+outline and placement of every base cell are unchanged. The LEF that route 9 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
+The budgets and constraints are the same files, and the clock report of the
+ECO's layout reads ``clk_rx`` and ``pclk`` as on the base. Its ``clk_core``
+figures moved by at most 0.4 ps, because the ECO's detailed routing also
+touched wires near the new cells.
+
+.. list-table:: Figures that ECO 1 moved, route 9
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - Base
+   * - ``clk_core`` insertion and skew at SS
+     - 263.9 to 335.9 ps, 72.0 ps
+     - 264.1 to 335.7 ps, 71.6 ps
+   * - ``clk_core`` insertion and skew at FF
+     - 175.7 to 228.0 ps, 52.4 ps
+     - 175.7 to 227.9 ps, 52.2 ps
+   * - Setup in func at SS, TT, FF
+     - +19.9, +206.3, +240.1 ps
+     - +19.7, +207.1, +240.1 ps
+   * - Hold in func at SS, TT, FF
+     - +31.9, +24.9, +13.5 ps
+     - +32.2, +25.1, +13.5 ps
+   * - Hold in shift at SS, TT, FF
+     - +13.4, +17.7, +2.9 ps
+     - +11.1, +18.0, +3.2 ps
+   * - Scan chain 0
+     - 440 flip-flops, output true
+     - 437 flip-flops, output inverting
+   * - Placed cells
+     - 47,529
+     - 47,437
+
+The static IR drop (2.34% and 2.01%), the power in the workload (72.0 mW),
+the clock pin slew (49.5 ps) and the worst slew (288.4 ps) are the same on
+both layouts.
 
 Outline and pins
 ----------------
@@ -34,7 +79,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Route 7
+     - Base
    * - Outline
      - 340.632 x 273.240 um (93,074 um2)
    * - Core
@@ -112,7 +157,7 @@ Supply pins
      - 7
      - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
 
-In route 7's LEF each strap is a pin 1.6 um wide that runs north from
+In the LEF of both revisions each strap is a pin 1.6 um wide that runs north from
 2.15 um to 271.09 um, the height of the core. Inside the block, M8 straps
 (1.6 um every 10.8 um) and M7 straps (0.544 um every 5.4 um) carry the supply
 down to the M5 and M6 straps and the M1 and M2 rails, as the *Daroca-ISP
@@ -127,11 +172,11 @@ bumps.
 Supply drop and power
 ---------------------
 
-.. list-table:: Static IR drop and power, route 7
+.. list-table:: Static IR drop and power, base
    :header-rows: 1
 
    * - Figure
-     - Route 7
+     - Base
      - Limit
    * - Static drop on ``VDD`` at SS
      - 2.34% (14.8 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_lo``
@@ -154,7 +199,7 @@ Supply drop and power
 
 The drop is the block's share, from the feed points on its M9 straps to its
 cells. The drop of your grid from the bumps to those points adds to it.
-Route 7 meets the specification's 3% on both rails, with the grid that the
+Both layouts meet the specification's 3% on both rails, with the grid that the
 *Daroca-ISP specification* derives under Power grid. The workload keeps the
 pipeline moving two pixels per ``clk_core`` cycle, with ``clk_rx`` and
 ``pclk`` at their nominal periods.
@@ -190,7 +235,7 @@ In func the three clocks are asynchronous to each other. In shift the chip's
 clock controller delivers ``scan_clk`` on all three clock pins, and the block
 has no clock multiplexer.
 
-.. list-table:: Clock arrival, route 7
+.. list-table:: Clock arrival, base
    :header-rows: 1
 
    * - Clock
@@ -255,7 +300,7 @@ SRAM clock pin sets the early end of the clock report (a demosaic line
 buffer at 264.1 ps, with the earliest flip-flop at 270.9 ps), and the late
 derate adds about 5% to every arrival. With the derate and the SRAM pins
 left out, the clock report comes within 4 to 8 ps of the command's figure at
-each flip-flop. The command's own skew figure on route 7, 95.6 ps, is
+each flip-flop. The command's own skew figure on the base, 95.6 ps (95.7 ps on ECO 1), is
 ``scan_clk`` in shift at SS across all three clock pins, from
 ``u_apb_regs.irq`` at 217.9 ps to ``u_column_gain.sol_stages[5]`` at
 313.5 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
@@ -355,7 +400,7 @@ straight through.
        Tables are kept, and ``pready`` is 0 during the reset.
 
 Overlapping resets each act as above. The *Daroca-ISP specification*
-describes the crossings that a reset clears, under Resets. On route 7 the
+describes the crossings that a reset clears, under Resets. On the base the
 removal checks of the three synchronizers in shift pass at every corner, the
 closest by 29.3 ps (``rst_rx_n`` at FF).
 
@@ -383,12 +428,12 @@ its scan input, every clock gate is open and the reset synchronizers are
 bypassed. The 16 chains never mix clock domains, and each one is named by
 the clock pin that drives it in func. The flow stitches them by location
 after placement, so the lengths and output polarities below belong to
-route 7 and can change with the next run. The six flip-flops of the three
+the base and can change with the next run; ECO 1 adds its three flip-flops to chain 0. The six flip-flops of the three
 reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
 7,365. An inverting chain presents the complement of the shifted data at its
 ``scan_out``.
 
-.. list-table:: Scan chains, route 7
+.. list-table:: Scan chains, base
    :header-rows: 1
 
    * - Chain
@@ -432,7 +477,7 @@ reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
      - 488
      - true
 
-On route 7, hold in shift passes at every corner. The worst slack is
+On the base, hold in shift passes at every corner. The worst slack is
 +11.1 ps at SS and +18.0 ps at TT, from ``scan_in[0]`` to its first
 flip-flop, and +3.2 ps at FF, from ``vid_ready`` to the ``vid_eol``
 register. At FF the shift budget of 0 for hold at ``vid_ready`` therefore has
@@ -533,13 +578,13 @@ them and are therefore estimates.
    * - Figure
      - Rests on
    * - Setup and hold at SS and FF of every path that starts or ends at a
-       macro, including the worst setup slack in func at SS on route 7
+       macro, including the worst setup slack in func at SS on the base
        (+19.7 ps, from a defect-list bank)
      - the macros' timing views, which are typical only. The constraints add
        a 10% derate on the macro delays to cover this.
    * - Insertion delay and skew at the SRAM clock pins
      - the pin capacitance of the macros' abstract views
-   * - Power (63.2 of the 72.00 mW on route 7) and the static IR drop
+   * - Power (63.2 of the 72.00 mW on the base) and the static IR drop
      - the macros' Liberty and the specification's power per macro (2.5 mW
        for each 2048x39, 1.0 mW for each 256x32 and 1.5 mW for each 128x64)
    * - DRC and LVS of the block
@@ -549,10 +594,11 @@ them and are therefore estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into build/views,
-and ``make views-check`` reads them back. The sign-off run of route 7 built
-all 20 files, and the check passed on them. None of them is kept in the
-repository.
+``make views`` builds the views from the ECO's final database into
+build/views, and ``make views-check`` reads them back. Route 9 built all 20
+files from the ECO's database and, for comparison, from the base's into
+build/views_base, and the check passed on both sets. None of them is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,155 @@
 Daroca-ISP release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``@RELEASE@``: the block at revision 2, made by ECO 1
+on the routed base of release 1.0's frozen RTL. Its run of record is route
+9, one ``make signoff`` from a clean checkout of commit ``f7f9c04`` with
+``--record`` and eight threads, started with ``build/`` empty. That run
+builds the base (revision 1) from the frozen RTL and scripts, applies ECO 1
+to the base's routed database, and runs the sign-off command and the own
+checks on both layouts (runs/eco-1.rst). The commits after ``f7f9c04``
+change documents and records, except ``2fa0ee4``, which mends the views'
+parasitics step for an ECO. It is **not signed off**.
+
+The change
+~~~~~~~~~~
+
+An SOF that follows the last EOF by fewer than 6 ordered sets sets
+``IRQ_STATUS.FC_ERROR``, so an FC frame whose CRC went unchecked never passes
+without a status bit, and ``ID`` bits [15:8] read 2 (the *Daroca-ISP
+specification*, section *Ordered-set spacing*, and the *Daroca-ISP
+interface*). Nothing else changes at the ports or in the registers. The
+change was made as a script on the routed base: 91 patch cells and 1 hold
+buffer placed next to the deframer's input stage and the APB response
+registers, with every start cell locked, and only the touched nets routed
+again.
+
+Run of record
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+Both verdicts are ``SIGNOFF OPEN``, with only rows that start with
+``tool:`` open (signoff/pending): ``rtl`` on both configurations, and
+``equiv`` of ECO 1 against the resynthesized patched RTL. Every own check
+passed on the base. On ECO 1 every own check passed but the hand-off views,
+whose parasitics step took the base's database (the ECO run's frozen start)
+for a second layout and stopped, so the run ended with exit 2. With
+``2fa0ee4`` the views, their read-back and its bad case passed from a
+checkout of that commit on route 9's ECO database. The release bar,
+``signoff run --release`` on each configuration, requires that nothing be
+open and failed on both:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
+
+The base's release run was made on the development build of the same
+commit's flow, whose database has the same SHA-256 (``9f44bdd2...``) as route
+9's base; the ECO's on route 9's own build.
+
+ECO 1's frozen figures against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target (*Functional ECO 1*)
+     - Route 9
+   * - ``cells_added``
+     - at most 100
+     - 92 (91 patch cells and 1 hold buffer)
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 600
+     - 224
+
+The ``[frozen]`` check keeps the ports, pin shapes, pin order, outline and
+placement of the base and passed. It does not count the 125 filler cells
+that gave way to the new cells, nor the 155 that fill the sites left.
+
+Timing in both modes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - Base
+   * - Setup in ``func`` at SS, TT, FF
+     - +19.9 ps at SS, +206.3 ps at TT, +240.1 ps at FF
+     - +19.7 ps, +207.1 ps, +240.1 ps
+   * - Hold in ``func`` at SS, TT, FF
+     - +31.9 ps at SS, +24.9 ps at TT, +13.5 ps at FF
+     - +32.2 ps, +25.1 ps, +13.5 ps
+   * - Hold in ``shift`` at SS, TT, FF
+     - +13.4 ps, +17.7 ps, +2.9 ps
+     - +11.1 ps, +18.0 ps, +3.2 ps
+   * - Setup in ``shift`` at SS
+     - +4.58 ns
+     - +4.59 ns
+   * - Static IR drop, at most 3% per rail
+     - 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV)
+     - 2.34% on VDD, 2.01% on VSS
+   * - Power in the workload
+     - 72.0 mW
+     - 72.0 mW
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release is the repository at its commit: the frozen RTL and its bench,
+the ECO's patches and scripts in eco/, both sign-off configurations, the
+documents, and the views that ``make views`` builds from the ECO's database
+(GDS, LEF, Liberty for both modes at SS, TT and FF, netlists, SPEF and
+stand-alone SDC), which ``make views-check`` reads back. The integration
+guide gives the pins, budgets and clocks, which revision 2 leaves unchanged.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on route 9
+     - Cause and next step
+   * - ``rtl``, both configurations
+     - 1,098 of 6,799 registers and 13 of 1,100 macro inputs (base), 1,072 of 6,803 registers and 11 of 1,100 macro inputs (ECO 1)
+     - a fault of the check, whose result follows the order of the inert
+       ``clk_core`` scan links (signoff/pending)
+   * - ``equiv``, ECO 1
+     - 429 of 7,371 registers on route 9 (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and ``prdata`` were proved
+     - a fault of the check: it pairs merged registers by the name that
+       synthesis kept, and the patched RTL's synthesis keeps other members
+       of 375 groups of equal registers (runs/eco-1.rst)
+   * - Thin margins
+     - shift hold +2.9 ps at FF (ECO 1), ``clk_core`` insertion 335.7
+       of 350 ps and skew 71.6 of 80 ps at SS
+     - a change to the flow can move them
+   * - Sampled DRC, LVS of metal only, SRAM models
+     - 196 of 980 windows a draw
+     - the kit's deck and typical-only macro views; power, IR drop and
+       macro paths are estimates
+   * - Scan-link hold buffers
+     - 4,580 of 7,343 links buffered
+     - the 20 ps margin of the repair after the clock tree; recovering them
+       is a later job
+
 Release 1.0
 -----------
 

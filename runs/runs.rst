@@ -215,3 +215,36 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers; sign-off's routing, DRC and LVS passed
      - 47,437 placed, 54.6%
      - :doc:`route-8`
+   * - route-9
+     - ``074af32``, flow of ``c736575``, one ``make signoff`` of
+       ``f7f9c04`` from a clean checkout
+     - the base's GDS, its whole sign-off run of record and the own checks;
+       figures equal route 8's
+     - +19.7 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,437 placed, 54.6%
+     - :doc:`eco-1`
+   * - eco-1 first layout
+     - revision 2 by eco/ of ``bd6ca25``, on the base of ``a15635d``
+     - ECO GDS and a sign-off run
+     - +19.9 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +2.7 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; placement, LVS and DRC failed on overlapping
+       fillers, ``ID`` read revision 0
+     - 47,520 placed, 54.7%
+     - :doc:`eco-1`
+   * - eco-1, route 9
+     - revision 2 by eco/ of ``f7f9c04``, in route 9
+     - ECO GDS, its whole sign-off run of record and the own checks
+     - +19.9 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +2.9 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,529 placed, 54.7%
+     - :doc:`eco-1`

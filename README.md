@@ -16,8 +16,8 @@ processor places two copies.
 
 ![Placement by unit](runs/placement.png)
 
-The pictures show the routed block of route 7, whose database route 8 repeats
-exactly, and its cells coloured by unit:
+The pictures show the routed block of release 1.1 (route 9, with ECO 1) and
+its cells coloured by unit:
 the twelve line-buffer and gain-table macros in a row along the north edge as
 facing pairs, the deframer (blue), FIFO (cyan), APB registers (purple),
 unpacker (brown) and column gain (pink) in the west column, the defect stage
@@ -26,64 +26,84 @@ the east end of the band, beside the video pins.
 
 ## Status
 
-The design is **not signed off**. Route 8 is the run of record: one
-`make signoff` from a clean checkout of commit `670d7d4`, started with
-`build/` empty, on eight threads (runs/route-8.rst). Its final database has
-the same SHA-256 as route 7's, so every layout figure repeats route 7's. The
-sign-off command passed all 28 groups that it runs on this block, among them
-routing, DRC and LVS, setup and hold in both modes at every corner, clocks,
-electrical, the static IR drop on both rails, equivalence with the
-synthesized netlist, the bench on the RTL and the final netlist, coverage and
-mutants. Every own check passed. The verdict is `SIGNOFF OPEN`, not
-`SIGNOFF PASS`, because the `rtl` group (equivalence with the RTL) stays open
-as a fault of the check (signoff/pending). The commits after `670d7d4` change
-documents, except `116b661`, which adds the bench case `cut_lines_wide`. With
-it, sign-off's `bench` and `gatesim` groups passed on route 8's netlists
-(`--only bench,gatesim`), and the CI on a clean checkout of `2091ca6` passed
-with the same mutant and coverage figures.
+The block is at **revision 2**, made by ECO 1 on the routed base, and is
+**not signed off**. Release 1.1 is commit `@REL@` (doc/release_notes.rst).
+Its run of record is route 9: one `make signoff` from a clean checkout of
+commit `f7f9c04`, started with `build/` empty, on eight threads. It builds
+the base (revision 1) from the frozen RTL and scripts, applies ECO 1 to the
+base's routed database as a script (eco/, the *Functional ECO 1* document),
+and runs the sign-off command and the own checks on both layouts
+(runs/eco-1.rst). The commits after `f7f9c04` change documents and records,
+except `2fa0ee4`, which mends the views' parasitics step for an ECO (below).
 
-Release 1.0 is commit `9792c37` (doc/release_notes.rst), from route 4.
-
-The RTL is **frozen** at commit `074af32`. A later RTL change needs a reason
-from a report, a review or a failing test. The outline is fixed in
-flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core 336.312 x
-268.920 um, from the starting utilization of 54% at 1.25:1.
-
-| Target (the specification's) | Measured on route 8 | Source |
+| Configuration | Verdict | Open rows |
 |---|---|---|
-| `clk_core` setup slack in `func`, every corner | +19.7 ps at SS, +207.1 ps at TT, +240.1 ps at FF | sign-off |
-| Hold slack in `func`, every corner | +32.2 ps at SS, +25.1 ps at TT, +13.5 ps at FF | sign-off |
-| Setup and hold in `shift`, every corner | hold +11.1 ps at SS, +18.0 ps at TT, +3.2 ps at FF; removal +29.3 ps at FF; setup +4.59 ns at SS | sign-off |
-| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV), at the FIFO macro | sign-off |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 264.1 to 335.7 ps, 71.6 ps (FF: 175.7 to 227.9 ps, 52.2 ps) | `make clock-report` |
-| Clock pin slew at most 60 ps (sign-off's bar) | 49.5 ps at TT | sign-off |
-| Slew at most 320 ps, every corner | 288.4 ps at SS | sign-off |
-| Routing, DRC and LVS | pass: 0 router and 0 judged deck violations, the GDS matches the database | sign-off |
-| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` |
-| SLVT at most 32% of cells | 0.9% (409 of 47,437) | `make figures` |
-| Starting utilization 54% at 1.25:1 | 54.04% | `make figures`, CI `make outline` |
-| About 50,000 placed cells and 18 macros | 47,437 placed cells (43,720 synthesised) and 18 macros, 54.6% of the core | sign-off |
-| Equivalence with the synthesized netlist | pass | sign-off `equiv` |
-| Equivalence with the RTL | open, fault of the check (signoff/pending) | sign-off `rtl` |
-| Throughput, at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
-| Bench runs on the RTL and the final netlist | pass | sign-off `bench`, `gatesim` |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 95.0% (19 of 20) | sign-off |
-| Line and branch coverage, at least 90% | 99.7% and 99.1% | sign-off |
+| `signoff/daroca_isp.toml` (base, revision 1) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check |
+| `signoff/daroca_isp_eco1.toml` (ECO 1, revision 2) | `SIGNOFF OPEN`, 28 groups passed | `rtl` and `equiv`, faults of the check |
 
-Route 8's figures are in runs/signoff.csv (`--record`) and
-runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
+Every own check passed on the base. On ECO 1 every own check passed but
+the hand-off views: their parasitics step took the base's database, which
+the ECO's run reads as its frozen start, for a second layout and stopped, so
+route 9's `make signoff` ended with exit 2. With the fix of `2fa0ee4`, the
+views and their read-back, and the read-back's bad case, passed from a
+checkout of `2fa0ee4` on route 9's ECO database. The release bar
+(`signoff run --release`) fails on both, since it allows nothing open (doc/release_notes.rst).
+
+The RTL is **frozen** at commit `074af32`; revision 2 exists only as the
+patches in eco/, which `make` applies to a copy under build/eco1. The outline
+is fixed in flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core
+336.312 x 268.920 um, from the starting utilization of 54% at 1.25:1.
+
+| Target (the specification's) | Release 1.1, ECO 1 (route 9) | Base, revision 1 (route 9, as route 8) | Source |
+|---|---|---|---|
+| `clk_core` setup slack in `func`, every corner | +19.9 ps at SS, +206.3 ps at TT, +240.1 ps at FF | +19.7 ps at SS, +207.1 ps at TT, +240.1 ps at FF | sign-off |
+| Hold slack in `func`, every corner | +31.9 ps at SS, +24.9 ps at TT, +13.5 ps at FF | +32.2 ps at SS, +25.1 ps at TT, +13.5 ps at FF | sign-off |
+| Setup and hold in `shift`, every corner | hold +13.4 ps at SS, +17.7 ps at TT, +2.9 ps at FF; setup +4.58 ns at SS | hold +11.1 ps at SS, +18.0 ps at TT, +3.2 ps at FF; setup +4.59 ns at SS | sign-off |
+| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV) | 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV), at the FIFO macro | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 263.9 to 335.9 ps, 72.0 ps (FF: 175.7 to 228.0 ps, 52.4 ps) | 264.1 to 335.7 ps, 71.6 ps | `make clock-report` |
+| Clock pin slew at most 60 ps (sign-off's bar) | 49.5 ps at TT | 49.5 ps at TT | sign-off |
+| Slew at most 320 ps, every corner | 288.4 ps at SS | 288.4 ps at SS | sign-off |
+| Routing, DRC and LVS | pass | pass | sign-off |
+| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | 94.6% (5,086 of 5,379) | `make figures` |
+| SLVT at most 32% of cells | 0.9% (409 of 47,529) | 0.9% (409 of 47,437) | `make figures` |
+| About 50,000 placed cells and 18 macros | 47,529 placed cells and 18 macros, 54.7% of the core | 47,437 placed cells and 18 macros, 54.6% of the core | sign-off |
+| ECO targets: at most 100 cells added, none moved or removed, at most 600 nets rerouted | 92 added, 0 moved, 0 removed, 224 nets rerouted | | sign-off `frozen`, `goals` |
+| Equivalence with the synthesized netlist | open, fault of the check (signoff/pending) | pass | sign-off `equiv` |
+| Equivalence with the RTL | open, fault of the check (signoff/pending) | open, fault of the check | sign-off `rtl` |
+| Throughput, at least 1.99 pixels per core cycle | 2.00 | 2.00 | bench `workload` |
+| Bench runs on the RTL and the final netlist | pass, twelve runs | pass, eleven runs | sign-off `bench`, `gatesim` |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 95.0% (19 of 20) | 100% (30 of 30) and 95.0% (19 of 20) | sign-off |
+| Line and branch coverage, at least 90% | 99.7% and 99.2% | 99.7% and 99.1% | sign-off |
+
+Route 9's figures are in runs/signoff.csv (`--record`, rows `daroca_isp`
+and `daroca_isp_eco1`), runs/clock-regions.rst (base) and
+runs/eco-1-clock-regions.rst (ECO 1). The base's database repeated route 8's
+figures exactly, and on this machine its SHA-256 (`9f44bdd2...`) equals the
+base of the development run before it; route 8's database, built on an
+earlier machine, had another hash with the same figures. The runs are listed
+in [runs/](runs/runs.rst).
 
 ### Closed
 
 - Specification, interface, design review table and a bit-exact Python
-  reference model with its self-test.
+  reference model with its self-test, for revision 1 and, through the
+  patches in eco/, revision 2.
 - Full-size RTL of every unit with all 18 macros and the project's own
   two-clock model of `fakeregfile_128x64`, frozen at commit `074af32`.
-- Self-checking testbench of eleven runs against the reference model, the
-  throughput figure, mutants and coverage above their bars, all in CI.
+- Self-checking testbench of eleven runs against the reference model, and a
+  twelfth (`spacing`) for revision 2, the throughput figure, mutants and
+  coverage above their bars, all in CI for both revisions.
+- ECO 1 (revision 2): the spacing check and revision field, specified and
+  reviewed before the patch (design review rows E1 to E10), as RTL, model and
+  bench patches in eco/ and a script on the base's routed database that
+  places 91 patch cells and 1 hold buffer next to the registers they read,
+  moves no base cell, stitches the three new flip-flops into chain 0 and
+  routes only the touched nets. Its own sign-off configuration
+  (signoff/daroca_isp_eco1.toml) holds the frozen table and the plan's
+  targets (runs/eco-1.rst).
 - A proof of the FIFO reset handshake (`make proof`, outside CI) and a
   four-state reset check in Icarus that is seen to fail on a design that is
-  never reset.
+  never reset, on both revisions.
 - Constraints for `func` and `shift`, the clock-domain crossings, the
   inserted scan ports and the supply feed points in the sign-off
   configuration.
@@ -94,61 +114,67 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   hold repair in `shift` after the clock tree with 20 ps more margin on the
   input ports, a threshold-voltage swap ECO on the routed database that moves
   no cell and touches no wire, routing and the GDS (runs/shift-hold.rst,
-  runs/route-6.rst). A stage is redone when the content of its inputs changes.
-- Routing, DRC and LVS: the routed sessions write the database before the
-  extraction, which drops the router's patches (the cause of route 4's
-  failures), and pass on routes 6, 7 and 8.
-- Hold and removal in `shift` pass at every corner on routes 4, 6, 7 and 8.
+  runs/route-6.rst), then ECO 1. A base stage is redone when the content of
+  its inputs changes.
+- Routing, DRC and LVS on the base (routes 6 to 9) and on ECO 1: the routed
+  sessions write the database before the extraction, which drops the
+  router's patches (the cause of route 4's failures).
+- Hold and removal in `shift` pass at every corner on both layouts.
 - Static IR drop: M7 straps every 5.4 um and M8 every 10.8 um, derived from
-  the drop split by level (runs/ir-grid.rst); 2.34% and 2.01% on routes 7
-  and 8.
-- Clock pin slew (49.5 ps) and slew at SS (288.4 ps) on routes 7 and 8, after route
-  6's misses (runs/route-6.rst).
-- The clock budgets are defined in the specification (latest derated
-  arrival at every flip-flop and SRAM clock pin of `clk_core` in `func` at
-  SS). The sign-off command's own `clock_skew_ns` reads 95.6 ps on routes 7
-  and 8.
-  It is `scan_clk` in `shift` at SS across the flip-flops of all three trees,
-  from `u_apb_regs.irq` at 217.9 ps to `u_column_gain.sol_stages[5]` at
-  313.5 ps in the command's sink list.
-- Own checks in `make signoff`, each with a failing case: the scan shift
-  simulation of the final netlist, the scan enable reach (every SE pin to
-  `scan_en` through buffers only), the clock report by region at SS and FF
-  in both modes (runs/clock-regions.rst), the gated-flop share, the SLVT share
+  the drop split by level (runs/ir-grid.rst).
+- Own checks in `make signoff`, each with a failing case, on both layouts:
+  the scan shift simulation of the final netlist, the scan enable reach
+  (every SE pin to `scan_en` through buffers only), the clock report by
+  region at SS and FF in both modes, the gated-flop share, the SLVT share
   and the starting utilization, the hand-off views and their read-back, and
   the four-state reset check. The clock report was seen to fail with a
   300 ps insertion limit; it has no failing case inside `make signoff`.
-- Hand-off views (`make views`) and the integration guide
-  (doc/integration.rst).
+- Hand-off views from the ECO's database (`make views`) and the integration
+  guide (doc/integration.rst).
 
 ### Open
 
-- Equivalence with the RTL (signoff/pending, a fault of the check). The
-  check's result follows the order of the `clk_core` scan links, which are
-  inert in `func`: route 3 relinked in route 1's order passed and route 1 in
-  route 3's order failed. Version 1.6d of the command gave the same 1,098 of
-  6,799 registers and 13 of 1,100 macro inputs on routes 4, 6, 7 and 8. `equiv`
-  with the synthesized netlist, the gate-level bench runs and
-  `make scan-enable-check` stand in. Until the check is mended the design
-  cannot reach `SIGNOFF PASS`.
-- Thin margins on routes 7 and 8: shift hold +3.2 ps at FF (`vid_ready` to
-  `u_video_out.vid_eol`), `clk_core` insertion 335.7 of 350 ps and skew
-  71.6 of 80 ps at SS, func setup +19.7 ps at SS. A change to the flow can
-  move each of them.
-- The release bar (`signoff run --release`) has not been run on route 8, as
-  the `rtl` group is open and the bar allows nothing open.
+- Equivalence with the RTL on both layouts (signoff/pending, a fault of the
+  check). The check's result follows the order of the `clk_core` scan links,
+  which are inert in `func`: route 3 relinked in route 1's order passed and
+  route 1 in route 3's order failed. Version 1.6d gave 1,098 of 6,799 registers and 13 of 1,100 macro inputs on the base
+  and 1,072 of 6,803 registers and 11 of 1,100 macro inputs on ECO 1. For the base, route 1 passed both `rtl` and `equiv`
+  on a synthesized netlist built from the same RTL, synthesis settings and
+  constraints as today's, so that netlist equals the RTL (7,374 of 7,407
+  registers proved, the rest on the command's random runs), and each later
+  route's passing `equiv` carries this to its final netlist. With the
+  gate-level bench runs and `make scan-enable-check`, that chain stands in.
+  Until the check is mended the design cannot reach `SIGNOFF PASS`.
+- Equivalence of ECO 1 with the resynthesized patched RTL (signoff/pending,
+  a fault of the check). Any register that the patch adds makes synthesis
+  keep other names for 375 of the equal registers that it merges (line-window rows, the
+  demosaic's outer sums), and the check pairs merged registers by the name
+  kept: 429 of 7,371 registers on route 9 (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and `prdata` were proved. The `ID` change alone and the unpatched RTL
+  synthesized from another folder give the base's 7,365 register names
+  exactly (runs/eco-1.rst). For revision 2 nothing proves the final netlist
+  against the patched RTL: the base's `equiv`, the ECO's frozen figures
+  (only added cells) and the gate-level bench runs on the resynthesized and
+  the final netlist, with the new `spacing` run, stand in.
+- Thin margins on both layouts: shift hold +2.9 ps at FF on ECO 1 and
+  +3.2 ps on the base (`vid_ready` to `u_video_out.vid_eol`), `clk_core`
+  insertion 335.7 of 350 ps and skew 71.6 of 80 ps at SS, func setup
+  +19.7 ps at SS. A change to the flow can move each of them.
+- The release bar (`signoff run --release`) fails on both configurations, as
+  it allows nothing open: `SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl` on the base (run on the development build, whose database has the same SHA-256 as route 9's base) and `SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl` on ECO 1.
 - The sign-off DRC runs its deck on a draw of 196 of the die's 980 windows
   and does not judge the markers in 18 rules that stock blocks break too
-  (180,851 on route 8). Two more draws on route 8's layout (`--only drc` with
-  `--seed 2` and `--seed 3`) passed as well. No run has covered every
+  (180,851 on route 8 and on the base of route 9, 181,239 on ECO 1).
+  Two more draws on route 8's layout (`--only drc` with `--seed 2` and
+  `--seed 3`) passed as well. No run has covered every
   window. LVS traces
   metal and vias to the cells' pins, as the kit has no LVS deck. Paths, power
   and IR drop through the SRAMs rest on typical-only models and are
   estimates.
-- The deframer does not check the CRC of an FC frame whose EOF falls within
-  four words of the next SOF, and two FC frames cut back to back can drop
-  payload; both break Fibre Channel's own spacing rule and are listed in the
-  specification.
+- Revision 1 does not check the CRC of an FC frame whose EOF falls within
+  four words of the next SOF, and sets no status bit for it; revision 2 sets
+  `FC_ERROR` for every SOF that comes closer than Fibre Channel's 6 ordered
+  sets. In both revisions two FC frames cut back to back can drop payload,
+  which the specification lists.
 - Of the three mutants that survived on route 7, two are now caught by new
   bench cases: the deframer's command-queue room (`rtl/link_payload_packer.sv`,
   line 47) by `cut_frames` in the `link_faults` run, and the unpacker's
@@ -176,6 +202,16 @@ runs/clock-regions.rst. The runs are listed in [runs/](runs/runs.rst).
   costs 4 to 8 cycles, so a frame of short rows comes out at 1.95 pixels per
   cycle (the specification's unpacker section). The throughput bar of 1.99
   applies to full rows and passes.
+- About 62% of the scan chain links (4,580 of 7,343) carry a hold buffer.
+  A bare link has about 19 ps of hold slack at FF, just under the 20 ps
+  margin of the func repair after the clock tree, which sees the links with
+  `scan_en` free. With one chain's buffers taken out only 7 of its 294
+  buffered links missed hold (runs/eco-1.rst). Recovering those cells is
+  left for later.
+- ECO 1's hold buffers on its new scan links come from an estimate before
+  routing. No repair runs after the ECO's routing, since it would refill
+  every row under new names; a miss there would need another round of the
+  script.
 
 ## Using the repository
 
@@ -184,18 +220,22 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-test, the sign-off command's lock, design,
-bench, coverage and mutant checks, a four-state reset check in Icarus (and
+bench, coverage and mutant checks, the same command's lock, design and bench
+checks of ECO 1 on the patched RTL, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 14 min 30 s on a
-clean checkout of commit `c0c407d` with an empty home folder and the default
-thread counts, alone on the machine.
+database, and the floorplan check with its bad case. It took 20 min 48 s on a
+clean checkout of commit `f7f9c04` with an empty home folder and the default
+thread counts, on this machine beside the first half hour of the run of
+record; the run before ECO 1 took 14 min 30 s alone.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks below |
-| `make signoff-checks` | the whole sign-off run and the own checks on a finished layout |
+| `make signoff` | the base flow to GDS, ECO 1 on its routed database, the whole sign-off run and the own checks below on both |
+| `make signoff-checks`, `make eco1-checks` | the whole sign-off run and the own checks on the finished base or ECO 1 layout |
+| `make eco1` | ECO 1: the patched copy under build/eco1, synthesis of the patched RTL, the patch on the routed base, its timing in both modes and the GDS |
+| `make eco1-bench` | lock, design and bench of ECO 1 on the patched RTL |
 | `make bench` | testbench runs on the RTL through sign-off |
 | `make mutants`, `make coverage` | mutant and coverage checks |
 | `make xcheck` | four-state check of the control outputs after reset |
@@ -204,7 +244,7 @@ thread counts, alone on the machine.
 | `make scan-sim` | shifts a pattern through every scan chain of a database |
 | `make scan-enable-check` | every scan enable pin reaches `scan_en` through buffers only |
 | `make clock-report` | insertion and skew of every clock region at SS and FF, written to runs/clock-regions.rst |
-| `make views`, `make views-check` | the hand-off views in build/views, and their read-back |
+| `make views`, `make views-check` | the hand-off views of the ECO's database in build/views, and their read-back |
 | `make pictures` | the two pictures of this README from the final layout |
 | `make figures` | gated-flop share, SLVT share and starting utilization |
 | `make power-sources` | the supply feed points for sign-off |
@@ -212,10 +252,13 @@ thread counts, alone on the machine.
 | `make cases` | regenerate the test cases from the reference model |
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
-A flow run takes about 62 minutes on eight threads (`FLOW_CORES`), 36 of them
-in detailed routing, and the whole sign-off run with the own checks after it
-about 32 minutes more (route 8). The hold sessions after routing take
-about 3.5 minutes.
+On this machine, with eight threads (`FLOW_CORES`), the base flow took
+81 minutes in route 9, 44 of them in detailed routing. ECO 1 then took about
+50 minutes (32 in its insertion and routing, most of it the router's first
+pass over the whole block), beside the base's sign-off and own checks, and
+the ECO's sign-off and own checks about 45 minutes more. These are
+one machine's times; another machine of the same kind took longer for route
+8's commit.
 
 ## Tools
 
@@ -236,3 +279,5 @@ provides.
   chip: pins, supplies, clocks, budgets, resets, scan, exceptions and views.
 - [doc/release_notes.rst](doc/release_notes.rst): what the release holds and
   what is open.
+- [doc/eco_1.rst](doc/eco_1.rst): the plan of ECO 1 and the derivation of its
+  targets.
