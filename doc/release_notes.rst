@@ -4,7 +4,7 @@ Daroca-ISP release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit ``@RELEASE@``: the block at revision 2, made by ECO 1
+Release 1.1 is commit ``756fb41``: the block at revision 2, made by ECO 1
 on the routed base of release 1.0's frozen RTL. Its run of record is route
 9, one ``make signoff`` from a clean checkout of commit ``f7f9c04`` with
 ``--record`` and eight threads, started with ``build/`` empty. That run

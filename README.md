@@ -27,7 +27,7 @@ the east end of the band, beside the video pins.
 ## Status
 
 The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.1 is commit `@REL@` (doc/release_notes.rst).
+**not signed off**. Release 1.1 is commit `756fb41` (doc/release_notes.rst); the commit after it only names it.
 Its run of record is route 9: one `make signoff` from a clean checkout of
 commit `f7f9c04`, started with `build/` empty, on eight threads. It builds
 the base (revision 1) from the frozen RTL and scripts, applies ECO 1 to the
