@@ -249,11 +249,12 @@ bad case failing as it must. The views stopped at their parasitics step:
    views: FAIL the sign-off run in build/signoff_runs/eco1 read another database than build/flow/results/asap7/daroca_isp/eco1/6_final.odb: ['build/flow/results/asap7/daroca_isp/base/6_final.odb', 'build/flow/results/asap7/daroca_isp/eco1/6_final.odb']
 
 The script checks that the sign-off run read the views' database and no
-other, and the ECO's run also reads the base's database as its frozen start.
-Commit ``2fa0ee4`` names the start to the script, which leaves it out of that
-check and still fails without it. The views, their read-back and its bad case
-passed from a checkout of ``2fa0ee4`` on route 9's ECO database. So
-route 9's ``make signoff`` ended with exit 2.
+other, and the ECO's run also reads the base's database as its frozen start,
+so route 9's ``make signoff`` ended with exit 2. Commit ``2fa0ee4`` names the
+start to the script, which leaves it out of that check and still fails
+without it. The views, their read-back and its bad case then passed from a
+checkout of ``2fa0ee4`` on route 9's ECO database. No whole ``make signoff``
+has run with that commit.
 
 The ECO's clock report is runs/eco-1-clock-regions.rst. It reads ``clk_core`` at 263.9 to 335.9 ps with 72.0 ps of skew at SS, against the base's 264.1 to 335.7 ps and 71.6 ps, and ``clk_rx`` and ``pclk`` as on the base.
 The LEF that route 9 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
