@@ -134,6 +134,11 @@ in [runs/](runs/runs.rst).
 
 ### Open
 
+- No whole `make signoff` has run on the current scripts. Route 9, of
+  `f7f9c04`, ended with exit 2 because the ECO's views stopped at their
+  parasitics step; `2fa0ee4` mends that step, and the views, their read-back
+  and its bad case passed with it on route 9's ECO database, but the next
+  whole run is still to show it.
 - Equivalence with the RTL on both layouts (signoff/pending, a fault of the
   check). The check's result follows the order of the `clk_core` scan links,
   which are inert in `func`: route 3 relinked in route 1's order passed and
