@@ -230,10 +230,11 @@ checks of ECO 1 on the patched RTL, a four-state reset check in Icarus (and
 the same check on a design that is never reset, which must fail), synthesis
 and placement of the full design with the flow's own checks, the check that
 the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 20 min 48 s on a
-clean checkout of commit `f7f9c04` with an empty home folder and the default
-thread counts, on this machine beside the first half hour of the run of
-record; the run before ECO 1 took 14 min 30 s alone.
+database, and the floorplan check with its bad case. It took 21 min 36 s on a
+clean checkout of commit `e878c5c` with an empty home folder and the default
+thread counts, alone on this machine, over the 20 minutes that it aims at
+(14 min 30 s before ECO 1's bench joined it; 20 min 48 s for `f7f9c04` beside
+the run of record).
 
 | Target | What it does |
 |---|---|
