@@ -113,9 +113,22 @@ signoff-checks:
 	if [ $$status -ne 0 ]; then echo "make: sign-off has failures"; exit 1; fi; \
 	echo "make: sign-off and the own checks passed"
 
-# Test command of the README
-ci: model-test function eco1-bench xcheck xcheck-bad check-place outline early check-floorplan check-floorplan-bad
-	@echo "make: ci passed"
+# Test command of the README. The layout's checks (synthesis to placement on
+# four flow threads) run beside the sources' checks, and their log is printed
+# after them. Either part's failure fails the whole.
+CI_SOURCE_CHECKS = model-test function eco1-bench xcheck xcheck-bad
+CI_LAYOUT_CHECKS = check-place outline early check-floorplan check-floorplan-bad
+CI_LAYOUT_LOG = build/ci_layout.log
+
+ci:
+	@mkdir -p build; rm -f $(CI_LAYOUT_LOG)
+	@echo "make: the layout's checks run beside the sources' checks, their log in $(CI_LAYOUT_LOG)"
+	@$(MAKE) --no-print-directory $(CI_LAYOUT_CHECKS) > $(CI_LAYOUT_LOG) 2>&1 & layout=$$!; status=0; \
+	$(MAKE) --no-print-directory $(CI_SOURCE_CHECKS) || { echo "make: the sources' checks failed"; status=1; }; \
+	wait $$layout || { echo "make: the layout's checks failed"; status=1; }; \
+	echo "make: log of the layout's checks"; cat $(CI_LAYOUT_LOG); \
+	if [ $$status -ne 0 ]; then echo "make: ci failed"; exit 1; fi; \
+	echo "make: ci passed"
 
 clean: flow-clean
 	rm -rf $(SIGNOFF_OUT)

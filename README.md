@@ -224,17 +224,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design,
-bench, coverage and mutant checks, the same command's lock, design and bench
-checks of ECO 1 on the patched RTL, a four-state reset check in Icarus (and
-the same check on a design that is never reset, which must fail), synthesis
-and placement of the full design with the flow's own checks, the check that
-the netlist still gives the fixed outline, early sign-off on the placed
-database, and the floorplan check with its bad case. It took 21 min 36 s on a
-clean checkout of commit `e878c5c` with an empty home folder and the default
-thread counts, alone on this machine, over the 20 minutes that it aims at
-(14 min 30 s before ECO 1's bench joined it; 20 min 48 s for `f7f9c04` beside
-the run of record).
+It runs two parts side by side. The sources' part runs the reference
+model's self-test, the sign-off command's lock, design, bench, coverage and
+mutant checks, the same command's lock, design and bench checks of ECO 1 on
+the patched RTL, and a four-state reset check in Icarus (and the same check
+on a design that is never reset, which must fail). The layout's part, on four
+flow threads with its log in build/ci_layout.log (printed at the end),
+synthesizes and places the full design with the flow's own checks, checks
+that the netlist still gives the fixed outline, runs early sign-off on the
+placed database and the floorplan check with its bad case. A failure in
+either part fails `make ci`; both failure paths were seen to fail once, with
+a target that does not exist in each part. On a clean checkout of the
+working tree after commit `2d2c2cf`, with this change and an empty home
+folder, it took 13 min 43 s beside a run of the flow on eight threads, at a
+lower priority. Run one after the other, the same checks had taken 21 min
+36 s on a clean checkout of commit `e878c5c`, alone on this machine, over
+the 20 minutes that CI aims at.
 
 | Target | What it does |
 |---|---|
