@@ -10,10 +10,10 @@ given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
 Release 1.1 is revision 2 of the block (``ID`` bits [15:8] read 2), made by
-ECO 1 on the routed base. Its run of record is route 9, one ``make signoff``
-from a clean checkout of commit ``f7f9c04`` that builds the base, applies
+ECO 1 on the routed base. Its run of record is route 11, one ``make signoff``
+from a clean checkout of commit ``c772c08`` that builds the base, applies
 ECO 1 and signs off both layouts (the run record *ECO 1* in the runs folder).
-Tables marked "base" give the layout of revision 1, which routes 7, 8 and 9
+Tables marked "base" give the layout of revision 1, which routes 7 to 11
 repeat with the same figures; the table under *What revision 2 changes for
 the chip* gives every figure that ECO 1 moved. The block is **not signed off**. On its layout the sign-off command
 passes ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical``, setup and
@@ -34,13 +34,13 @@ describes under *Ordered-set spacing*. Software that reads ``ID`` can tell the
 two netlists apart. Nothing else changes at the ports. ECO 1 added cells
 next to the deframer and the APB registers without moving any cell of the
 base, and the frozen check confirms that the ports, pin shapes, pin order,
-outline and placement of every base cell are unchanged. The LEF that route 9 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
+outline and placement of every base cell are unchanged. The LEF that routes 9 and 11 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
 The budgets and constraints are the same files, and the clock report of the
 ECO's layout reads ``clk_rx`` and ``pclk`` as on the base. Its ``clk_core``
 figures moved by at most 0.4 ps, because the ECO's detailed routing also
 touched wires near the new cells.
 
-.. list-table:: Figures that ECO 1 moved, route 9
+.. list-table:: Figures that ECO 1 moved, route 11 (as route 9)
    :header-rows: 1
 
    * - Figure
@@ -595,7 +595,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the ECO's final database into
-build/views, and ``make views-check`` reads them back. Route 9 built all 20
+build/views, and ``make views-check`` reads them back. Route 11 built all 20
 files from the ECO's database and, for comparison, from the base's into
 build/views_base, and the check passed on both sets. None of them is kept in
 the repository.

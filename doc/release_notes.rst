@@ -4,15 +4,15 @@ Daroca-ISP release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit ``756fb41``: the block at revision 2, made by ECO 1
+Release 1.1 is the commit that records route 11: the block at revision 2, made by ECO 1
 on the routed base of release 1.0's frozen RTL. Its run of record is route
-9, one ``make signoff`` from a clean checkout of commit ``f7f9c04`` with
+11, one ``make signoff`` from a clean checkout of commit ``c772c08`` with
 ``--record`` and eight threads, started with ``build/`` empty. That run
 builds the base (revision 1) from the frozen RTL and scripts, applies ECO 1
 to the base's routed database, and runs the sign-off command and the own
-checks on both layouts (runs/eco-1.rst). The commits after ``f7f9c04``
-change documents and records, except ``2fa0ee4``, which mends the views'
-parasitics step for an ECO. It is **not signed off**.
+checks on both layouts (runs/eco-1.rst). It ended with exit 0. The release
+commit adds only the records and documents of that run. It is **not signed
+off**.
 
 The change
 ~~~~~~~~~~
@@ -38,22 +38,22 @@ Run of record
 Both verdicts are ``SIGNOFF OPEN``, with only rows that start with
 ``tool:`` open (signoff/pending): ``rtl`` on both configurations, and
 ``equiv`` of ECO 1 against the resynthesized patched RTL. Every own check
-passed on the base. On ECO 1 every own check passed but the hand-off views,
-whose parasitics step took the base's database (the ECO run's frozen start)
-for a second layout and stopped, so the run ended with exit 2. With
-``2fa0ee4`` the views, their read-back and its bad case passed from a
-checkout of that commit on route 9's ECO database. The release bar,
-``signoff run --release`` on each configuration, requires that nothing be
-open and failed on both:
+passed on both layouts: the scan shift simulation, the scan enable reach,
+the clock report, the figures, the hand-off views with their read-back, and
+the four-state check, each with its bad case failing as it must. The
+release bar, ``signoff run --release`` on each configuration, requires that
+nothing be open and failed on both:
 
 .. code-block:: text
 
    SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
    SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
 
-The base's release run was made on the development build of the same
-commit's flow, whose database has the same SHA-256 (``9f44bdd2...``) as route
-9's base; the ECO's on route 9's own build.
+The release runs were made on route 10's databases (one ``make signoff`` of
+``2d2c2cf``, whose ECO sign-off run was killed for lack of memory while they
+ran beside it). DEF files written from route 10's and route 11's final
+databases are byte-identical, for the base and for ECO 1; route 9's
+databases gave the same two verdicts.
 
 ECO 1's frozen figures against its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,7 +63,7 @@ ECO 1's frozen figures against its targets
 
    * - Figure
      - Target (*Functional ECO 1*)
-     - Route 9
+     - Route 11
    * - ``cells_added``
      - at most 100
      - 92 (91 patch cells and 1 hold buffer)
@@ -126,14 +126,14 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure on route 9
+     - Figure on route 11
      - Cause and next step
    * - ``rtl``, both configurations
      - 1,098 of 6,799 registers and 13 of 1,100 macro inputs (base), 1,072 of 6,803 registers and 11 of 1,100 macro inputs (ECO 1)
      - a fault of the check, whose result follows the order of the inert
        ``clk_core`` scan links (signoff/pending)
    * - ``equiv``, ECO 1
-     - 429 of 7,371 registers on route 9 (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and ``prdata`` were proved
+     - 429 of 7,371 registers (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and ``prdata`` were proved
      - a fault of the check: it pairs merged registers by the name that
        synthesis kept, and the patched RTL's synthesis keeps other members
        of 375 groups of equal registers (runs/eco-1.rst)

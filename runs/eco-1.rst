@@ -175,8 +175,8 @@ own synthesis, the ECO's frozen figures (only added cells), and the
 gate-level bench runs on both the resynthesized netlist and the ECO's final
 netlist stand in for it.
 
-Run of record
--------------
+Route 9
+-------
 
 Route 9 is one ``make signoff`` from a clean checkout of commit ``f7f9c04``,
 with ``--record`` and eight threads, started with ``build/`` empty. The base
@@ -258,6 +258,92 @@ has run with that commit.
 
 The ECO's clock report is runs/eco-1-clock-regions.rst. It reads ``clk_core`` at 263.9 to 335.9 ps with 72.0 ps of skew at SS, against the base's 264.1 to 335.7 ps and 71.6 ps, and ``clk_rx`` and ``pclk`` as on the base.
 The LEF that route 9 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
+
+Route 10
+--------
+
+Route 10 is one ``make signoff`` from a clean checkout of commit
+``2d2c2cf``, which has the views' fix, with ``--record`` and eight threads,
+started with ``build/`` empty at 07:56 UTC. It ended with exit 2 at 10:31,
+and not because of the design.
+
+- The base: flow to GDS in 68 minutes (41 in detailed routing), then its
+  sign-off run and every own check passed (``SIGNOFF OPEN daroca_isp (not
+  signed off): 28 passed; open: rtl``, with the same 1,098 of 6,799
+  registers). runs/signoff.csv came out unchanged.
+- ECO 1: the patched copy, synthesis, insertion, routing, timing and
+  finishing took 47 minutes (32 in the insertion session) and again placed
+  91 patch cells and 1 hold buffer and routed 137 nets.
+- The ECO's sign-off run stopped after its ``frozen`` group with
+  ``Killed``; the kernel's log reads ``Out of memory: Killed process 27985
+  (python3) ... anon-rss:10846148kB``. Two ``signoff run --release`` runs,
+  one on each of route 10's databases, had been started beside it, and
+  each sign-off run holds 9 to 11 GB. The views then found no sign-off
+  report (``views: FAIL no sign-off report build/signoff_runs/eco1/report.json``)
+  and failed with their read-back; the scan shift simulation, scan enable
+  reach, clock report, figures and four-state check of the ECO passed with
+  their bad cases.
+
+The cause is the load beside the run, not the scripts: no sign-off run may
+share the machine with a run of record. The release runs went on to their
+verdicts (under route 11). DEF files written from route 9's and route 10's final
+databases are byte-identical for the base and for ECO 1, while the .odb
+files' SHA-256 differ (base ``9f44bdd2...`` on route 9 and the development
+build, ``35a5cb4a...`` on route 10 and on route 8): the layout repeats, the
+file does not, even on one machine. The GDS files differ as well.
+
+Route 11, run of record
+-----------------------
+
+Route 11 is one ``make signoff`` from a clean checkout of commit
+``c772c08`` (route 10's scripts, with CI's two parts side by side), with
+``--record`` and eight threads, started with ``build/`` empty at 10:58 UTC.
+Route 10's ECO release run, on three jobs, finished beside it in its first
+41 minutes; nothing else ran on the machine after that. It ended with exit
+0 at 14:26 UTC, after 3 h 28 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Base flow, synthesis to GDS
+     - 84 min, 49 of them in detailed routing
+   * - Patched copy, synthesis of the patched RTL, patch logic
+     - about 7 min
+   * - Insertion, placement and routing (one session)
+     - 36 min
+   * - Timing in both modes and finishing
+     - about 7 min
+   * - Base sign-off and own checks, beside the ECO
+     - 70 min, four jobs
+   * - ECO sign-off and own checks
+     - 53 min
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+The base and ECO 1 came out with route 9's figures, and the DEF files
+written from route 11's final databases are byte-identical to route 9's and
+route 10's. The LEF of its ECO views is byte for byte the base's. ECO 1 again inserted 91 patch cells and 1 hold buffer (the same
+four new scan links, estimated at 24.7 to 28.5 ps), and routed 137 nets
+again. runs/signoff.csv came out unchanged, and both clock reports changed only in the commit and the database's SHA-256. The figures of route 9's table
+above stand for route 11. Every own check passed on both layouts, each with
+its bad case failing as it must: the scan shift simulation (16 chains;
+chain 0 with 440 flip-flops on ECO 1), the scan enable reach (7,370 SE pins
+on the base, 7,373 on ECO 1), the clock report, the figures, the views
+with their read-back and its bad case, and the four-state check.
+
+The release bars ran on route 10's databases, beside route 10 and the start
+of route 11, and failed on both as ``rtl`` (and for the ECO ``equiv``) are
+open, with the same figures as the runs of record:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
 
 Not run or not judged
 ---------------------

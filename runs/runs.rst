@@ -248,3 +248,48 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers; sign-off's routing, DRC and LVS passed
      - 47,529 placed, 54.7%
      - :doc:`eco-1`
+   * - route-10
+     - ``074af32``, flow of ``c736575``, one ``make signoff`` of
+       ``2d2c2cf`` from a clean checkout
+     - the base's GDS, its whole sign-off run and the own checks; figures
+       equal route 9's
+     - +19.7 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,437 placed, 54.6%
+     - :doc:`eco-1`
+   * - eco-1, route 10
+     - revision 2 by eco/ of ``2d2c2cf``, in route 10
+     - ECO GDS; its sign-off run was killed for lack of memory, with two
+       release runs beside it, and its views failed for want of that run
+     - not judged in the run (the release run beside it: +19.9 ps)
+     - not judged
+     - not judged in the run
+     - 0
+     - 0 router markers; the release run's routing, DRC and LVS passed
+     - 47,529 placed, 54.7%
+     - :doc:`eco-1`
+   * - route-11
+     - ``074af32``, flow of ``c736575``, one ``make signoff`` of
+       ``c772c08`` from a clean checkout
+     - the base's GDS, its whole sign-off run of record and the own checks;
+       figures equal route 9's
+     - +19.7 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +3.2 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,437 placed, 54.6%
+     - :doc:`eco-1`
+   * - eco-1, route 11
+     - revision 2 by eco/ of ``c772c08``, in route 11
+     - ECO GDS, its whole sign-off run of record and the own checks
+     - +19.9 ps
+     - 0
+     - +13.5 ps in ``func`` (FF), +2.9 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed
+     - 47,529 placed, 54.7%
+     - :doc:`eco-1`

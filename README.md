@@ -16,8 +16,9 @@ processor places two copies.
 
 ![Placement by unit](runs/placement.png)
 
-The pictures show the routed block of release 1.1 (route 9, with ECO 1) and
-its cells coloured by unit:
+The pictures show the routed block of release 1.1 (with ECO 1) and its
+cells coloured by unit, drawn from route 9's ECO database, whose DEF is
+byte-identical to that of route 11, the run of record:
 the twelve line-buffer and gain-table macros in a row along the north edge as
 facing pairs, the deframer (blue), FIFO (cyan), APB registers (purple),
 unpacker (brown) and column gain (pink) in the west column, the defect stage
@@ -27,34 +28,38 @@ the east end of the band, beside the video pins.
 ## Status
 
 The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.1 is commit `756fb41` (doc/release_notes.rst); the commit after it only names it.
-Its run of record is route 9: one `make signoff` from a clean checkout of
-commit `f7f9c04`, started with `build/` empty, on eight threads. It builds
-the base (revision 1) from the frozen RTL and scripts, applies ECO 1 to the
+**not signed off**. Release 1.1 is the commit that records route 11 (doc/release_notes.rst).
+Its run of record is route 11: one `make signoff` from a clean checkout of
+commit `c772c08`, started with `build/` empty, on eight threads; route 10's ECO
+release run finished beside it in its first 41 minutes, and nothing else
+ran on the machine after that. It builds the
+base (revision 1) from the frozen RTL and scripts, applies ECO 1 to the
 base's routed database as a script (eco/, the *Functional ECO 1* document),
 and runs the sign-off command and the own checks on both layouts
-(runs/eco-1.rst). The commits after `f7f9c04` change documents and records,
-except `2fa0ee4`, which mends the views' parasitics step for an ECO (below).
+(runs/eco-1.rst). It ended with exit 0. The commit after `c772c08` that
+records it changes documents and records only.
 
 | Configuration | Verdict | Open rows |
 |---|---|---|
 | `signoff/daroca_isp.toml` (base, revision 1) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check |
 | `signoff/daroca_isp_eco1.toml` (ECO 1, revision 2) | `SIGNOFF OPEN`, 28 groups passed | `rtl` and `equiv`, faults of the check |
 
-Every own check passed on the base. On ECO 1 every own check passed but
-the hand-off views: their parasitics step took the base's database, which
-the ECO's run reads as its frozen start, for a second layout and stopped, so
-route 9's `make signoff` ended with exit 2. With the fix of `2fa0ee4`, the
-views and their read-back, and the read-back's bad case, passed from a
-checkout of `2fa0ee4` on route 9's ECO database. The release bar
-(`signoff run --release`) fails on both, since it allows nothing open (doc/release_notes.rst).
+Every own check passed on both layouts: the scan shift simulation, the scan
+enable reach, the clock report, the figures, the hand-off views with their
+read-back, and the four-state check, each with its bad case failing as it
+must. The release bar (`signoff run --release`) fails on both, since it
+allows nothing open (doc/release_notes.rst). Route 9, of `f7f9c04`, and
+route 10, of `2d2c2cf`, came before it: route 9 stopped at the ECO's views
+(mended by `2fa0ee4`), and route 10's ECO sign-off run was killed by the
+kernel for lack of memory, with two release runs beside it
+(runs/eco-1.rst).
 
 The RTL is **frozen** at commit `074af32`; revision 2 exists only as the
 patches in eco/, which `make` applies to a copy under build/eco1. The outline
 is fixed in flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core
 336.312 x 268.920 um, from the starting utilization of 54% at 1.25:1.
 
-| Target (the specification's) | Release 1.1, ECO 1 (route 9) | Base, revision 1 (route 9, as route 8) | Source |
+| Target (the specification's) | Release 1.1, ECO 1 (route 11) | Base, revision 1 (route 11) | Source |
 |---|---|---|---|
 | `clk_core` setup slack in `func`, every corner | +19.9 ps at SS, +206.3 ps at TT, +240.1 ps at FF | +19.7 ps at SS, +207.1 ps at TT, +240.1 ps at FF | sign-off |
 | Hold slack in `func`, every corner | +31.9 ps at SS, +24.9 ps at TT, +13.5 ps at FF | +32.2 ps at SS, +25.1 ps at TT, +13.5 ps at FF | sign-off |
@@ -75,13 +80,15 @@ is fixed in flow/outline.mk: die 340.632 x 273.240 um (93,074 um2), core
 | Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 95.0% (19 of 20) | 100% (30 of 30) and 95.0% (19 of 20) | sign-off |
 | Line and branch coverage, at least 90% | 99.7% and 99.2% | 99.7% and 99.1% | sign-off |
 
-Route 9's figures are in runs/signoff.csv (`--record`, rows `daroca_isp`
+Route 11's figures are in runs/signoff.csv (`--record`, rows `daroca_isp`
 and `daroca_isp_eco1`), runs/clock-regions.rst (base) and
-runs/eco-1-clock-regions.rst (ECO 1). The base's database repeated route 8's
-figures exactly, and on this machine its SHA-256 (`9f44bdd2...`) equals the
-base of the development run before it; route 8's database, built on an
-earlier machine, had another hash with the same figures. The runs are listed
-in [runs/](runs/runs.rst).
+runs/eco-1-clock-regions.rst (ECO 1). Routes 8 to 11 gave the base the same
+figures, and routes 9 to 11 gave ECO 1 the same figures. DEF files written
+from the final databases of routes 9, 10 and 11 are byte-identical, for the
+base and for ECO 1, but the database files themselves are not: the base's
+SHA-256 was `9f44bdd2...` on route 9 and `35a5cb4a...` on routes 8, 10 and
+11; routes 9 to 11 ran on this machine. What repeats is the layout and its
+figures, not the file. The runs are listed in [runs/](runs/runs.rst).
 
 ### Closed
 
@@ -134,11 +141,6 @@ in [runs/](runs/runs.rst).
 
 ### Open
 
-- No whole `make signoff` has run on the current scripts. Route 9, of
-  `f7f9c04`, ended with exit 2 because the ECO's views stopped at their
-  parasitics step; `2fa0ee4` mends that step, and the views, their read-back
-  and its bad case passed with it on route 9's ECO database, but the next
-  whole run is still to show it.
 - Equivalence with the RTL on both layouts (signoff/pending, a fault of the
   check). The check's result follows the order of the `clk_core` scan links,
   which are inert in `func`: route 3 relinked in route 1's order passed and
@@ -154,7 +156,7 @@ in [runs/](runs/runs.rst).
   a fault of the check). Any register that the patch adds makes synthesis
   keep other names for 375 of the equal registers that it merges (line-window rows, the
   demosaic's outer sums), and the check pairs merged registers by the name
-  kept: 429 of 7,371 registers on route 9 (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and `prdata` were proved. The `ID` change alone and the unpatched RTL
+  kept: 429 of 7,371 registers on routes 9, 10 and 11 (276 differing, 153 unmatched and 95 only in one netlist, all in the demosaic and the defect stage, and the deframer's 33 CRC registers undecided); the patch's own registers, the FC error register and `prdata` were proved. The `ID` change alone and the unpatched RTL
   synthesized from another folder give the base's 7,365 register names
   exactly (runs/eco-1.rst). For revision 2 nothing proves the final netlist
   against the patched RTL: the base's `equiv`, the ECO's frozen figures
@@ -165,10 +167,10 @@ in [runs/](runs/runs.rst).
   insertion 335.7 of 350 ps and skew 71.6 of 80 ps at SS, func setup
   +19.7 ps at SS. A change to the flow can move each of them.
 - The release bar (`signoff run --release`) fails on both configurations, as
-  it allows nothing open: `SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl` on the base (run on the development build, whose database has the same SHA-256 as route 9's base) and `SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl` on ECO 1.
+  it allows nothing open: `SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl` on the base and `SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl` on ECO 1. Both were run on route 10's databases, whose DEF files are byte-identical to route 11's; route 9's gave the same verdicts.
 - The sign-off DRC runs its deck on a draw of 196 of the die's 980 windows
   and does not judge the markers in 18 rules that stock blocks break too
-  (180,851 on route 8 and on the base of route 9, 181,239 on ECO 1).
+  (180,851 on route 8 and on the base of routes 9 and 11, 181,239 on ECO 1 in routes 9 and 11).
   Two more draws on route 8's layout (`--only drc` with `--seed 2` and
   `--seed 3`) passed as well. No run has covered every
   window. LVS traces
@@ -235,8 +237,7 @@ that the netlist still gives the fixed outline, runs early sign-off on the
 placed database and the floorplan check with its bad case. A failure in
 either part fails `make ci`; both failure paths were seen to fail once, with
 a target that does not exist in each part. On a clean checkout of the
-working tree after commit `2d2c2cf`, with this change and an empty home
-folder, it took 13 min 43 s beside a run of the flow on eight threads, at a
+tree of commit `c772c08` (README aside) with an empty home folder, it took 13 min 43 s beside a run of the flow on eight threads, at a
 lower priority. Run one after the other, the same checks had taken 21 min
 36 s on a clean checkout of commit `e878c5c`, alone on this machine, over
 the 20 minutes that CI aims at.
@@ -264,12 +265,14 @@ the 20 minutes that CI aims at.
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
 On this machine, with eight threads (`FLOW_CORES`), the base flow took
-81 minutes in route 9, 44 of them in detailed routing. ECO 1 then took about
-50 minutes (32 in its insertion and routing, most of it the router's first
-pass over the whole block), beside the base's sign-off and own checks, and
-the ECO's sign-off and own checks about 45 minutes more. These are
-one machine's times; another machine of the same kind took longer for route
-8's commit.
+84 minutes in route 11, 49 of them in detailed routing (68 and 41 in route
+10). ECO 1 then took 50 minutes (36 in its insertion and routing, most of it
+the router's first pass over the whole block), beside the base's sign-off
+and own checks, which took 70 minutes on four jobs, and the ECO's sign-off
+and own checks 53 minutes more: 3 h 28 min in all. These are one machine's
+times; another machine of the same kind took longer for route 8's commit.
+Two sign-off runs beside a whole `make signoff` exhaust the machine's 47 GB
+(route 10).
 
 ## Tools
 
