@@ -4,7 +4,7 @@ Daroca-ISP release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit that records route 11: the block at revision 2, made by ECO 1
+Release 1.1 is commit ``f4e079e``, which records route 11: the block at revision 2, made by ECO 1
 on the routed base of release 1.0's frozen RTL. Its run of record is route
 11, one ``make signoff`` from a clean checkout of commit ``c772c08`` with
 ``--record`` and eight threads, started with ``build/`` empty. That run

@@ -28,7 +28,7 @@ the east end of the band, beside the video pins.
 ## Status
 
 The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.1 is the commit that records route 11 (doc/release_notes.rst).
+**not signed off**. Release 1.1 is commit `f4e079e` (doc/release_notes.rst), which records route 11; the commit after it only names it.
 Its run of record is route 11: one `make signoff` from a clean checkout of
 commit `c772c08`, started with `build/` empty, on eight threads; route 10's ECO
 release run finished beside it in its first 41 minutes, and nothing else
