@@ -236,9 +236,10 @@ synthesizes and places the full design with the flow's own checks, checks
 that the netlist still gives the fixed outline, runs early sign-off on the
 placed database and the floorplan check with its bad case. A failure in
 either part fails `make ci`; both failure paths were seen to fail once, with
-a target that does not exist in each part. On a clean checkout of the
-tree of commit `c772c08` (README aside) with an empty home folder, it took 13 min 43 s beside a run of the flow on eight threads, at a
-lower priority. Run one after the other, the same checks had taken 21 min
+a target that does not exist in each part. On a clean checkout of
+commit `84a95a1` with an empty home folder, alone on this machine, it took
+14 min 32 s, and on one of the tree of commit `c772c08` (README aside) 13 min
+43 s beside a run of the flow on eight threads, at a lower priority. Run one after the other, the same checks had taken 21 min
 36 s on a clean checkout of commit `e878c5c`, alone on this machine, over
 the 20 minutes that CI aims at.
 
