@@ -4,13 +4,15 @@ Daroca-ISP release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit ``f4e079e``, which records route 11: the block at revision 2, made by ECO 1
-on the routed base of release 1.0's frozen RTL. Its run of record is route
-11, one ``make signoff`` from a clean checkout of commit ``c772c08`` with
-``--record`` and eight threads, started with ``build/`` empty. That run
-builds the base (revision 1) from the frozen RTL and scripts, applies ECO 1
-to the base's routed database, and runs the sign-off command and the own
-checks on both layouts (runs/eco-1.rst). It ended with exit 0. The release
+Release 1.1 is commit ``f4e079e``, which records route 11. It holds the block
+at revision 2, made by ECO 1 on the routed base of release 1.0's frozen RTL.
+Its run of record is route 11, one ``make signoff`` from a clean checkout of
+commit ``c772c08`` with ``--record`` and eight threads, started with
+``build/`` empty. That run builds the base (revision 1) from the frozen RTL
+and scripts, applies ECO 1 to the base's routed database, and runs the
+sign-off command and the own checks on both layouts (runs/eco-1.rst). It
+ended with exit 0. Route 10's ECO release run finished beside it in its first
+41 minutes, and nothing else ran on the machine after that. The release
 commit adds only the records and documents of that run. It is **not signed
 off**.
 
@@ -36,11 +38,11 @@ Run of record
    SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
 
 Both verdicts are ``SIGNOFF OPEN``, with only rows that start with
-``tool:`` open (signoff/pending): ``rtl`` on both configurations, and
-``equiv`` of ECO 1 against the resynthesized patched RTL. Every own check
+``tool:`` open (signoff/pending). These are ``rtl`` on both configurations
+and ``equiv`` of ECO 1 against the resynthesized patched RTL. Every own check
 passed on both layouts: the scan shift simulation, the scan enable reach,
 the clock report, the figures, the hand-off views with their read-back, and
-the four-state check, each with its bad case failing as it must. The
+the four-state check. Every bad case among them failed as it must. The
 release bar, ``signoff run --release`` on each configuration, requires that
 nothing be open and failed on both:
 
@@ -49,11 +51,39 @@ nothing be open and failed on both:
    SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
    SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
 
-The release runs were made on route 10's databases (one ``make signoff`` of
-``2d2c2cf``, whose ECO sign-off run was killed for lack of memory while they
-ran beside it). DEF files written from route 10's and route 11's final
-databases are byte-identical, for the base and for ECO 1; route 9's
-databases gave the same two verdicts.
+The release runs were made on route 10's databases, and route 9's databases
+gave the same two verdicts. Route 9, of ``f7f9c04``, stopped at the ECO's
+views, which commit ``2fa0ee4`` mended. Route 10, one ``make signoff`` of
+``2d2c2cf``, had its ECO sign-off run killed by the kernel for lack of memory
+while the two release runs ran beside it (runs/eco-1.rst).
+
+Routes 8 to 11 gave the base the same figures, and routes 9 to 11 gave ECO 1
+the same figures. DEF files written from the final databases of routes 9, 10
+and 11 are byte-identical, for the base and for ECO 1, but the database files
+themselves are not. The base's SHA-256 was ``9f44bdd2...`` on route 9 and
+``35a5cb4a...`` on routes 8, 10 and 11, and routes 9 to 11 ran on this
+machine. What repeats is the layout and its figures, not the file.
+
+.. list-table:: Route 11 on eight threads (``FLOW_CORES``)
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Base flow, synthesis to GDS
+     - 84 min, 49 of them in detailed routing (68 and 41 on route 10)
+   * - ECO 1, from the patched copy to the GDS
+     - 50 min, 36 of them in its insertion and routing
+   * - Base sign-off and own checks, beside ECO 1
+     - 70 min on four jobs
+   * - ECO 1 sign-off and own checks
+     - 53 min
+   * - Whole ``make signoff``
+     - 3 h 28 min
+
+These are one machine's times, and another machine of the same kind took
+longer for route 8's commit. You should start no other sign-off run beside a
+whole ``make signoff``, because two of them beside it exhaust the machine's
+47 GB (route 10).
 
 ECO 1's frozen figures against its targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,8 +111,15 @@ The ``[frozen]`` check keeps the ports, pin shapes, pin order, outline and
 placement of the base and passed. It does not count the 125 filler cells
 that gave way to the new cells, nor the 155 that fill the sites left.
 
-Timing in both modes
-~~~~~~~~~~~~~~~~~~~~
+Both layouts against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives route 11's figures for ECO 1 (revision 2) and the base
+(revision 1), covering timing in both modes and the rest of the
+specification's targets. You can find them in runs/signoff.csv
+(``--record``, rows ``daroca_isp`` and ``daroca_isp_eco1``),
+runs/clock-regions.rst for the base and runs/eco-1-clock-regions.rst for
+ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -102,12 +139,51 @@ Timing in both modes
    * - Setup in ``shift`` at SS
      - +4.58 ns
      - +4.59 ns
+   * - ``clk_core`` insertion and skew at SS, at most 350 ps and 80 ps
+     - 263.9 to 335.9 ps and 72.0 ps (175.7 to 228.0 ps and 52.4 ps at FF)
+     - 264.1 to 335.7 ps and 71.6 ps
+   * - Clock pin slew, at most 60 ps (sign-off's bar)
+     - 49.5 ps at TT
+     - 49.5 ps at TT
+   * - Slew, at most 320 ps at every corner
+     - 288.4 ps at SS
+     - 288.4 ps at SS
    * - Static IR drop, at most 3% per rail
      - 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV)
-     - 2.34% on VDD, 2.01% on VSS
+     - 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV), at the FIFO macro
    * - Power in the workload
      - 72.0 mW
      - 72.0 mW
+   * - Placed cells, about 50,000, and 18 macros
+     - 47,529 and 18 macros, 54.7% of the core
+     - 47,437 and 18 macros, 54.6% of the core
+   * - Gated ``clk_core`` flip-flops, at least 85%
+     - 94.6% (5,086 of 5,379)
+     - 94.6% (5,086 of 5,379)
+   * - SLVT cells, at most 32%
+     - 0.9% (409 of 47,529)
+     - 0.9% (409 of 47,437)
+   * - Routing, DRC and LVS
+     - pass
+     - pass
+   * - Equivalence with the synthesized netlist (``equiv``)
+     - open, a fault of the check
+     - pass
+   * - Equivalence with the RTL (``rtl``)
+     - open, a fault of the check
+     - open, a fault of the check
+   * - Throughput, at least 1.99 pixels per core cycle
+     - 2.00
+     - 2.00
+   * - Bench runs on the RTL and the final netlist
+     - pass, twelve runs
+     - pass, eleven runs
+   * - Mutants caught, at least 85% of 30 and 70% of 20 in control logic
+     - 100% (30 of 30) and 95.0% (19 of 20)
+     - 100% (30 of 30) and 95.0% (19 of 20)
+   * - Line and branch coverage, at least 90%
+     - 99.7% and 99.2%
+     - 99.7% and 99.1%
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,6 +194,75 @@ documents, and the views that ``make views`` builds from the ECO's database
 (GDS, LEF, Liberty for both modes at SS, TT and FF, netlists, SPEF and
 stand-alone SDC), which ``make views-check`` reads back. The integration
 guide gives the pins, budgets and clocks, which revision 2 leaves unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State
+   * - Specification and model
+     - The specification, the interface, the design review table and a
+       bit-exact Python reference model with its self-test cover revision 1
+       and, through the patches in eco/, revision 2.
+   * - RTL
+     - Every unit is written at full size with all 18 macros and the
+       project's own two-clock model of ``fakeregfile_128x64``, frozen at
+       commit ``074af32``.
+   * - Testbench
+     - Eleven self-checking runs against the reference model and a twelfth
+       (``spacing``) for revision 2 pass, and the throughput figure, mutants
+       and coverage are above their bars, all in CI for both revisions.
+   * - ECO 1
+     - The spacing check and revision field were specified and reviewed
+       before the patch (design review rows E1 to E10). They exist as RTL,
+       model and bench patches in eco/ and as a script on the base's routed
+       database that places 91 patch cells and 1 hold buffer next to the
+       registers they read, moves no base cell, stitches the three new
+       flip-flops into chain 0 and routes only the touched nets. Its own
+       sign-off configuration (signoff/daroca_isp_eco1.toml) holds the frozen
+       table and the plan's targets (runs/eco-1.rst).
+   * - Reset checks
+     - A proof of the FIFO reset handshake (``make proof``, outside CI) and a
+       four-state reset check in Icarus, which is seen to fail on a design
+       that is never reset, cover both revisions.
+   * - Constraints
+     - ``func`` and ``shift``, the clock-domain crossings and the inserted
+       scan ports are constrained, and the supply feed points are in the
+       sign-off configuration.
+   * - Flow
+     - One ``make signoff`` runs the base to GDS and then ECO 1. The base
+       flow places the macros on the M4 tracks, stitches 16 scan chains by
+       location, balances the ``clk_core`` trunk and its regional taps to the
+       farthest one, hangs the SRAM clock pins on their regions' trees, moves
+       long leaf clock buffers to their registers and repairs at both
+       corners. Hold in ``shift`` is repaired after the clock tree with
+       20 ps more margin on the input ports. Routing is followed by a
+       threshold-voltage swap ECO on the routed database, which moves no cell
+       and touches no wire, and by the GDS (runs/shift-hold.rst,
+       runs/route-6.rst). A base stage is redone when the content of its
+       inputs changes.
+   * - Routing, DRC and LVS
+     - These pass on the base (routes 6 to 9) and on ECO 1. The routed
+       sessions write the database before the extraction, which drops the
+       router's patches (the cause of route 4's failures).
+   * - Hold and removal in ``shift``
+     - These pass at every corner on both layouts.
+   * - Power grid
+     - M7 straps every 5.4 um and M8 every 10.8 um keep the static IR drop
+       within its bar, derived from the drop split by level
+       (runs/ir-grid.rst).
+   * - Own checks
+     - ``make signoff`` runs them on both layouts: the scan shift simulation
+       of the final netlist, the scan enable reach (every SE pin to
+       ``scan_en`` through buffers only), the clock report by region at SS
+       and FF in both modes, the gated-flop share, the SLVT share and the
+       starting utilization, the hand-off views and their read-back, and the
+       four-state reset check. Each has a failing case except the clock
+       report, which was seen to fail with a 300 ps insertion limit but has
+       no failing case inside ``make signoff``.
+   * - Views
+     - ``make views`` builds the hand-off views from the ECO's database, and
+       the integration guide (doc/integration.rst) goes with them.
 
 Open items
 ~~~~~~~~~~
@@ -137,18 +282,106 @@ Open items
      - a fault of the check: it pairs merged registers by the name that
        synthesis kept, and the patched RTL's synthesis keeps other members
        of 375 groups of equal registers (runs/eco-1.rst)
+   * - Release bar
+     - ``rtl`` failed on both configurations, and ``equiv`` on ECO 1
+     - the bar allows nothing open, so it passes only once the two rows
+       above are mended
    * - Thin margins
-     - shift hold +2.9 ps at FF (ECO 1), ``clk_core`` insertion 335.7
-       of 350 ps and skew 71.6 of 80 ps at SS
+     - shift hold +2.9 ps at FF on ECO 1 and +3.2 ps on the base
+       (``vid_ready`` to ``u_video_out.vid_eol``), ``clk_core`` insertion
+       335.7 of 350 ps and skew 71.6 of 80 ps at SS, ``func`` setup +19.7 ps
+       at SS
      - a change to the flow can move them
    * - Sampled DRC, LVS of metal only, SRAM models
-     - 196 of 980 windows a draw
+     - 196 of 980 windows a draw, with the markers of 18 rules that stock
+       blocks break too left unjudged (180,851 on route 8 and on the base of
+       routes 9 and 11, 181,239 on ECO 1 in routes 9 and 11)
      - the kit's deck and typical-only macro views; power, IR drop and
-       macro paths are estimates
+       macro paths are estimates. Two more draws on route 8's layout
+       (``--only drc`` with ``--seed 2`` and ``--seed 3``) passed as well,
+       but no run has covered every window. LVS traces metal and vias to the
+       cells' pins, as the kit has no LVS deck.
    * - Scan-link hold buffers
-     - 4,580 of 7,343 links buffered
+     - 4,580 of 7,343 links buffered (about 62%)
      - the 20 ps margin of the repair after the clock tree; recovering them
-       is a later job
+       is a later job. A bare link has about 19 ps of hold slack at FF, just
+       under that margin, and the ``func`` repair sees the links because
+       ``scan_en`` is free there. With one chain's buffers taken out only 7
+       of its 294 buffered links missed hold (runs/eco-1.rst).
+   * - ECO 1's new scan links
+     - 1 hold buffer on the four new links, from the placement estimate
+     - no repair runs after the ECO's routing, since it would refill every
+       row under new names, so a miss there would need another round of the
+       script
+
+Equivalence rows
+~~~~~~~~~~~~~~~~
+
+The ``rtl`` check's result follows the order of the ``clk_core`` scan links,
+which are inert in ``func``. Route 3 relinked in route 1's order passed, and
+route 1 in route 3's order failed. The check's version 1.6d gave 1,098 of
+6,799 registers and 13 of 1,100 macro inputs on the base, and 1,072 of 6,803
+registers and 11 of 1,100 macro inputs on ECO 1. For the base, route 1 passed
+both ``rtl`` and ``equiv`` on a synthesized netlist built from the same RTL,
+synthesis settings and constraints as today's, so that netlist equals the RTL
+(7,374 of 7,407 registers proved, the rest on the command's random runs).
+Each later route's passing ``equiv`` carries this to its final netlist. With
+the gate-level bench runs and ``make scan-enable-check``, that chain stands
+in for ``rtl``. Until the check is mended the design cannot reach
+``SIGNOFF PASS``.
+
+ECO 1's ``equiv`` compares the final netlist with a fresh synthesis of the
+patched RTL. Any register that the patch adds makes synthesis keep other
+names for 375 of the equal registers that it merges (line-window rows, the
+demosaic's outer sums), and the check pairs merged registers by the name
+kept. It reports 429 of 7,371 registers on routes 9, 10 and 11 (276
+differing, 153 unmatched and 95 only in one netlist, all in the demosaic and
+the defect stage, and the deframer's 33 CRC registers undecided). The patch's
+own registers, the FC error register and ``prdata`` were proved. The ``ID``
+change alone and the unpatched RTL synthesized from another folder give the
+base's 7,365 register names exactly (runs/eco-1.rst). For revision 2 nothing
+proves the final netlist against the patched RTL. The base's ``equiv``, the
+ECO's frozen figures (only added cells) and the gate-level bench runs on the
+resynthesized and the final netlist, with the new ``spacing`` run, stand in.
+
+Limits of the design and the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 does not check the CRC of an FC frame whose EOF falls within four
+words of the next SOF, and sets no status bit for it. Revision 2 sets
+``FC_ERROR`` for every SOF that comes closer than Fibre Channel's 6 ordered
+sets. In both revisions two FC frames cut back to back can drop payload,
+which the *Daroca-ISP specification* lists under *Link input*.
+
+Of the three mutants that survived on route 7, two are now caught by new
+bench cases. The deframer's command-queue room (``rtl/link_payload_packer.sv``,
+line 47) is caught by ``cut_frames`` in the ``link_faults`` run, and the
+unpacker's ``ahead_moved`` (``rtl/pixel_unpack.sv``, line 415) by
+``padded_rows`` in the ``link_stalls`` run, which times each padded line.
+The third, a demosaic sum in the control draw (``rtl/demosaic.sv``, line
+568), still survives. It only keeps one register from clearing at reset, and
+the next advance overwrites it with a pair that is never valid. A hash of
+``vid_valid``, the markers and ``vid_data`` in every core cycle was identical
+with and without it in all eleven runs. It looks equivalent at the ports, but
+that is not proved, because the command's bounded check found no difference
+in seven frames and its deeper proof did not finish.
+
+In every bench run and in the variants tried, legal link streams filled at
+most three of the deframer's four command-queue entries. The ``cut_frames``
+case fills it only with several lines in a row cut by the next SOF, which
+breaks Fibre Channel's spacing rule. With 24-pixel lines such cuts also lose
+a LINE_START, which the specification states under *Link input*. The
+``cut_lines_wide`` case in the ``link_faults`` run loses a LINE_START in three
+of its four hit frames and requires ``OVERFLOW`` with any damaged line,
+``LINE_ORDER`` clear and the next frame exact. Because every hit also loses
+payload, a design that set ``OVERFLOW`` for lost payload only would still
+pass, and a lost FRAME_END is seen only through the frame shape and the exact
+frame after it.
+
+Padding moves one pair per cycle, but each change into or out of padding
+costs 4 to 8 cycles, so a frame of short rows comes out at 1.95 pixels per
+cycle (the specification, under *Unpacker and geometry enforcement*). The
+throughput bar of 1.99 applies to full rows and passes.
 
 Release 1.0
 -----------
