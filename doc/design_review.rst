@@ -11,7 +11,10 @@ routes 3 to 7 found eleven more (C1 to C11), which changed the flow, its
 checks or the bench. The plan of ECO 1 (the *Functional ECO 1* document) got
 the same review from a reviewer who saw only the requirements, the
 specification and that plan, before the patch was made. Its ten findings (E1
-to E10) changed the specification and the plan.
+to E10) changed the specification and the plan. The plan of the scan link
+hold recovery (the *Scan link hold recovery* document) got the same review
+from a reviewer who saw only the requirements and that plan, before its first
+route. Its eight findings (H1 to H8) changed the flow and the plan.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -366,3 +369,67 @@ check does not exist yet, the row says so.
      - The plan gives the specification's bar and keeps 2.00 as the figure
        that revision 2 must not lose, since the patch adds no cycle.
      - bench ``workload``, 2.00
+   * - H1
+     - Holding ``scan_en`` at 0 does not take the links out of the func
+       repairs. The library's ``SI`` hold check has no condition on ``SE``,
+       and route 11's func sessions timed 7,343 ``SI`` ends with
+       ``scan_en`` at 0, so the repair would buffer every link under 20 ps
+       again.
+     - high
+     - The flow's constraints set a hold false path to every ``SI`` pin,
+       with its reason. Sign-off and the views read the mode constraints
+       without it.
+     - trial 18b to the clock tree (626 func hold buffers, none on a link,
+       against 4,973); ``make figures`` link share
+   * - H2
+     - The expected figures were biased. The bare timing left the removed
+       buffer's input pin on the driving net (about 1.8 ps too optimistic),
+       buffers shared with func logic come back, and the link net still
+       switches once its buffer is gone.
+     - medium
+     - The bare timing takes the buffer's pin off the net. The expected
+       figures and the goals come from the trial to the clock tree.
+     - ``make link-hold``; sign-off ``goals``
+   * - H3
+     - The routed threshold-voltage swap cannot cover a link that loses its
+       whole margin. Links across clock leaves lose up to 19.2 ps from the
+       estimate to sign-off, a swap of the launching register gains only 6
+       to 8 ps, and registers on func-critical nets may not be swapped.
+     - medium
+     - The link margin is 12 ps, not 10 ps, which covers the worst loss
+       near the margin (9.1 ps) with the swap behind it, at a share of
+       about 8%. A link that still fails after routing has no repair but
+       the swap, and stays a listed risk.
+     - sign-off hold at FF in both modes; ``make link-hold`` on the new base
+   * - H4
+     - The links from the scan input ports lost 7.5 to 36.8 ps from the
+       estimate to sign-off, more than a 10 ps link margin plus the ports'
+       20 ps.
+     - medium
+     - Port-fed links stay with the other ends at 20 ps plus the ports'
+       20 ps.
+     - sign-off shift hold at FF
+   * - H5
+     - The func hold figure at FF that the plan gave for data paths
+       (+13.5 ps) is a link; the worst data path is +14.2 ps.
+     - low
+     - The plan gives both, and the release's figures name the link.
+     - sign-off func hold at FF
+   * - H6
+     - One row of the correlation table did not reproduce from its data.
+     - low
+     - The tables are written by ``scripts/link_hold_compare.py`` from
+       ``make link-hold``.
+     - ``make link-hold``
+   * - H7
+     - The plan named review rows R1 onwards, which already exist.
+     - low
+     - The rows are H1 to H8.
+     - this table
+   * - H8
+     - Two ECO 1 comments said that the new links get the margin of the
+       base's links.
+     - low
+     - The comments say 20 ps, the ECO's own margin. Its behaviour is
+       unchanged.
+     - none needed

@@ -56,7 +56,8 @@ eco1-patch: eco1-src
 	@grep -m1 "cells$$" $(ECO1_DIR)/patch/stat.txt
 
 # Insert the patch into the base's routed database and route it
-# New scan links get the hold buffer that the base's links carry.
+# New scan links get a hold buffer where the estimate leaves them under the
+# flow's 20 ps margin.
 ECO1_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 eco1-layout: eco1-patch eco1-synth

@@ -335,10 +335,9 @@ foreach chain $chains {
 close $chain_file
 
 # Buffer the new scan links for hold in shift mode
-# A scan input needs more hold at the fast corner than a neighbour's
-# clock-to-output gives, so most of the base's links carry a buffer. Each new
-# link gets buffers, one at a time, until the estimate at the new cells'
-# places clears the margin that the flow's shift repair after the tree used.
+# Each new link gets buffers, one at a time, until the estimate at the new
+# cells' places clears the flow's 20 ps margin (ECO_HOLD_MARGIN), which is
+# more than the base's links get.
 source $::env(ECO_FLOW_DIR)/gate_liberty.tcl
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {

@@ -21,15 +21,21 @@ ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(EARLY_DONT_USE)'
 ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Hold in each mode, one session a mode. The clock tree step repairs func;
-# shift follows on the placed tree with the flow's margin, and after routing
-# both get an ECO on the extracted layout with a small margin, made of
-# threshold-voltage swaps that move no cell and touch no wire
-# (flow/vt_swap.tcl). A delay cell costs up to 120 ps at SS, so no shift
-# repair puts one on a net with less than 150 ps of func setup slack, and no
-# swap slows a cell with less than that in the mode's own setup.
+# Hold in each mode, one session a mode. The clock tree step repairs func,
+# where the flow's constraints leave the scan links out. Shift follows on the placed tree in
+# two sessions, the scan links with a margin of their own and then every other
+# end with the flow's margin. After routing both modes get an ECO on the
+# extracted layout with a small margin, made of threshold-voltage swaps that
+# move no cell and touch no wire (flow/vt_swap.tcl). A delay cell costs up to
+# 120 ps at SS, so no shift repair of the other ends puts one on a net with
+# less than 150 ps of func setup slack, and no swap slows a cell with less
+# than that in the mode's own setup. A buffer in front of an SI pin delays no
+# func path, so the link session keeps off no net.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
 HOLD_MARGIN_CTS = 20
+# The scan links (SI pins) get their repair in shift alone, with a margin from
+# the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst)
+HOLD_MARGIN_LINK = 12
 # Input ports get this much more after the tree: their hold counts from the
 # register nearest the mean arrival, and routing moves far registers against it
 HOLD_PORT_MARGIN = 20
@@ -69,15 +75,21 @@ cts: place
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT= \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_links MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_links.odb \
+			MODE_REPAIR=1 MODE_HOLD_ENDS=links MODE_HOLD_MARGIN=$(HOLD_MARGIN_LINK) \
+			MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
-			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
-			MODE_REPAIR=1 MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk \
+			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_links.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
+			MODE_REPAIR=1 MODE_HOLD_ENDS=others MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) \
+			MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_shift_report MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_func_report MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null || exit 1; \
-		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_LOGS)/4_3_shift_report.log $(FLOW_LOGS)/4_3_func_report.log; \
+		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_links.log $(FLOW_LOGS)/4_2_shift_hold.log \
+			$(FLOW_LOGS)/4_3_shift_report.log $(FLOW_LOGS)/4_3_func_report.log; \
 		cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
 		touch $(FLOW_RESULTS)/4_cts.sdc; \
 	fi
@@ -247,31 +259,34 @@ ci-flow:
 	$(FLOW_MAKE) check-place check-floorplan check-floorplan-bad && end=$$(date +%s) && \
 	echo "flow: wall time synthesis $$((synth_end - start)) s, floorplan and placement $$((place_end - synth_end)) s, checks $$((end - place_end)) s"
 
-# Clock gating share, SLVT share and starting utilization
+# Clock gating share, SLVT share, scan link hold buffer share and starting
+# utilization
 FIGURES_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FIGURES_ARGS = FIGURES_ODB=$(abspath $(FIGURES_ODB)) FIGURES_START_ODB=$(abspath $(FLOW_RESULTS)/2_1_floorplan.odb) \
-	FIGURES_CLOCK=clk_core FIGURES_GATED_MIN=85 FIGURES_SLVT_MAX=32 \
-	FIGURES_UTILIZATION=54 FIGURES_UTILIZATION_TOLERANCE=0.5
+	FIGURES_CLOCK=clk_core FIGURES_GATED_MIN=85 FIGURES_SLVT_MAX=32 FIGURES_LINK_SHARE_MAX=10 \
+	FIGURES_UTILIZATION=54 FIGURES_UTILIZATION_TOLERANCE=0.5 FIGURES_HOLD_TSV=$(FIGURES_HOLD_TSV)
+FIGURES_HOLD_TSV ?=
 
 .PHONY: figures figures-bad
 
 figures:
-	@echo "flow: clock gating, threshold and utilization figures"
+	@echo "flow: clock gating, threshold, scan link and utilization figures"
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures $(FIGURES_ARGS) | grep "^figures"
 	@grep -q "^figures: PASS" $(FLOW_WORK)/logs/asap7/daroca_isp/base/figures.log
 
-# The same script on a database with every clock gate bypassed, and on one
-# with every cell swapped to SLVT, must fail
+# The same script on a database with every clock gate bypassed, on one with
+# every cell swapped to SLVT, and on one with a hold buffer on every scan link,
+# must fail
 figures-bad:
-	@for bad in gates slvt; do \
+	@for bad in gates slvt links; do \
 		echo "flow: figures with the bad input '$$bad', which must fail"; \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures_bad_$$bad \
 			$(FIGURES_ARGS) FIGURES_BREAK=$$bad > /dev/null 2>&1; \
 		log=$(FLOW_WORK)/logs/asap7/daroca_isp/base/figures_bad_$$bad.log; \
-		if [ $$bad = gates ]; then pattern="FAIL gated share"; else pattern="FAIL SLVT share"; fi; \
+		case $$bad in gates) pattern="FAIL gated share";; slvt) pattern="FAIL SLVT share";; *) pattern="FAIL scan link hold buffer share";; esac; \
 		grep "^figures: $$pattern" $$log || { echo "flow: the figures passed the bad input '$$bad'"; exit 1; }; \
 	done
-	@echo "flow: the figures failed on both bad inputs, as they must"
+	@echo "flow: the figures failed on the three bad inputs, as they must"
 
 # Supply feed points for sign-off, one every 50 um on each M9 strap
 POWER_SOURCES_TOML ?= signoff/power_sources.toml
@@ -283,3 +298,33 @@ power-sources:
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 		POWER_SOURCES_ODB=$(abspath $(FLOW_RESULTS)/2_4_floorplan_pdn.odb) POWER_SOURCE_SPACING=50 \
 		POWER_SOURCES_TOML=$(abspath $(POWER_SOURCES_TOML)) | grep "^power sources"
+
+# Hold slack of every scan link in shift at the fast corner, on the flow's
+# placement estimate with and without the links' hold buffers, and on a SPEF
+# (sign-off's extraction by default)
+LINK_HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LINK_HOLD_SPEF ?= $(SIGNOFF_OUT)/full/parasitics/FF.spef
+LINK_HOLD_WORK = $(FLOW_WORK)/link_hold
+LINK_HOLD_STEM ?= link_hold
+
+.PHONY: link-hold
+
+link-hold:
+	@mkdir -p $(LINK_HOLD_WORK)
+	@test -f $(LINK_HOLD_SPEF) || { echo "flow: no SPEF $(LINK_HOLD_SPEF)"; exit 1; }
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/link_hold.tcl RUN_LOG_NAME_STEM=$(LINK_HOLD_STEM)_estimate \
+		LINK_HOLD_ODB=$(abspath $(LINK_HOLD_ODB)) LINK_HOLD_SPEF= LINK_HOLD_WORK=$(abspath $(LINK_HOLD_WORK)) \
+		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc LINK_HOLD_OUTPUT=$(abspath $(LINK_HOLD_WORK))/$(LINK_HOLD_STEM)_estimate.tsv \
+		| grep "^link hold"
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/link_hold.tcl RUN_LOG_NAME_STEM=$(LINK_HOLD_STEM)_bare \
+		LINK_HOLD_ODB=$(abspath $(LINK_HOLD_ODB)) LINK_HOLD_SPEF= LINK_HOLD_WORK=$(abspath $(LINK_HOLD_WORK)) LINK_HOLD_BARE=1 \
+		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc LINK_HOLD_OUTPUT=$(abspath $(LINK_HOLD_WORK))/$(LINK_HOLD_STEM)_bare.tsv \
+		| grep "^link hold"
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/link_hold.tcl RUN_LOG_NAME_STEM=$(LINK_HOLD_STEM)_spef \
+		LINK_HOLD_ODB=$(abspath $(LINK_HOLD_ODB)) LINK_HOLD_SPEF=$(abspath $(LINK_HOLD_SPEF)) LINK_HOLD_WORK=$(abspath $(LINK_HOLD_WORK)) \
+		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc LINK_HOLD_OUTPUT=$(abspath $(LINK_HOLD_WORK))/$(LINK_HOLD_STEM)_spef.tsv \
+		| grep "^link hold"
+	python3 scripts/link_hold_compare.py --estimate $(LINK_HOLD_WORK)/$(LINK_HOLD_STEM)_estimate.tsv \
+		--spef $(LINK_HOLD_WORK)/$(LINK_HOLD_STEM)_spef.tsv --bare $(LINK_HOLD_WORK)/$(LINK_HOLD_STEM)_bare.tsv \
+		> $(LINK_HOLD_WORK)/$(LINK_HOLD_STEM).rst
+	@echo "flow: link hold tables in $(LINK_HOLD_WORK)/$(LINK_HOLD_STEM).rst"

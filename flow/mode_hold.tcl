@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file join [file dirname [file normalize [info script]]] gate_liberty.tcl]
 source [file join [file dirname [file normalize [info script]]] vt_swap.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_buffers.tcl]
 
 # Read both corners, the clock gates passing the clock in shift as at sign-off
 define_corners {*}$::env(CORNERS)
@@ -70,58 +71,6 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 load_parasitics
 
-# Count the hold buffers by the pin that they end on
-proc hold_buffers {} {
-  set counts [dict create all 0 "scan input" 0 "data input" 0 reset 0 "memory input" 0 "output port" 0 "logic input" 0]
-  foreach inst [$::block getInsts] {
-    if {![string match hold* [$inst getName]]} {
-      continue
-    }
-    dict incr counts all
-    set seen {}
-    set queue [list $inst]
-    set kinds {}
-    while {[llength $queue]} {
-      set queue [lassign $queue current]
-      foreach term [$current getITerms] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$term getNet] getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          set sink [$load getInst]
-          set pin [[$load getMTerm] getName]
-          if {[string match hold* [$sink getName]]} {
-            if {[$sink getName] ni $seen} {
-              lappend seen [$sink getName]
-              lappend queue $sink
-            }
-          } elseif {[$sink isBlock]} {
-            lappend kinds "memory input"
-          } elseif {$pin eq "SI"} {
-            lappend kinds "scan input"
-          } elseif {$pin in {RESETN SETN}} {
-            lappend kinds reset
-          } elseif {$pin eq "D"} {
-            lappend kinds "data input"
-          } else {
-            lappend kinds "logic input"
-          }
-        }
-        if {[llength [[$term getNet] getBTerms]]} {
-          lappend kinds "output port"
-        }
-      }
-    }
-    foreach kind [lsort -unique $kinds] {
-      dict incr counts $kind
-    }
-  }
-  return $counts
-}
-
 proc report_hold_buffers {label counts} {
   puts -nonewline "mode hold: $::mode $label, hold buffers"
   dict for {kind count} $counts {
@@ -174,7 +123,7 @@ proc critical_nets {bound} {
 }
 
 # Report the mode before the repair
-set before [hold_buffers]
+set before [hold_buffers $block]
 report_hold_buffers "before repair" $before
 report_mode "before repair"
 set hold_margin [expr {[info exists ::env(MODE_HOLD_MARGIN)] ? $::env(MODE_HOLD_MARGIN) : 0}]
@@ -215,11 +164,31 @@ if {$::env(MODE_REPAIR) && $routed && $violated} {
     set_input_delay {*}$budget -min [expr {-$::env(MODE_PORT_MARGIN)}] [all_inputs -no_clocks]
     puts "mode hold: $mode repair counts the input ports $::env(MODE_PORT_MARGIN) ps early, from $budget"
   }
+  # Split the ends between two sessions. The scan links between registers (SI
+  # pins) get a margin of their own and no net kept off, since a buffer in
+  # front of an SI pin delays no func path. Every other end, the links from
+  # scan input ports among them, keeps the func-critical nets free.
+  set ends [expr {[info exists ::env(MODE_HOLD_ENDS)] ? $::env(MODE_HOLD_ENDS) : "all"}]
+  if {$ends ne "all"} {
+    set left_out {}
+    foreach pair [hold_endpoints $::env(MODE_HOLD_MARGIN) 1] {
+      lassign $pair endpoint start
+      set is_link [expr {![$endpoint is_top_level_port] && [get_property $endpoint lib_pin_name] eq "SI"
+        && ![$start is_top_level_port]}]
+      if {($ends eq "links") != $is_link} {
+        lappend left_out $endpoint
+      }
+    }
+    if {[llength $left_out]} {
+      set_false_path -hold -to $left_out
+    }
+    puts "mode hold: $mode repair of the $ends ends leaves out [llength $left_out] ends under the margin"
+  }
   repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -setup_margin 0 -verbose
   detailed_placement
   check_placement -verbose
   global_connect
-  set after [hold_buffers]
+  set after [hold_buffers $block]
   report_hold_buffers "after repair" $after
   set repaired 1
 }

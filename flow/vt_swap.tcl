@@ -95,24 +95,33 @@ proc vt_may_swap {inst protected setup_bound} {
   return 1
 }
 
+# List the ends with less hold slack than a bound, or with the start of each
+# end's worst path as {end start} pairs
+# One corner at a time: a path end found over both corners crashed OpenSTA on
+# reading its endpoint.
+proc hold_endpoints {bound {with_start 0}} {
+  set endpoints {}
+  set found {}
+  foreach scene [get_scenes *] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $bound \
+      -group_path_count 100000 -endpoint_path_count 1 -scenes $scene] {
+      set endpoint [get_property $path_end endpoint]
+      if {$endpoint ni $endpoints} {
+        lappend endpoints $endpoint
+        lappend found [list $endpoint [get_property $path_end startpoint]]
+      }
+    }
+  }
+  return [expr {$with_start ? $found : $endpoints}]
+}
+
 # Swap cells on every path under the margin until none is left or no cell can
 # be swapped. Logic comes first; a launching register is swapped only on a path
 # that has no other cell to swap. Returns the number of swaps.
 proc vt_swap_hold {margin protected setup_bound {rounds 4}} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    # One corner at a time: a path end found over both corners crashed OpenSTA
-    # on reading its endpoint
-    set endpoints {}
-    foreach scene [get_scenes *] {
-      foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1 -scenes $scene] {
-        set endpoint [get_property $path_end endpoint]
-        if {$endpoint ni $endpoints} {
-          lappend endpoints $endpoint
-        }
-      }
-    }
+    set endpoints [hold_endpoints $margin]
     if {![llength $endpoints]} {
       break
     }

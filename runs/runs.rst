@@ -293,3 +293,24 @@ the run of record, written by the sign-off command's ``--record``.
      - 0 router markers; sign-off's routing, DRC and LVS passed
      - 47,529 placed, 54.7%
      - :doc:`eco-1`
+   * - trial-18a
+     - ``074af32``, flow with ``scan_en`` held at 0 in its constraints
+     - clock tree
+     - +10.8 ps
+     - 0
+     - +19.7 ps in ``func`` after the repair (estimate)
+     - not run
+     - not run
+     - 5,393 func hold buffers, 4,977 of them on links
+     - :doc:`release-1.2`
+   * - trial-18b
+     - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
+       then at 12 ps with the port links among the other ends
+     - clock tree
+     - +10.8 ps
+     - 0
+     - +10.6 ps in ``func`` and ``shift`` (FF, estimate)
+     - not run
+     - not run
+     - 43,810 placed, 640 of 7,359 links buffered (8.7%)
+     - :doc:`release-1.2`

@@ -1,6 +1,7 @@
-# Clock gating, threshold and utilization figures
+# Clock gating, threshold, scan link and utilization figures
 
 source [file join [file dirname [file normalize [info script]]] .. flow clock_procs.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow hold_buffers.tcl]
 
 set failures {}
 set break_input [expr {[info exists ::env(FIGURES_BREAK)] ? $::env(FIGURES_BREAK) : ""}]
@@ -44,6 +45,24 @@ if {$break_input == "slvt"} {
     }
   }
   puts "figures: $swapped cells swapped to SLVT, as a bad input"
+}
+
+# Put a hold buffer in front of every scan input, for the check's own failing run
+if {$break_input == "links"} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set added 0
+  foreach link [scan_links $block] {
+    set pin [[lindex $link 0] findITerm SI]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $master hold[expr {900000 + $added}]]
+    set buffered [odb::dbNet_create $block figures_break_net_$added]
+    $pin disconnect
+    $pin connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    incr added
+  }
+  puts "figures: a hold buffer put in front of each of $added scan inputs, as a bad input"
 }
 
 # Share of clk_core flip-flops behind a regional clock gate
@@ -96,6 +115,49 @@ puts [format "figures: SLVT cells %d of %d, %.1f%% (at most %s%%), %.1f%% of cel
   $slvt $cells $slvt_pct $::env(FIGURES_SLVT_MAX) [expr {$area > 0 ? 100.0 * $slvt_area / $area : 0}]]
 if {$cells == 0 || $slvt_pct > $::env(FIGURES_SLVT_MAX)} {
   lappend failures [format "SLVT share %.1f%% is over %s%%" $slvt_pct $::env(FIGURES_SLVT_MAX)]
+}
+
+# Hold buffers by the pin that they end on, and their cell area
+set counts [hold_buffers $block]
+set hold_area 0.0
+set units [expr {pow([$block getDbUnitsPerMicron], 2)}]
+foreach inst [$block getInsts] {
+  if {[is_hold_buffer $inst]} {
+    set hold_area [expr {$hold_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $units}]
+  }
+}
+puts -nonewline "figures: hold buffers"
+dict for {kind count} $counts {
+  puts -nonewline " | $kind $count"
+}
+puts [format " | %.1f um2" $hold_area]
+if {[info exists ::env(FIGURES_HOLD_TSV)] && $::env(FIGURES_HOLD_TSV) ne ""} {
+  set handle [open $::env(FIGURES_HOLD_TSV) w]
+  puts $handle "instance\tcell\tkinds"
+  foreach inst [$block getInsts] {
+    if {[is_hold_buffer $inst]} {
+      puts $handle "[$inst getName]\t[[$inst getMaster] getName]\t[join [hold_buffer_kinds $inst] ,]"
+    }
+  }
+  close $handle
+  puts "figures: hold buffers listed in $::env(FIGURES_HOLD_TSV)"
+}
+
+# Share of scan chain links with a hold buffer
+set links [scan_links $block]
+set buffered 0
+set buffers 0
+foreach link $links {
+  if {[lindex $link 1] > 0} {
+    incr buffered
+    incr buffers [lindex $link 1]
+  }
+}
+set link_pct [expr {[llength $links] ? 100.0 * $buffered / [llength $links] : 100.0}]
+puts [format "figures: scan links with a hold buffer %d of %d, %.1f%% (at most %s%%), %d buffers on them" \
+  $buffered [llength $links] $link_pct $::env(FIGURES_LINK_SHARE_MAX) $buffers]
+if {[llength $links] == 0 || $link_pct > $::env(FIGURES_LINK_SHARE_MAX)} {
+  lappend failures [format "scan link hold buffer share %.1f%% is over %s%%" $link_pct $::env(FIGURES_LINK_SHARE_MAX)]
 }
 
 # Starting utilization: synthesised cells and macros over the floorplan's core

@@ -10,3 +10,12 @@ flow = "build/flow"
 synth = "$flow/results/asap7/daroca_isp/base/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/base/6_final.odb"
 gds = "$flow/results/asap7/daroca_isp/base/6_final.gds"
+
+# Scan link hold recovery (the Scan link hold recovery document, Expected result)
+[[goal]]
+figure = "cell_area_um2"
+max = 6420
+
+[[goal]]
+figure = "power_mw"
+max = 71.86

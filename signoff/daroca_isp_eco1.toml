@@ -32,3 +32,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# Scan link hold recovery on the base (the Scan link hold recovery document,
+# Expected result), with ECO 1's cells added
+[[goal]]
+figure = "cell_area_um2"
+max = 6430
+
+[[goal]]
+figure = "power_mw"
+max = 71.87
