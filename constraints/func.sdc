@@ -11,8 +11,13 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_rx pclk}]
 
 # Test controls
 # Function mode holds the scan multiplexers and the reset bypass on their functional inputs.
+# The flow's constraints leave scan_en free (constraints/flow.sdc), so that
+# design repair sees the scan enable tree as well; scan_en has no input delay
+# here, so no path from the port itself is timed.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::flow_scan_en_free] || !$::flow_scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -81,14 +81,17 @@ cells, the same netlist as route 11's apart from source paths).
 
 1. ``constraints/flow.sdc`` sets a hold false path to every ``SI`` pin, so
    the func repairs after the clock tree and after global routing no longer
-   time the links. Holding ``scan_en`` at 0 alone is not enough, because the
+   time the links. Holding ``scan_en`` at 0 would not be enough, because the
    library's ``SI`` hold check carries no condition on ``SE`` and the links
-   stay timed in ``func``. The false path is true in ``func``, because every
-   ``SE`` pin reaches ``scan_en`` through buffers only (``make
-   scan-enable-check``) and no ``SI`` value is captured there. Sign-off reads
-   ``constraints/func.sdc`` without it and still times the links in ``func``,
-   on the same clock tree as in ``shift``, so the link slack at sign-off is
-   nearly the same in both modes.
+   stay timed in ``func``. It would also hide the scan enable tree from the
+   flow's design repair, so the flow's constraints keep ``scan_en`` free as
+   before (route 12 held it at 0 and left shift slews of up to 826 ps on that
+   tree). The false path is true in ``func``, because every ``SE`` pin
+   reaches ``scan_en`` through buffers only (``make scan-enable-check``) and
+   no ``SI`` value is captured there. Sign-off reads
+   ``constraints/func.sdc`` without it and still times the links in
+   ``func``, on the same clock tree as in ``shift``, so the link slack at
+   sign-off is nearly the same in both modes.
 2. The shift repair after the clock tree runs in two sessions. The first
    repairs the links between registers only, with a margin of 12 ps and no
    net kept off, because a buffer in front of an ``SI`` pin delays no func

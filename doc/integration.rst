@@ -498,8 +498,11 @@ single-cycle path of its clock.
    * - func
      - ``scan_mode`` and ``scan_en`` held at 0 by case analysis
      - Function mode holds the scan multiplexers and the reset bypass on
-       their functional inputs. The flow's constraints leave
-       ``scan_en`` free, so that hold repair also sees the scan links.
+       their functional inputs. The library's ``SI`` hold check has no
+       condition on ``SE``, so the scan links stay timed in func, and
+       sign-off and these constraints keep them. Only the flow's own
+       constraints set a hold false path to the ``SI`` pins, so that its
+       func repairs leave the links to the shift repair.
    * - func
      - maximum delay from ``rst_core_n`` of 1 ns, from ``rst_rx_n`` of
        6.2745 ns and from ``presetn`` of 10 ns, without clock latency
