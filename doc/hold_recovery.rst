@@ -103,7 +103,10 @@ cells, the same netlist as route 11's apart from source paths).
    hold slack at FF of a data path (``D`` pin) was +14.2 ps at sign-off after
    the 20 ps repair target, and the +13.5 ps worst of the mode was a link, so
    no report shows that a smaller margin would hold.
-4. ECO 1 is applied unchanged. Its new links are still buffered where the
+4. The timing repair after global routing removes no buffer. No slew repair
+   follows it, and on route 13 it removed one buffer and left a net of 137
+   loads whose routed slew failed sign-off (357 ps at SS against 320 ps).
+5. ECO 1 is applied unchanged. Its new links are still buffered where the
    placement estimate leaves them under 20 ps.
 
 Link margin
