@@ -500,9 +500,10 @@ single-cycle path of its clock.
      - Function mode holds the scan multiplexers and the reset bypass on
        their functional inputs. The library's ``SI`` hold check has no
        condition on ``SE``, so the scan links stay timed in func, and
-       sign-off and these constraints keep them. Only the flow's own
-       constraints set a hold false path to the ``SI`` pins, so that its
-       func repairs leave the links to the shift repair.
+       sign-off and these constraints keep them. From commit ``63ba565``
+       on, the flow's own constraints set a hold false path to the ``SI``
+       pins, so that its func repairs leave the links to the shift repair.
+       Release 1.1 was built before that change.
    * - func
      - maximum delay from ``rst_core_n`` of 1 ns, from ``rst_rx_n`` of
        6.2745 ns and from ``presetn`` of 10 ns, without clock latency

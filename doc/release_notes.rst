@@ -303,11 +303,15 @@ Open items
        cells' pins, as the kit has no LVS deck.
    * - Scan-link hold buffers
      - 4,580 of 7,343 links buffered (about 62%)
-     - the 20 ps margin of the repair after the clock tree; recovering them
-       is a later job. A bare link has about 19 ps of hold slack at FF, just
-       under that margin, and the ``func`` repair sees the links because
-       ``scan_en`` is free there. With one chain's buffers taken out only 7
-       of its 294 buffered links missed hold (runs/eco-1.rst).
+     - the 20 ps margin of the func repair after the clock tree. A bare
+       link has about 19 ps of hold slack at FF, just under that margin, and
+       the library's ``SI`` hold check has no condition on ``SE``, so the
+       func repair times the links whatever ``scan_en`` is. The flow after
+       this release gives the links their own 12 ps repair in ``shift``
+       only (the *Scan link hold recovery* document). Its first whole run,
+       route 13, buffered 588 of 7,359 links (8.0%), but it is not a
+       release: the base failed sign-off's slew check on one net and ECO 1
+       did not route (runs/release-1.2.rst).
    * - ECO 1's new scan links
      - 1 hold buffer on the four new links, from the placement estimate
      - no repair runs after the ECO's routing, since it would refill every

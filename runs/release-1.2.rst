@@ -69,3 +69,265 @@ links among the other ends (findings H3 and H4):
 
 The 12 ps margin was kept for the run of record. The trial's figures set
 the plan's expected result and the goals.
+
+Route 12
+--------
+
+Route 12 was one ``make signoff`` of commit ``63ba565`` from a clean
+checkout on eight threads, with ``--record``. Its flow held ``scan_en`` at 0
+as well as setting the ``SI`` false path, as trial 18b had. The base flow
+finished, and it was stopped during the base's sign-off run, once the timing
+group had shown the fault below. ECO 1 had begun.
+
+After routing, 14 links were under the routed session's 5 ps margin at FF
+(worst +0.45 ps on OpenROAD's extraction), all of them across clock leaves.
+The session swapped 15 launching registers from LVT to RVT, and every link
+then had at least +5.16 ps:
+
+.. code-block:: text
+
+   vt swap: round 1, 14 endpoints under 5 ps, 14 cells to swap
+   vt swap: round 2, 1 endpoints under 5 ps, 1 cells to swap
+   mode hold: shift swapped 15 cells to a slower flavour
+
+Sign-off's timing on the base gave +13.8 ps of func setup at SS and +5.2 ps
+of hold at FF in both modes, on a link in each. ``make link-hold`` on that
+database with sign-off's FF parasitics found no link under +5.16 ps, with
+640 of the 7,359 links buffered. The session printed a worst setup of
+-433.95 ps in ``shift`` after the swaps while every path group's report
+stayed above +4,332 ps; a fresh session on the same database reads
++4,332.21 ps, so the printed figure was stale timing after the swaps.
+
+The timing group failed on slew in both modes at every corner:
+
+.. code-block:: text
+
+   fail slew/func/SS: 25 pins over; worst scan_enable_buffer_1_12/A 0.8265 ns (at most 0.32), ...
+   fail slew/func/TT: 122.34 ps (at most 60), u_apb_regs.frame_count[10]$_SDFF_PP0_/CLK; 59 of 7365 pins over
+
+With ``scan_en`` held at 0, the scan enable tree is constant in the flow's
+func timing, so design repair after placement fixed 73 nets against route
+11's 80 and left that tree's slews at up to 826 ps. The held ``scan_en``
+also changed the timing-driven placement, so the scan chains, the clock tree
+and its clock pin slews differed from route 11's. Commit ``81dcd5e`` keeps
+``scan_en`` free in the flow's constraints, as before, with the ``SI`` false
+path. Placement then sees the same constraints as route 11's, because the
+false path is read only once the scan flip-flops are in.
+
+Route 13
+--------
+
+Route 13 was one ``make signoff`` of commit ``81dcd5e`` from a clean
+checkout on eight threads, with ``--record``, started with ``build/`` empty.
+Its placement and scan chains equal route 11's (the chain file is
+byte-identical), so the change shows alone. The base was built and signed
+off, and ECO 1 failed in its routing. The run was stopped once the ECO's
+checks had started on a database that did not exist.
+
+The base failed one group, and ``rtl`` stayed open as before:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 27 passed; failed: electrical; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   fail slew/func/SS: 101 pins over; worst _52377_/C 0.3569 ns (at most 0.32), _52322_/C 0.3569 ns (at most 0.32)
+
+The timing repair after global routing removed one buffer (``place5711``,
+``[INFO RSZ-0059] Removed 1 buffers``) and joined its 56 loads to the
+``BUFx5`` net ``net5711``, which then drove 137 loads. The slew repair runs
+before that timing repair in the same step, so nothing repaired the net, and
+its routed slew reached 357 ps at SS. On route 11 the same buffer stayed.
+Commit ``f7cee7e`` sets ``SKIP_BUFFER_REMOVAL`` for that repair only. Rerun
+from route 13's clock tree database, global routing then keeps ``place5711``
+(``net5711`` drives 81 loads) and the repair ends at the same +1.9 ps on the
+global-route estimate. A larger slew margin did not help: at 20% the repair
+fixed 40 nets but not this one, which it had not yet joined.
+
+Every own check passed on the base: the scan shift simulation, the scan
+enable reach, the clock report, the figures (588 of 7,359 links with a hold
+buffer, 8.0%), the views with their read-back, and the four-state check,
+each with its bad case failing as it must. Both goals passed (6,350.8 um2
+and 71.81 mW).
+
+ECO 1 stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_link_deframer.u_word_align.previous_data\[126\]$_SDFFE_PP0P_/SI does not have access point
+   [ERROR FLW-0960] eco: detailed routing failed: DRT-1231
+
+The pin belongs to a base link that the ECO does not touch, and no new cell
+abuts its register. The router raised the error in its second optimization
+pass, while it ripped up and rerouted nets around the patch. The ECO's retry
+loop, which takes the wires off a net that the router names and routes again,
+could not act, because the message that reaches the script holds only the
+code, not the names. That loop had never run before, since routes 9 to 11
+raised no such error. The cause of the lost access point is not found.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The base (revision 1) of route 11 and route 13, from sign-off's figures,
+``make figures`` and ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 11
+     - Route 13
+   * - Placed cells
+     - 47,437
+     - 43,366
+   * - Hold buffers (scan input, data input, reset, memory input, other logic input)
+     - 5,613 (4,885, 109, 4, 56, 714)
+     - 1,543 (705, 108, 4, 56, 685)
+   * - Links with a hold buffer
+     - 4,582 of 7,359 (62.3%)
+     - 588 of 7,359 (8.0%)
+   * - Cell area (um2)
+     - 6,647.6
+     - 6,350.8
+   * - Utilization
+     - 54.65%
+     - 54.32%
+   * - Power at ``workload`` (mW)
+     - 72.00
+     - 71.81
+   * - Clock network, registers, combinational, macros (mW)
+     - 2.137, 4.042, 2.640, 63.176
+     - 2.133, 4.052, 2.449, 63.177
+   * - Leakage (mW)
+     - 2.667
+     - 2.662
+   * - Wire length (um)
+     - 377,457
+     - 375,768
+   * - Global routing overflow
+     - 0 (7.12% of resources)
+     - 0 (7.07% of resources)
+   * - Setup in ``func`` at SS, TT, FF (ps)
+     - +19.7, +207.1, +240.1
+     - +22.3, +155.6, +193.2
+   * - Hold in ``func`` at SS, TT, FF (ps)
+     - +32.1, +25.1, +13.5
+     - +16.8, +11.8, +5.0
+   * - Hold in ``shift`` at SS, TT, FF (ps)
+     - +11.1, +18.0, +3.2
+     - +16.8, +11.8, +0.9
+   * - Setup in ``shift`` at SS (ns)
+     - +4.59
+     - +4.62
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 264.1 to 335.7, 71.6
+     - 265.2 to 328.5, 63.4
+   * - ``clk_core`` insertion and skew at FF (ps)
+     - 175.7 to 227.9, 52.2
+     - 175.1 to 221.6, 46.5
+   * - Static IR drop, VDD and VSS
+     - 2.34%, 2.01%
+     - 2.34%, 2.01%
+   * - Slew
+     - met (288.4 ps at SS)
+     - 101 pins over 320 ps at SS, one net
+
+The power fell by 0.18 mW, a little more than the plan's 0.15 mW, nearly
+all of it in the combinational group. The cell area fell by 297 um2, more
+than the plan's 240 um2. Route 13 kept route 11's placement, on which 588
+links needed a buffer against trial 18b's 640, and its repairs after the
+tree put in 1,415 hold buffers against the trial's 1,880. The links now set the func hold
+figure at every corner, as the plan expected. After routing, 12 ends were
+under the routed shift session's 5 ps margin. It swapped 8 launching
+registers from LVT to RVT, which lifted 8 of them, and left 4 with no cell
+that it may swap: the ``vid_ready`` paths below.
+
+Worst paths
+~~~~~~~~~~~
+
+The five worst setup paths in ``func`` at SS (``scripts/worst_paths.py`` on
+sign-off's report) all start at a defect-list bank macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Clock
+     - Slack (ps)
+     - Limited by
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[3]``
+     - ``clk_core``
+     - +22.3
+     - SRAM access (239.8 ps) and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[5]``
+     - ``clk_core``
+     - +22.8
+     - SRAM access and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[9]``
+     - ``clk_core``
+     - +23.2
+     - SRAM access and 15 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[8]``
+     - ``clk_core``
+     - +24.3
+     - SRAM access and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank0.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[0]``
+     - ``clk_core``
+     - +30.6
+     - SRAM access and 14 cells
+
+The same five led on route 11 (+19.7 to +33.5 ps). Each is the bank's
+clock-to-output followed by the entry compare and the pointer update, with
+no long wire. What would be tried next is a later clock to the pointer
+registers' leaf, which the 63.4 ps of skew leaves room for, and then sizing
+the compare chain; registering the macro output first needs an RTL change.
+
+The worst hold paths in ``shift`` at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Limited by
+   * - ``vid_ready`` (input port)
+     - ``u_video_out.vid_sol``
+     - +0.9
+     - three cells from the port, 0 ns budget
+   * - ``vid_ready``
+     - ``u_video_out.vid_eol``
+     - +1.4
+     - the same
+   * - ``vid_ready``
+     - ``u_video_out.vid_sof``
+     - +2.9
+     - the same
+   * - ``vid_ready``
+     - ``u_video_out.vid_eof``
+     - +3.2
+     - the same
+   * - ``u_defect_fix.u_pixel_even.upper_outer[0][2]``
+     - ``u_pixel_unpack.out_data[12]``
+     - +5.0
+     - a bare link across two clock leaves
+
+The ``vid_ready`` paths hold the specification's port budget of 0 ns in
+``shift`` and run through cells on func-critical nets, so neither shift
+repair may buffer or swap them. They had +3.2 to +5.8 ps on route 11. What
+would be tried next is a hold buffer on the branch of ``vid_ready`` that
+feeds only these four registers, placed by the shift repair after the tree
+with the func-critical list relaxed for that branch, since it carries no
+func path of its own. The link at +5.0 ps is one that the 12 ps margin left
+bare and routing moved by 7 ps; the routed swap is its repair.
+
+Next run
+--------
+
+The next ``make signoff``, of a commit after ``f7cee7e``, needs ECO 1 to
+route on the new base. Until then release 1.1 stays the release, and the
+figures above are not released.

@@ -314,3 +314,28 @@ the run of record, written by the sign-off command's ``--record``.
      - not run
      - 43,810 placed, 640 of 7,359 links buffered (8.7%)
      - :doc:`release-1.2`
+   * - route-12
+     - ``074af32``, one ``make signoff`` of ``63ba565`` from a clean
+       checkout, with ``scan_en`` held at 0 in the flow
+     - the base's GDS and part of its sign-off run, stopped
+     - +13.8 ps
+     - 0
+     - +5.2 ps in ``func`` and ``shift`` (FF)
+     - 0
+     - not judged; slew failed on the scan enable tree (826 ps) and on 59
+       clock pins (122 ps)
+     - 640 of 7,359 links buffered
+     - :doc:`release-1.2`
+   * - route-13
+     - ``074af32``, one ``make signoff`` of ``81dcd5e`` from a clean
+       checkout
+     - the base's GDS, its whole sign-off run and the own checks; ECO 1
+       failed in routing (DRT-1231)
+     - +22.3 ps
+     - 0
+     - +5.0 ps in ``func`` (FF), +0.9 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; sign-off's routing, DRC and LVS passed; slew failed
+       on one net (357 ps)
+     - 43,366 placed, 54.3%, 588 of 7,359 links buffered (8.0%)
+     - :doc:`release-1.2`

@@ -74,6 +74,19 @@ nothing open. The
 [release notes](doc/release_notes.rst) give the reasoning behind the open
 rows, the thin margins, the limits of the checks and the other open items.
 
+Main has moved on from release 1.1. From commit `63ba565` the flow gives the
+scan chain links a hold repair of their own in `shift` (the
+[scan link hold recovery](doc/hold_recovery.rst)). Its first whole run,
+route 13 of commit `81dcd5e`, cut the base's hold buffers from 5,613 to
+1,543 (588 of 7,359 links buffered, 8.0%), its placed cells from 47,437 to
+43,366, its cell area from 6,647.6 to 6,350.8 um2 and its power from 72.00
+to 71.81 mW, with setup and hold met in both modes at every corner. It is not
+a release. The base failed sign-off's slew check on one net (357 ps at SS
+against 320 ps), which commit `f7cee7e` addresses without a whole run to
+confirm it, and ECO 1 did not route on the new base
+([release 1.2 record](runs/release-1.2.rst)). `make signoff` at main has
+not passed yet.
+
 ## Using the repository
 
 The test command, which CI runs, is
@@ -150,3 +163,5 @@ provides.
   and what is open.
 - [Functional ECO 1](doc/eco_1.rst) is the plan of ECO 1 with the derivation
   of its targets.
+- The [scan link hold recovery](doc/hold_recovery.rst) is the plan that
+  takes most hold buffers off the scan chain links.
