@@ -104,11 +104,11 @@ that the netlist still gives the fixed outline, runs early sign-off on the
 placed database and the floorplan check with its bad case. A failure in
 either part fails `make ci`, and both failure paths were seen to fail once,
 with a target that does not exist in each part. On a clean checkout of
-commit `84a95a1` with an empty home folder, alone on this machine, it took
-14 min 32 s, and on one of the tree of commit `c772c08` (README aside) 13 min
-43 s beside a run of the flow on eight threads, at a lower priority. Run one
-after the other, the same checks had taken 21 min 36 s on a clean checkout of
-commit `e878c5c`, alone on this machine, over the 20 minutes that CI aims at.
+commit `f7cee7e` with an empty home folder it took 10 min 12 s beside a
+detailed route on eight threads, and on one of commit `63ba565` 11 min 26 s
+beside a whole flow run. Run one after the other, the same checks had taken
+21 min 36 s on a clean checkout of commit `e878c5c`, alone on this machine,
+over the 20 minutes that CI aims at.
 
 The RTL is frozen at commit `074af32`. Revision 2 exists only as the patches
 in eco/, which `make` applies to a copy under build/eco1.
