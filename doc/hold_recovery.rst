@@ -381,3 +381,15 @@ that a run misses stays a listed miss with its figure and cause.
 
 What can break, and the run or test that covers each case, is in the design
 review table (*Design review*, rows H1 onwards).
+
+Result so far
+-------------
+
+Route 13, the first whole run of the change, kept route 11's placement and
+buffered 588 of 7,359 links (8.0%). The base's hold buffers fell from 5,613
+to 1,543, its cell area to 6,350.8 um2 and its power to 71.81 mW, and both
+goals passed. Setup and hold were met in both modes at every corner, with
++5.0 ps of func hold at FF on a link and +0.9 ps of shift hold at FF on the
+``vid_ready`` port paths. The base failed sign-off's slew check on one net
+that the repair after global routing had joined, and ECO 1 did not route, so
+the change is not yet released (the run record *Release 1.2*).

@@ -142,6 +142,15 @@ from route 13's clock tree database, global routing then keeps ``place5711``
 global-route estimate. A larger slew margin did not help: at 20% the repair
 fixed 40 nets but not this one, which it had not yet joined.
 
+Trial 18c routed that global-routing database in detail, without the routed
+hold sessions, and ran sign-off's ``parasitics``, ``electrical`` and
+``slack`` groups on it alone. ``electrical`` passed, so the slew failure is
+gone. ``slack`` passed with little to spare: +20.4 ps of func setup at SS,
+and at FF +0.2 ps of func hold on a link and +0.03 ps of shift hold on
+``vid_ready`` to ``u_video_out.vid_sol``. The routed shift session, which the
+trial left out, swaps launching registers for links like that one, but it
+may not touch the ``vid_ready`` paths, so that margin is the next risk.
+
 Every own check passed on the base: the scan shift simulation, the scan
 enable reach, the clock report, the figures (588 of 7,359 links with a hold
 buffer, 8.0%), the views with their read-back, and the four-state check,

@@ -339,3 +339,16 @@ the run of record, written by the sign-off command's ``--record``.
        on one net (357 ps)
      - 43,366 placed, 54.3%, 588 of 7,359 links buffered (8.0%)
      - :doc:`release-1.2`
+   * - trial-18c
+     - ``074af32``, route 13's clock tree database, global and detailed
+       routing with ``f7cee7e``, without the routed hold sessions
+     - detailed routing, then sign-off's ``parasitics``, ``electrical`` and
+       ``slack`` groups only
+     - +20.4 ps
+     - 0
+     - +0.2 ps in ``func`` (FF, a link), +0.03 ps in ``shift`` (FF,
+       ``vid_ready``)
+     - 0
+     - not run; ``electrical`` passed
+     - not counted
+     - :doc:`release-1.2`
