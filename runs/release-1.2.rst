@@ -328,10 +328,12 @@ The worst hold paths in ``shift`` at FF:
 The ``vid_ready`` paths hold the specification's port budget of 0 ns in
 ``shift`` and run through cells on func-critical nets, so neither shift
 repair may buffer or swap them. They had +3.2 to +5.8 ps on route 11. What
-would be tried next is a hold buffer on the branch of ``vid_ready`` that
-feeds only these four registers, placed by the shift repair after the tree
-with the func-critical list relaxed for that branch, since it carries no
-func path of its own. The link at +5.0 ps is one that the 12 ps margin left
+would be tried next is an earlier clock to ``u_video_out``'s gate, whose
+branch carries two balancing buffers (``clock_pad_43`` and ``clock_pad_0``)
+that the 63.4 ps of skew at SS leaves room to shorten, or a hold buffer in
+front of these four registers' input gates, which the shift repair may not
+place today because the ``vid_ready`` net as a whole is on the
+func-critical list. The link at +5.0 ps is one that the 12 ps margin left
 bare and routing moved by 7 ps; the routed swap is its repair.
 
 Next run
