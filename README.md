@@ -82,10 +82,11 @@ route 13 of commit `81dcd5e`, cut the base's hold buffers from 5,613 to
 43,366, its cell area from 6,647.6 to 6,350.8 um2 and its power from 72.00
 to 71.81 mW, with setup and hold met in both modes at every corner. It is not
 a release. The base failed sign-off's slew check on one net (357 ps at SS
-against 320 ps), which commit `f7cee7e` addresses without a whole run to
-confirm it, and ECO 1 did not route on the new base
-([release 1.2 record](runs/release-1.2.rst)). `make signoff` at main has
-not passed yet.
+against 320 ps), and ECO 1 did not route on the new base
+([release 1.2 record](runs/release-1.2.rst)). Commit `f7cee7e` mends the
+slew: route 13's clock tree routed again with it passes sign-off's slew
+check, though with only +0.03 ps of shift hold at FF on `vid_ready`. No whole
+`make signoff` of main has passed since release 1.1.
 
 ## Using the repository
 
