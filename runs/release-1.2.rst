@@ -170,7 +170,10 @@ pass, while it ripped up and rerouted nets around the patch. The ECO's retry
 loop, which takes the wires off a net that the router names and routes again,
 could not act, because the message that reaches the script holds only the
 code, not the names. That loop had never run before, since routes 9 to 11
-raised no such error. The cause of the lost access point is not found.
+raised no such error. The cause of the lost access point is not found. The
+ECO's insertion and routing, run again alone on route 13's base database at
+the same eight threads, stopped with the same error on the same pin, so the
+failure repeats.
 
 Before and after
 ~~~~~~~~~~~~~~~~
