@@ -173,7 +173,9 @@ code, not the names. That loop had never run before, since routes 9 to 11
 raised no such error. The cause of the lost access point is not found. The
 ECO's insertion and routing, run again alone on route 13's base database at
 the same eight threads, stopped with the same error on the same pin, so the
-failure repeats.
+failure repeats. A third run, with the router's pin access computed again
+just before the ECO's routing (a trial copy of the script, not committed),
+started from the same 571 violations and stopped with the same error.
 
 Before and after
 ~~~~~~~~~~~~~~~~
