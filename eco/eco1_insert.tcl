@@ -527,21 +527,67 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # An untouched net whose pin the router can no longer reach (DRT-1231) loses
-# its wires too, and the route runs again
-set rounds 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr rounds
-  set names [regexp -all -inline {net ([^ ]+)} $message]
-  if {$rounds > 3 || ![string match *DRT-1231* $message] || ![llength $names]} {
-    utl::error FLW 960 "eco: detailed routing failed: $message"
+# its wires too, and the route runs again. The error that the router raises
+# holds only the message's code, so the pins are read from the router's
+# printed output, which tee keeps. Route 13's ECO stopped this way on a scan
+# input that the ECO does not touch (runs/release-1.2.rst). Should two such
+# rounds not do, every wire goes and the router routes all nets again on the
+# kept global routing guides.
+proc unreachable_pin_nets {text} {
+  global plain_names
+  set nets [dict create]
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst_name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$slash < 0 || ![dict exists $plain_names $inst_name]} {
+      utl::error FLW 962 "eco: the router names pin $pin, which is no instance's"
+    }
+    set iterm [[dict get $plain_names $inst_name] findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 963 "eco: the router names pin $pin, which has no net"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
-  foreach {match name} $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: routing again without the wires of $name"
+  foreach {match name} [regexp -all -inline {net ([^ ]+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
+  return $nets
+}
+
+set rounds 0
+while {[catch {tee -variable route_output [concat detailed_route $route_args]} message]} {
+  incr rounds
+  if {![string match *DRT-1231* $message] || $rounds > 3} {
+    utl::error FLW 960 "eco: detailed routing failed: $message"
+  }
+  if {$rounds == 3} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "eco: routing again without the wires of all $count nets, on the kept guides"
+    continue
+  }
+  set nets [unreachable_pin_nets $route_output]
+  if {![dict size $nets]} {
+    utl::error FLW 964 "eco: detailed routing failed with $message and names no pin or net"
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: routing again without the wires of $name"
+  }
+}
+if {$rounds} {
+  puts "eco: detailed routing passed in round [expr {$rounds + 1}]"
 }
 
 # Write the database without extraction, which would drop the router's patches
