@@ -382,6 +382,77 @@ foreach flop [concat $flops [list $before]] {
 }
 puts "eco: $hold_count hold buffers on the new scan links"
 
+# Pad the vid_ready paths to the video frame and line flags for hold in shift
+# Route 14's ECO missed sign-off's shift hold at FF by 0.19 ps on vid_ready
+# to u_video_out.vid_sol, where its base had +0.03 ps: the ECO's three new
+# flip-flops move the mean clk_core arrival that the port's budget of 0 ns
+# counts from. The flow's repairs keep off the vid_ready net as a whole, since
+# it also feeds the video data registers, but the four flag registers had +71
+# to +79 ps of func setup at SS on sign-off's extraction. One buffer takes the
+# gate inputs that lead from the port's buffer to these four registers alone,
+# and adds about 10 ps to their hold at FF.
+proc port_gate_inputs {register port_net depth} {
+  set found {}
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    if {$net eq $port_net} {
+      lappend found $iterm
+    } elseif {$depth > 0} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne "" && [llength [$net getITerms]] == 2} {
+        lappend found {*}[port_gate_inputs $driver $port_net [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set port_loads [[[$block findBTerm vid_ready] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  utl::error FLW 969 "eco: the vid_ready port drives [llength $port_loads] pins, not its input buffer alone"
+}
+set port_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set flag_pins {}
+foreach flag {vid_sol vid_eol vid_sof vid_eof} {
+  set register [find_register u_video_out.$flag]
+  set pins [port_gate_inputs $register $port_net 2]
+  if {[llength $pins] != 1} {
+    utl::error FLW 965 "eco: [llength $pins] gate inputs lead from vid_ready to u_video_out.$flag, not one"
+  }
+  lappend flag_pins {*}$pins
+}
+set before_slacks [lmap pin $flag_pins {format %.1f [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_min]}]
+set buffer [odb::dbInst_create $block $hold_master eco1_hold_flags]
+set buffered [odb::dbNet_create $block eco1_hold_flags_net]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered
+set xs 0
+set ys 0
+foreach pin $flag_pins {
+  $pin disconnect
+  $pin connect $buffered
+  lassign [inst_centre [$pin getInst]] x y
+  incr xs $x
+  incr ys $y
+}
+set point [list [expr {$xs / [llength $flag_pins]}] [expr {$ys / [llength $flag_pins]}]]
+$buffer setLocation {*}$point
+$buffer setOrient R0
+$buffer setPlacementStatus PLACED
+dict set placed [$buffer getName] $point
+lappend new_insts $buffer
+estimate_parasitics -placement
+set after_slacks [lmap pin $flag_pins {format %.1f [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_min]}]
+puts "eco: 1 hold buffer on vid_ready in front of [join [lmap pin $flag_pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}] {, }]; hold slack in shift at the estimate [join $before_slacks {, }] ps before, [join $after_slacks {, }] ps after"
+
 # Record the filler cells, then free their sites for the new cells
 set fillers {}
 foreach inst [$block getInsts] {
@@ -541,11 +612,11 @@ proc unreachable_pin_nets {text} {
     set inst_name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
     set term [string range $pin [expr {$slash + 1}] end]
     if {$slash < 0 || ![dict exists $plain_names $inst_name]} {
-      utl::error FLW 962 "eco: the router names pin $pin, which is no instance's"
+      utl::error FLW 966 "eco: the router names pin $pin, which is no instance's"
     }
     set iterm [[dict get $plain_names $inst_name] findITerm $term]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 963 "eco: the router names pin $pin, which has no net"
+      utl::error FLW 967 "eco: the router names pin $pin, which has no net"
     }
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
@@ -577,7 +648,7 @@ while {[catch {tee -variable route_output [concat detailed_route $route_args]} m
   }
   set nets [unreachable_pin_nets $route_output]
   if {![dict size $nets]} {
-    utl::error FLW 964 "eco: detailed routing failed with $message and names no pin or net"
+    utl::error FLW 968 "eco: detailed routing failed with $message and names no pin or net"
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
