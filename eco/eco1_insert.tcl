@@ -620,12 +620,6 @@ proc unreachable_pin_nets {text} {
     }
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
-  foreach {match name} [regexp -all -inline {net ([^ ]+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL"} {
-      dict set nets $name $net
-    }
-  }
   return $nets
 }
 
