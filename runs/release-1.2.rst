@@ -341,9 +341,72 @@ place today because the ``vid_ready`` net as a whole is on the
 func-critical list. The link at +5.0 ps is one that the 12 ps margin left
 bare and routing moved by 7 ps; the routed swap is its repair.
 
-Next run
+Route 14
 --------
 
-The next ``make signoff``, of a commit after ``f7cee7e``, needs ECO 1 to
-route on the new base. Until then release 1.1 stays the release, and the
-figures above are not released.
+Route 14 was one ``make signoff`` of commit ``9b5853a`` from a clean
+checkout on eight threads, with ``--record``, started with ``build/`` empty.
+That commit adds to route 13's the slew fix of ``f7cee7e`` and an ECO retry
+loop that reads the pins of DRT-1231 from the router's printed output (the
+router's error holds only the code). The whole run ended, with exit 2.
+
+The base signed off as before, with its slew failure gone:
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal route 13's but for the slew, within 0.1 um2 of cell area
+and 0.002 mW of power: 43,367 placed cells, 6,350.9 um2, 71.81 mW, func
+setup +20.4 ps at SS, func hold +5.1 ps at FF and shift hold +0.03 ps at FF
+on ``vid_ready`` to ``u_video_out.vid_sol``, as trial 18c had found. The
+routed shift session swapped seven launching registers and found no cell
+that it may swap for the four ``vid_ready`` ends. Every own check passed on
+the base.
+
+ECO 1 routed. Its first routing round stopped at once on another pin of a
+base cell that the ECO does not touch, and the second round routed clean:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pixel_unpack.word_slots\[195\]$_SDFFE_PP0P_/SE does not have access point
+   eco: routing again without the wires of net6808
+   eco: routing again without the wires of net6702
+   eco: detailed routing passed in round 2
+
+``net6808`` is that pin's scan enable net. ``net6702``, a 104-pin net, was
+taken from a router warning about large nets by a second pattern in the
+loop, and routed again for nothing; commit ``c092e05`` drops that pattern.
+The ECO's sign-off failed one item:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 27 passed; failed: slack; open: equiv, rtl; not applicable: antenna, levels, faults, record
+   fail hold/shift/FF: -0.000188 ns (at least 0), vid_ready to u_video_out.vid_sol$_SDFFE_PP0P_/D; 1 of 15466 endpoints miss, by 0.000188 ns in all
+
+The path's cells and wires are the base's. What moved is the reference of
+the port's budget: the shift constraints count the ``vid_ready`` input
+delay of 0 ns from the mean ``scan_clk`` arrival at the registers, and the
+ECO's three new flip-flops and the rerouted nets move that mean. The
+reference register's arrival at FF fell from 159.9 ps on the base to
+159.7 ps on the ECO and the capture clock rose from 194.7 to 194.8 ps, so
+the slack fell by 0.2 ps. The frozen check, the goals (6,360.8 um2, 71.81 mW) and
+every own check passed on the ECO, with 589 of 7,362 links buffered (8.0%).
+
+A session on the ECO's database with sign-off's SS extraction and the func
+constraints gave the four flag registers that ``vid_ready`` reaches
+(``vid_sol``, ``vid_eol``, ``vid_sof`` and ``vid_eof``) +71.3 to +79.1 ps of
+setup at SS, against +20.6 ps for the design. Their port paths can take a
+buffer, where the rest of the ``vid_ready`` net, which also feeds the video
+data registers, is kept off the flow's repairs. Commit ``890fc30`` gives
+ECO 1 one ``BUFx2`` on ``vid_ready`` in front of the four gate inputs that
+lead to these registers alone. On route 14's base, with the ECO's placement
+estimate, their shift hold went from 16.8 to 17.4 ps to 31.3 to 32.5 ps
+(the estimate reads about 17 ps above sign-off here, so only the gain of
+about 15 ps counts). The ECO then adds 93 cells.
+
+A trial of the retry loop alone on route 13's base was stopped 11 minutes
+in, before its routing had reached the error, once the base flow of route 14
+was about to start its detailed routing: two detailed routes at once would
+have taken more than the machine's 47 GB.
+

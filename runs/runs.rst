@@ -352,3 +352,25 @@ the run of record, written by the sign-off command's ``--record``.
      - not run; ``electrical`` passed
      - not counted
      - :doc:`release-1.2`
+   * - trial-19a
+     - ``074af32``, ECO 1 of ``9b5853a`` alone on route 13's base
+     - ECO 1's first routing round, stopped after 11 minutes for memory
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not counted
+     - :doc:`release-1.2`
+   * - route-14
+     - ``074af32``, one ``make signoff`` of ``9b5853a`` from a clean
+       checkout
+     - the base and ECO 1 to GDS, both sign-off runs and the own checks
+     - +20.4 ps (base), +20.6 ps (ECO)
+     - 0
+     - base +0.03 ps, ECO -0.19 ps in ``shift`` (FF, ``vid_ready``)
+     - 0
+     - 0 router markers; routing, DRC and LVS passed on both
+     - base 43,367, ECO 43,459; 588 of 7,359 and 589 of 7,362 links
+       buffered (8.0%)
+     - :doc:`release-1.2`
