@@ -93,7 +93,8 @@ Global routing runs incrementally over the new nets and the nets whose pins
 changed, and only their wires are destroyed before detailed routing. Where
 the router stops on a pin without an access point (DRT-1231) on a net that
 was not touched, that net's wires are destroyed too and the route is run
-again. The hold buffers of the new scan links go in before routing, from an
+again; the pins are read from the router's printed output, since its error
+holds only the code. The hold buffers of the new scan links go in before routing, from an
 estimate at the new cells' places with the 20 ps margin of the flow's shift
 repair after the clock tree. A repair after routing would refill every row
 under new filler names, so the routed ECO is timed in both modes on the
@@ -103,6 +104,14 @@ The flow's finishing steps then write the ECO's final database and GDS.
 The patch lies on ``clk_rx`` (6.27 ns) and ``pclk`` (10 ns) paths, so setup
 is not at risk. Hold is: the new scan links need the same hold padding at
 the fast corner that nearly every base link has.
+
+The three new flip-flops also move the mean clock arrival that the port
+budgets count from (``scan_clk``'s, in shift). On the base of release 1.2 that took the shift hold
+at FF of ``vid_ready`` to the video frame and line flags from +0.03 ps to
+-0.19 ps (route 14), so the script puts one buffer on ``vid_ready`` in front
+of the four gate inputs that lead to those registers alone, which had more
+than 70 ps of func setup at SS before it (over 76 ps after). Release 1.2's
+ECO adds 93 cells.
 
 Frozen figures and targets
 --------------------------

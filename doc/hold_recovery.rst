@@ -382,14 +382,47 @@ that a run misses stays a listed miss with its figure and cause.
 What can break, and the run or test that covers each case, is in the design
 review table (*Design review*, rows H1 onwards).
 
-Result so far
--------------
+Result
+------
 
 Route 13, the first whole run of the change, kept route 11's placement and
-buffered 588 of 7,359 links (8.0%). The base's hold buffers fell from 5,613
-to 1,543, its cell area to 6,350.8 um2 and its power to 71.81 mW, and both
-goals passed. Setup and hold were met in both modes at every corner, with
-+5.0 ps of func hold at FF on a link and +0.9 ps of shift hold at FF on the
-``vid_ready`` port paths. The base failed sign-off's slew check on one net
-that the repair after global routing had joined, and ECO 1 did not route, so
-the change is not yet released (the run record *Release 1.2*).
+buffered 588 of 7,359 links (8.0%). Its base failed sign-off's slew check on
+one net that the repair after global routing had joined, and ECO 1 did not
+route. Route 14 mended both; its ECO missed shift hold at FF by 0.19 ps on
+``vid_ready``, which ECO 1 now pads with one buffer.
+
+Route 15 is release 1.2's run of record. Both configurations ended
+``SIGNOFF OPEN`` with only the ``tool:`` rows open, and both goals passed.
+Against the plan's expected figures (trial 18b at 12 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Route 15 base
+     - Route 15 ECO 1
+   * - Links with a hold buffer
+     - 640 (8.7%)
+     - 588 (8.0%)
+     - 589 (8.0%)
+   * - Hold buffers
+     - about 1,880
+     - 1,543
+     - 1,544, and the ``vid_ready`` buffer
+   * - Cell area
+     - at most 6,420 um2 (goal)
+     - 6,350.9 um2
+     - 6,360.8 um2 (goal 6,430)
+   * - Power in the workload
+     - at most 71.86 mW (goal)
+     - 71.81 mW
+     - 71.81 mW (goal 71.87)
+   * - Worst shift hold at FF after routing
+     - above 0 with the routed swap
+     - +0.03 ps (``vid_ready``)
+     - +5.1 ps (a link)
+
+The links set the func hold figure at every corner, as expected (+5.1 ps at
+FF on both layouts). The run record *Release 1.2* gives the whole
+before-and-after table and the worst paths.

@@ -9,6 +9,9 @@ feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
+Release 1.2 (route 15) and release 1.1 (route 11) are both revision 2; the
+section *What release 1.2 changes for the chip* gives what differs.
+
 Release 1.1 is revision 2 of the block (``ID`` bits [15:8] read 2), made by
 ECO 1 on the routed base. Its run of record is route 11, one ``make signoff``
 from a clean checkout of commit ``c772c08`` that builds the base, applies
@@ -24,6 +27,90 @@ scan links, and ``equiv``, which pairs merged registers by the name that
 synthesis kept and so cannot follow a synthesis of the patched RTL. The
 base's equivalence checks, the ECO's frozen figures and the gate-level bench
 runs on the final netlist stand in for them.
+
+What release 1.2 changes for the chip
+-------------------------------------
+
+Release 1.2 is the same revision 2 on a new layout, route 15 of commit
+``c092e05``: the scan chain links lost most of their hold buffers, as the
+*Scan link hold recovery* document plans, and ECO 1 was applied again to the
+new base, with one more buffer on ``vid_ready``. The RTL, the registers, the
+ports and the constraint files are those of release 1.1. The table compares
+the ECO's layout of both releases, from the views that ``make views`` wrote
+from each (route 11 and route 15), their read-back, the clock report and
+sign-off's figures.
+
+.. list-table:: Release 1.1 against release 1.2, ECO 1's layout
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (route 11)
+     - Release 1.2 (route 15)
+   * - Pins (LEF)
+     - 356 signal pins on M4 and M5, the supply pins on M9, M1 to M8
+       obstructed
+     - the same file, byte for byte
+   * - Liberty models
+     - 547 arcs and checks in each func model, 1,686 in each shift model
+     - the same counts; the read-back (``make views-check``) passed
+   * - Port budgets
+     - the constraint files ``func.sdc`` and ``shift.sdc``
+     - the same budgets; the files differ only in a comment
+   * - Mean ``clk_core`` arrival that the video budgets count from, func
+       (late, in the views' constraints)
+     - 288.1 ps at SS, 191.9 ps at FF
+     - 286.6 ps at SS, 190.7 ps at FF
+   * - Mean ``pclk`` arrival that the APB budgets count from, func (late)
+     - 262.0 ps at SS, 163.9 ps at FF
+     - 260.3 ps at SS, 162.4 ps at FF
+   * - Mean ``scan_clk`` arrival, shift (late)
+     - 284.4 ps at SS, 187.4 ps at FF
+     - 283.8 ps at SS, 185.2 ps at FF
+   * - Worst port slack in func, setup at SS
+     - +67.3 ps (``vid_ready``)
+     - +76.4 ps (``vid_ready``)
+   * - Worst port slack in shift, hold at FF
+     - +2.9 ps (``vid_ready``)
+     - +11.0 ps (``scan_in[12]``)
+   * - ``clk_core`` insertion and skew, SS and FF
+     - 263.9 to 335.9 ps, 72.0 ps; 175.7 to 228.0 ps, 52.4 ps
+     - 265.2 to 331.2 ps, 66.1 ps; 176.3 to 224.2 ps, 47.9 ps
+   * - ``clk_rx`` insertion and skew, SS and FF
+     - 227.7 to 293.5 ps, 65.8 ps; 139.4 to 183.4 ps, 44.0 ps
+     - 226.8 to 288.3 ps, 61.5 ps; 140.1 to 180.2 ps, 40.1 ps
+   * - ``pclk`` insertion and skew, SS and FF
+     - 231.2 to 267.7 ps, 36.5 ps; 146.0 to 168.1 ps, 22.1 ps
+     - 230.3 to 265.7 ps, 35.4 ps; 145.3 to 166.5 ps, 21.1 ps
+   * - Power in the workload (func, TT)
+     - 72.00 mW (macros 63.18 mW, leakage 2.67 mW)
+     - 71.81 mW (macros 63.18 mW, leakage 2.66 mW)
+   * - Static IR drop, VDD and VSS
+     - 2.34% and 2.01%
+     - 2.34% and 2.01%
+   * - Placed cells, cell area
+     - 47,529, 6,657.5 um2
+     - 43,460, 6,360.8 um2
+   * - Cells in the netlist view (``daroca_isp.v``)
+     - 47,547
+     - 43,478
+
+For the chip, nothing changes at the pins, in the budgets or in the clock
+pins' places: the LEF is the same file, the Liberty models have the same
+arcs and checks, and the constraint files set the same delays. The mean
+arrivals that the budgets count from came 0.6 to 2.2 ps earlier, and the
+``clk_core`` tree is 4.7 ps shorter at its latest sink, so a top that
+balances its clocks to release 1.1's figures stays within a few picoseconds.
+Across the 356 ports, ``scripts/views/port_slack_compare.py`` on the two sets
+of views finds 68 to 121 port slacks per mode and corner that moved by more
+than 10 ps, the largest by 40 to 60 ps (``prdata[26]``, ``scan_in[10]``,
+``link_data[115]``). Of the moved slacks the smallest is ``vid_ready``'s
++14.9 ps of shift hold at FF, which rose by 12 ps behind ECO 1's added
+buffer (it had the smallest margin of release 1.1, +2.9 ps), and the next is
++32.2 ps (``link_data[115]``, shift hold at FF). The
+block's power falls by 0.19 mW a copy and its cell count by 4,069.
+
+Except where this section gives a new figure, the tables below are those of
+release 1.1 (route 11).
 
 What revision 2 changes for the chip
 ------------------------------------
@@ -599,9 +686,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the ECO's final database into
-build/views, and ``make views-check`` reads them back. Route 11 built all 20
-files from the ECO's database and, for comparison, from the base's into
-build/views_base, and the check passed on both sets. None of them is kept in
+build/views, and ``make views-check`` reads them back. Route 15 (release
+1.2), like route 11 (release 1.1), built all 20 files from the ECO's
+database and, for comparison, from the base's into build/views_base, and the
+check passed on both sets. None of them is kept in
 the repository.
 
 .. list-table::

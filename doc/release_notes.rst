@@ -1,6 +1,172 @@
 Daroca-ISP release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit titled "Release 1.2: record route 15", which records route 15. It holds the block
+at revision 2, as release 1.1 does, with the same frozen RTL (commit
+``074af32``), synthesis settings and synthesized netlist (43,720 cells, and
+the base's ``equiv`` passes). Its run of record is route 15, one
+``make signoff`` from a clean checkout of commit ``c092e05`` with
+``--record`` and eight threads, started with ``build/`` empty. It ended with
+exit 0 after 2 h 14 min. The release commit adds only the records and documents of that
+run. The block is **not signed off**: the ``rtl`` and ``equiv`` rows stay
+open as faults of the check, as in release 1.1.
+
+The change
+~~~~~~~~~~
+
+Release 1.2 takes most hold buffers off the scan chain links, as the *Scan
+link hold recovery* document plans. The flow's constraints set a hold false
+path to every ``SI`` pin, so the func hold repair after the clock tree no
+longer times the links, and the links get a repair of their own in
+``shift`` at a margin of 12 ps, derived from the flow-to-sign-off
+correlation of link hold slack on route 11. Every other end keeps the 20 ps
+margin. The timing repair after global routing removes no buffer, since on
+route 13 a removed buffer left one net over the slew limit. Sign-off and
+the views read the same ``func`` and ``shift`` constraints as release 1.1.
+
+ECO 1 is the same patch, applied to the new base, with two changes that
+route 14's reports gave a reason for (runs/release-1.2.rst). Its detailed
+routing reads the pins of a DRT-1231 error from the router's output and
+routes again without those nets' wires, and it puts one ``BUFx2`` on
+``vid_ready`` in front of the four gate inputs that lead to the video frame
+and line flag registers, whose shift hold at FF the ECO's three new
+flip-flops had taken 0.2 ps below zero. The ECO adds 93 cells, against 92 in
+release 1.1.
+
+Run of record
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+Both verdicts are ``SIGNOFF OPEN``, with only rows that start with
+``tool:`` open (signoff/pending): ``rtl`` on both configurations and
+``equiv`` of ECO 1 against the resynthesized patched RTL. Every own check
+passed on both layouts: the scan shift simulation, the scan enable reach,
+the clock report, the figures (8.0% of scan links with a hold buffer on
+each, against the bound of 10%), the hand-off views with their read-back,
+and the four-state check, each bad case failing as it must. The ECO's
+frozen figures are 93 cells added, none moved or removed and 239 nets routed
+again, against at most 100, 0, 0 and 600. The base's database is that of
+route 14 (byte-identical DEF), and runs/release-1.2.rst records routes 12 to
+15, the trials and the times.
+
+The release bar, ``signoff run --release`` on each configuration, allows
+nothing open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
+
+Both ran on route 15's databases after its checks had begun, on four jobs
+each, and fail only on the rows that the run of record leaves open.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The table gives ECO 1's layout (revision 2) of both releases, from
+sign-off's figures (runs/signoff.csv), ``make figures`` and the clock
+report (runs/eco-1-clock-regions.rst). Route 15's base is in the run record
+*Release 1.2*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (route 11)
+     - Release 1.2 (route 15)
+   * - Setup in ``func`` at SS, TT, FF
+     - +19.9, +206.3, +240.1 ps
+     - +20.6, +155.8, +193.2 ps
+   * - Hold in ``func`` at SS, TT, FF
+     - +31.9, +24.9, +13.5 ps
+     - +15.9, +10.7, +5.1 ps
+   * - Hold in ``shift`` at SS, TT, FF
+     - +13.4, +17.7, +2.9 ps
+     - +15.9, +10.7, +5.1 ps
+   * - Setup in ``shift`` at SS
+     - +4.58 ns
+     - +4.58 ns
+   * - ``clk_core`` insertion and skew at SS (at most 350 and 80 ps)
+     - 263.9 to 335.9 ps, 72.0 ps
+     - 265.2 to 331.2 ps, 66.1 ps
+   * - ``clk_core`` insertion and skew at FF
+     - 175.7 to 228.0 ps, 52.4 ps
+     - 176.3 to 224.2 ps, 47.9 ps
+   * - Clock pin slew at TT (at most 60 ps)
+     - 49.5 ps
+     - 48.6 ps
+   * - Slew at SS (at most 320 ps)
+     - 288.4 ps
+     - 291.1 ps
+   * - Static IR drop, VDD and VSS (at most 3%)
+     - 2.34%, 2.01%
+     - 2.34%, 2.01%
+   * - Power in the workload (clock network, registers, combinational,
+       macros)
+     - 72.00 mW (2.138, 4.042, 2.641, 63.176)
+     - 71.81 mW (2.135, 4.052, 2.450, 63.175)
+   * - Placed cells and utilization
+     - 47,529, 54.7%
+     - 43,460, 54.3%
+   * - Cell area
+     - 6,657.5 um2
+     - 6,360.8 um2
+   * - Hold buffers, and scan links with one
+     - 5,614; 4,583 of 7,362 (62.3%)
+     - 1,544 and the ``vid_ready`` buffer; 589 of 7,362 (8.0%)
+   * - Wire length
+     - 379,637 um
+     - 377,924 um
+   * - ECO 1: cells added, moved, removed, nets rerouted
+     - 92, 0, 0, 224
+     - 93, 0, 0, 239
+   * - Gated ``clk_core`` flip-flops, SLVT cells
+     - 94.6%, 0.9%
+     - 94.6%, 0.9%
+   * - Routing, DRC, LVS, bench, mutants, coverage
+     - pass
+     - pass
+   * - ``rtl`` and ``equiv``
+     - open, faults of the check
+     - open, faults of the check
+
+Both goals of the recovery, on ``cell_area_um2`` and ``power_mw`` in each
+configuration, passed. The base gave 6,350.9 um2 and 71.81 mW against 6,420 um2 and
+71.86 mW, and ECO 1 6,360.8 um2 and 71.81 mW against 6,430 um2 and
+71.87 mW.
+
+Open items
+~~~~~~~~~~
+
+- The ``rtl`` rows of both configurations and the ECO's ``equiv`` row stay
+  open as faults of the check. They were tried again on route 15 with the
+  command's version 1.6d: the same 1,098 of 6,799 registers and 13 of
+  1,100 macro inputs on the base, 1,072 of 6,803 and 11 of 1,100 on the ECO,
+  and 429 of 7,371 registers in the ECO's ``equiv``. The arguments are under *Equivalence
+  rows* in release 1.1 below.
+- Hold in ``shift`` at FF is the thinnest margin: +5.1 ps on a scan link on ECO 1, and +0.03 ps on the
+  base's ``vid_ready`` path to ``u_video_out.vid_sol``, which the base flow
+  keeps off its repairs (the ECO pads it). The paths
+  and what would be tried next are in the run record *Release 1.2*.
+- The placed count, 43,460 on ECO 1, lies further below the estimate of about 50,000
+  than release 1.1's 47,529, with the same RTL and the sizing parameter at the
+  top of its range. Neither padding nor cut function closes the gap; the
+  measured count is the corrected plan.
+- Mutant 99 survives, as in release 1.1 (*Limits of the design and the
+  bench*). Sign-off's DRC ran its deck on 196 of the die's 980 windows, a
+  draw, and does not judge 181,108 markers on ECO 1 (181,055 on the base) in
+  18 rules that stock blocks break too.
+- The figures' hold buffer count takes the names that the flow and the ECO's
+  scan-link step give, so the ECO's buffer on ``vid_ready``
+  (``eco1_hold_flags``) is not in it: 1,544 counted, 1,545 in all.
+
 Release 1.1
 -----------
 

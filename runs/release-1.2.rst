@@ -328,7 +328,7 @@ The worst hold paths in ``shift`` at FF:
    * - ``u_defect_fix.u_pixel_even.upper_outer[0][2]``
      - ``u_pixel_unpack.out_data[12]``
      - +5.0
-     - a bare link across two clock leaves
+     - a link across two clock regions, two hold buffers
 
 The ``vid_ready`` paths hold the specification's port budget of 0 ns in
 ``shift`` and run through cells on func-critical nets, so neither shift
@@ -338,8 +338,9 @@ branch carries two balancing buffers (``clock_pad_43`` and ``clock_pad_0``)
 that the 63.4 ps of skew at SS leaves room to shorten, or a hold buffer in
 front of these four registers' input gates, which the shift repair may not
 place today because the ``vid_ready`` net as a whole is on the
-func-critical list. The link at +5.0 ps is one that the 12 ps margin left
-bare and routing moved by 7 ps; the routed swap is its repair.
+func-critical list. The link at +5.0 ps crosses from the ``u_defect_fix`` region to the
+``u_pixel_unpack`` region through two hold buffers (read on route 15's
+identical base); the routed swap is its repair.
 
 Route 14
 --------
@@ -409,4 +410,266 @@ A trial of the retry loop alone on route 13's base was stopped 11 minutes
 in, before its routing had reached the error, once the base flow of route 14
 was about to start its detailed routing: two detailed routes at once would
 have taken more than the machine's 47 GB.
+
+Route 15, the run of record
+---------------------------
+
+Route 15 was one ``make signoff`` of commit ``c092e05`` from a clean
+checkout on eight threads, with ``--record``, started with ``build/`` empty
+at 22:35 UTC. The base flow and its GDS took 55 minutes; its database is
+route 14's (the DEF files are byte-identical). ECO 1's first routing round
+stopped on the same ``SE`` pin as route 14's, and the second round routed
+clean without the wires of that pin's net alone:
+
+.. code-block:: text
+
+   eco: 1 hold buffer on vid_ready in front of _67540_/B, _67548_/B, _67532_/B, _67556_/B; hold slack in shift at the estimate 17.3, 17.4, 16.8, 17.0 ps before, 32.5, 32.1, 31.3, 31.5 ps after
+   [ERROR DRT-1231] Pin u_pixel_unpack.word_slots\[195\]$_SDFFE_PP0P_/SE does not have access point
+   eco: routing again without the wires of net6808
+   eco: detailed routing passed in round 2
+
+Both sign-off runs ended with only ``tool:`` rows open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+The whole run ended at 00:49 UTC with no error after 2 h 14 min: the base
+flow took 53 minutes (32 in detailed routing), ECO 1 36 minutes, the base's
+sign-off and own checks beside it 45 minutes, and the ECO's sign-off and own
+checks 35 minutes. Every own check passed on both layouts, each bad case
+failing as it must: the scan shift simulation, the scan enable reach, the
+clock report, the figures (8.0% of links buffered on each), the views with
+their read-back, and the four-state check. The ECO's frozen figures are 93
+cells added, none moved or removed and 239 nets routed again (at most 100,
+0, 0 and 600), and both configurations' goals passed (6,350.9 and
+6,360.8 um2 against 6,420 and 6,430; 71.81 mW against 71.86 and 71.87).
+``make pictures`` with ``FLOW_RESULTS`` and ``FLOW_REPORTS`` set to the
+ECO's folders drew runs/layout.png and runs/placement.png from this run's
+ECO database.
+
+The release bar, ``signoff run --release`` on each configuration, ran on
+this run's databases, each on four jobs: the base's from the end of ECO 1's
+routing, beside the base's last own checks and the ECO's sign-off run, and
+the ECO's from the end of that run, beside the ECO's own checks.
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
+
+They took 36 and 40 minutes, and fail only on the rows that the run of
+record leaves open with ``tool:`` reasons.
+
+The ``rtl`` rows gave the same 1,098 of 6,799 registers and 13 of 1,100
+macro inputs on the base, and 1,072 of 6,803 and 11 of 1,100 on the ECO, and
+the ECO's ``equiv`` the same 429 of 7,371 registers, as on routes 9 to 14.
+With the buffer, the four flag registers have +14.9 to +16.4 ps of shift
+hold at FF and +76.5 to +84.4 ps of func setup at SS on sign-off's
+extraction of the ECO (a session of their own with the project's
+constraints), and the ECO's worst shift hold at FF is +5.1 ps on a link.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 is route 11 and release 1.2 is route 15, from sign-off's
+figures, ``make figures`` and ``make clock-report``. Power is at the
+``workload`` activity, at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 11 base
+     - Route 15 base
+     - Route 11 ECO 1
+     - Route 15 ECO 1
+   * - Placed cells
+     - 47,437
+     - 43,367
+     - 47,529
+     - 43,460
+   * - Hold buffers (scan input, data input, reset, memory input, other logic input)
+     - 5,613 (4,885, 109, 4, 56, 714)
+     - 1,543 (705, 108, 4, 56, 685)
+     - 5,614 (4,886, 109, 4, 56, 714)
+     - 1,544 (706, 108, 4, 56, 685), and the ``vid_ready`` buffer
+   * - Links with a hold buffer
+     - 4,582 of 7,359 (62.3%)
+     - 588 of 7,359 (8.0%)
+     - 4,583 of 7,362 (62.3%)
+     - 589 of 7,362 (8.0%)
+   * - Cell area (um2)
+     - 6,647.6
+     - 6,350.9
+     - 6,657.5
+     - 6,360.8
+   * - Utilization
+     - 54.65%
+     - 54.32%
+     - 54.66%
+     - 54.33%
+   * - Power (mW)
+     - 72.00
+     - 71.81
+     - 72.00
+     - 71.81
+   * - Clock network, registers, combinational, macros (mW)
+     - 2.137, 4.042, 2.640, 63.176
+     - 2.134, 4.052, 2.449, 63.175
+     - 2.138, 4.042, 2.641, 63.176
+     - 2.135, 4.052, 2.450, 63.175
+   * - Leakage (mW)
+     - 2.667
+     - 2.663
+     - 2.667
+     - 2.663
+   * - Wire length (um)
+     - 377,457
+     - 375,751
+     - 379,637
+     - 377,924
+   * - Global routing overflow
+     - 0
+     - 0
+     - 0 (incremental)
+     - 0 (incremental)
+   * - Setup in ``func`` at SS, TT, FF (ps)
+     - +19.7, +207.1, +240.1
+     - +20.4, +155.5, +193.0
+     - +19.9, +206.3, +240.1
+     - +20.6, +155.8, +193.2
+   * - Hold in ``func`` at SS, TT, FF (ps)
+     - +32.2, +25.1, +13.5
+     - +16.2, +10.9, +5.1
+     - +31.9, +24.9, +13.5
+     - +15.9, +10.7, +5.1
+   * - Hold in ``shift`` at SS, TT, FF (ps)
+     - +11.1, +18.0, +3.2
+     - +16.2, +10.9, +0.03
+     - +13.4, +17.7, +2.9
+     - +15.9, +10.7, +5.1
+   * - Setup in ``shift`` at SS (ns)
+     - +4.59
+     - +4.62
+     - +4.58
+     - +4.58
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 264.1 to 335.7, 71.6
+     - 265.4 to 330.9, 65.5
+     - 263.9 to 335.9, 72.0
+     - 265.2 to 331.2, 66.1
+   * - ``clk_core`` insertion and skew at FF (ps)
+     - 175.7 to 227.9, 52.2
+     - 176.0 to 224.1, 48.0
+     - 175.7 to 228.0, 52.4
+     - 176.3 to 224.2, 47.9
+   * - Static IR drop, VDD and VSS
+     - 2.34%, 2.01%
+     - 2.34%, 2.01%
+     - 2.34%, 2.01%
+     - 2.34%, 2.01%
+   * - Worst slew at SS (at most 320 ps)
+     - 288.4 ps
+     - 273.6 ps
+     - 288.4 ps
+     - 291.1 ps
+   * - Clock pin slew at TT (at most 60 ps)
+     - 49.5 ps
+     - 48.6 ps
+     - 49.5 ps
+     - 48.6 ps
+
+The figures' count of hold buffers takes the names that the flow's repair
+and the ECO's scan-link step give (``hold<N>``, ``eco1_hold_<N>``), so it
+leaves out the ECO's buffer on ``vid_ready`` (``eco1_hold_flags``); with it
+the ECO has 1,545. The shift hold of +0.03 ps at FF on the base is the
+``vid_ready`` path to ``u_video_out.vid_sol``; revision 1 is not released,
+and the base's sign-off passes it.
+
+Worst paths of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five worst setup paths in ``func`` at SS on route 15's ECO 1
+(``scripts/worst_paths.py`` on sign-off's report) are the five of routes 11
+and 13, from a defect-list bank macro to the list's pointer registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Clock
+     - Slack (ps)
+     - Limited by
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[3]``
+     - ``clk_core``
+     - +20.6
+     - SRAM access (239.8 ps) and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[5]``
+     - ``clk_core``
+     - +21.2
+     - SRAM access and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[9]``
+     - ``clk_core``
+     - +21.5
+     - SRAM access and 15 cells
+   * - ``u_defect_fix.u_defect_list.u_bank2.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[8]``
+     - ``clk_core``
+     - +22.3
+     - SRAM access and 14 cells
+   * - ``u_defect_fix.u_defect_list.u_bank0.u_macro``
+     - ``u_defect_fix.u_defect_list.pointer[0]``
+     - ``clk_core``
+     - +34.8
+     - SRAM access and 14 cells
+
+What would be tried next is unchanged from route 13: a later clock to the
+pointer registers' leaf, within the 66.1 ps of skew at SS, then sizing the
+compare chain; registering the macro output needs an RTL change.
+
+The worst hold paths in ``shift`` at FF on route 15's ECO 1 are all scan
+links; no port-fed path is among them any more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Limited by
+   * - ``u_defect_fix.u_pixel_even.upper_outer[0][2]``
+     - ``u_pixel_unpack.out_data[12]``
+     - +5.1
+     - a link across two clock regions, two hold buffers
+   * - ``u_defect_fix.u_pixel_odd.listed_3``
+     - ``u_column_gain.sof_stages[5]``
+     - +5.6
+     - a link across two clock regions, three hold buffers
+   * - ``u_defect_fix.u_pixel_even.second_middle[0][15]``
+     - ``u_pixel_unpack.out_data[7]``
+     - +5.7
+     - a link across two clock regions, one hold buffer
+   * - ``u_demosaic.site_half[0][11]``
+     - ``u_demosaic.site_quarter[0][11]``
+     - +5.7
+     - a bare link between two leaves of one region
+   * - ``u_demosaic.site_half[0][4]``
+     - ``u_demosaic.site_quarter[0][4]``
+     - +6.1
+     - a bare link between two leaves of one region
+
+All five are scan links. The routed shift session's threshold-voltage swap
+keeps every link above its 5 ps margin on OpenROAD's extraction, and
+sign-off reads these at +5.1 to +6.1 ps. What would be tried next is a
+larger margin for that swap, which changes the launching register's flavour
+and adds no cell. The four ``vid_ready`` paths, now at
++14.9 to +16.4 ps on the ECO, still have +0.03 to +2.2 ps on the base, whose
+flow keeps the whole ``vid_ready`` net off its repairs: the buffer of ECO 1
+belongs in the base flow too, as a repair of those four gate inputs alone.
 

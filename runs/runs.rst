@@ -374,3 +374,16 @@ the run of record, written by the sign-off command's ``--record``.
      - base 43,367, ECO 43,459; 588 of 7,359 and 589 of 7,362 links
        buffered (8.0%)
      - :doc:`release-1.2`
+   * - route-15
+     - ``074af32``, one ``make signoff`` of ``c092e05`` from a clean
+       checkout; the run of record of release 1.2
+     - the base and ECO 1 to GDS, both sign-off runs and the own checks,
+       then both release runs
+     - +20.4 ps (base), +20.6 ps (ECO)
+     - 0
+     - base +0.03 ps, ECO +5.1 ps in ``shift`` (FF)
+     - 0
+     - 0 router markers; routing, DRC and LVS passed on both
+     - base 43,367, ECO 43,460, 54.3%; 588 of 7,359 and 589 of 7,362 links
+       buffered (8.0%)
+     - :doc:`release-1.2`

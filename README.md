@@ -12,81 +12,75 @@ valid/ready. An APB4 slave loads the tables and configuration. The block is one
 flat level, `daroca_isp`, with 18 SRAM macros, and the enhanced-vision
 processor places two copies.
 
-![Routed block](runs/layout.png)
+<img src="runs/layout.png" alt="Routed block" width="480">
 
-The picture shows release 1.1 and was drawn from route 9's ECO database, whose DEF is byte-identical to that of route 11, the release's run of record.
+The picture shows release 1.2, drawn by `make pictures` from the ECO
+database of route 15, the release's run of record.
 
 ## Targets and results
 
-The figures are those of route 11 on the layout of release 1.1, which is
-revision 2 with ECO 1. The base's figures (revision 1) are given in the
-[release notes](doc/release_notes.rst).
+The figures are those of the ECO 1 layout (revision 2) in each release:
+release 1.2's from route 15, release 1.1's from route 11. The base's figures
+(revision 1) are in the [release notes](doc/release_notes.rst) and the run
+record [Release 1.2](runs/release-1.2.rst).
 
-| Target | Release 1.1 (route 11) | Source |
-|---|---|---|
-| `clk_core` at 1.0 GHz, setup slack in `func` at every corner | +19.9 ps at SS, +206.3 ps at TT, +240.1 ps at FF | sign-off |
-| Hold slack in `func` at every corner | +31.9 ps at SS, +24.9 ps at TT, +13.5 ps at FF | sign-off |
-| Hold slack in `shift` at every corner | +13.4 ps at SS, +17.7 ps at TT, +2.9 ps at FF | sign-off |
-| Setup slack in `shift` | +4.58 ns at SS | sign-off |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 263.9 to 335.9 ps and 72.0 ps (175.7 to 228.0 ps and 52.4 ps at FF) | `make clock-report` |
-| Clock pin slew at most 60 ps (sign-off's bar) | 49.5 ps at TT | sign-off |
-| Slew at most 320 ps at every corner | 288.4 ps at SS | sign-off |
-| Static IR drop at most 3% per rail | 2.34% on VDD (14.8 mV), 2.01% on VSS (12.7 mV) | sign-off |
-| Outline from a starting utilization of 54% at 1.25:1 | die 340.632 x 273.240 um (93,074 um2), core 336.312 x 268.920 um, fixed in flow/outline.mk | sign-off |
-| About 50,000 placed cells and 18 macros | 47,529 placed cells and 18 macros, 54.7% of the core | sign-off |
-| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | `make figures` |
-| SLVT at most 32% of cells | 0.9% (409 of 47,529) | `make figures` |
-| Power in the workload (the grid is sized for about 72 mW) | 72.0 mW | sign-off |
-| Throughput of at least 1.99 pixels per core cycle | 2.00 | bench `workload` |
-| Routing, DRC and LVS | pass | sign-off |
-| Equivalence with the synthesized netlist | open, a fault of the check (signoff/pending) | sign-off `equiv` |
-| Equivalence with the RTL | open, a fault of the check (signoff/pending) | sign-off `rtl` |
-| Bench runs on the RTL and the final netlist | pass, twelve runs | sign-off `bench`, `gatesim` |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% (30 of 30) and 95.0% (19 of 20) | sign-off |
-| Line and branch coverage of at least 90% | 99.7% and 99.2% | sign-off |
-| ECO 1 (the *Functional ECO 1* plan): at most 100 cells added, none moved or removed, at most 600 nets rerouted | 92 added, 0 moved, 0 removed, 224 nets rerouted | sign-off `frozen`, `goals` |
+| Target | Release 1.1 (route 11) | Release 1.2 (route 15) | Source |
+|---|---|---|---|
+| `clk_core` at 1.0 GHz, setup slack in `func` at every corner | +19.9 ps at SS, +206.3 ps at TT, +240.1 ps at FF | +20.6 ps at SS, +155.8 ps at TT, +193.2 ps at FF | sign-off |
+| Hold slack in `func` at every corner | +31.9 ps at SS, +24.9 ps at TT, +13.5 ps at FF | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF | sign-off |
+| Hold slack in `shift` at every corner | +13.4 ps at SS, +17.7 ps at TT, +2.9 ps at FF | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF | sign-off |
+| Setup slack in `shift` | +4.58 ns at SS | +4.58 ns at SS | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 263.9 to 335.9 ps and 72.0 ps | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | `make clock-report` |
+| Clock pin slew at most 60 ps (sign-off's bar) | 49.5 ps at TT | 48.6 ps at TT | sign-off |
+| Slew at most 320 ps at every corner | 288.4 ps at SS | 291.1 ps at SS | sign-off |
+| Static IR drop at most 3% per rail | 2.34% on VDD, 2.01% on VSS | 2.34% on VDD (14.7 mV), 2.01% on VSS | sign-off |
+| Outline from a starting utilization of 54% at 1.25:1 | die 340.632 x 273.240 um | the same die, core 336.312 x 268.920 um, fixed in flow/outline.mk | sign-off |
+| About 50,000 placed cells and 18 macros | 47,529 and 18 macros, 54.7% of the core | 43,460 and 18 macros, 54.3% of the core; the measured count is the corrected plan | sign-off |
+| Scan-link hold buffers on at most 10% of links | 62.3% (4,583 of 7,362), not yet a target | 8.0% (589 of 7,362) | `make figures` |
+| Cell area and power at most the recovery's goals (6,430 um2, 71.87 mW) | 6,657.5 um2, 72.00 mW | 6,360.8 um2, 71.81 mW | sign-off `goals` |
+| At least 85% of `clk_core` flip-flops behind regional gates | 94.6% (5,086 of 5,379) | 94.6% (5,086 of 5,379) | `make figures` |
+| SLVT at most 32% of cells | 0.9% (409 of 47,529) | 0.9% (409 of 43,460) | `make figures` |
+| Throughput of at least 1.99 pixels per core cycle | 2.00 | 2.00 | bench `workload` |
+| Routing, DRC and LVS | pass | pass | sign-off |
+| Equivalence with the synthesized netlist | open, a fault of the check | open, a fault of the check | sign-off `equiv` |
+| Equivalence with the RTL | open, a fault of the check | open, a fault of the check | sign-off `rtl` |
+| Bench runs on the RTL and the final netlist | pass, twelve runs | pass, twelve runs | sign-off `bench`, `gatesim` |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic | 100% and 95.0% (19 of 20) | 100% and 95.0% (19 of 20) | sign-off |
+| Line and branch coverage of at least 90% | 99.7% and 99.2% | 99.7% and 99.2% | sign-off |
+| ECO 1: at most 100 cells added, none moved or removed, at most 600 nets rerouted | 92, 0, 0, 224 | 93, 0, 0, 239 | sign-off `frozen` |
 
-Route 11 wrote its figures to runs/signoff.csv (`--record`) and its clock
+Route 15 wrote its figures to runs/signoff.csv (`--record`) and its clock
 regions to the [clock report of ECO 1](runs/eco-1-clock-regions.rst). Every
 run is listed in [Runs](runs/runs.rst).
 
 ## Status
 
 The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.1 is commit `f4e079e`. Its run of record is
-route 11, one `make signoff` from a clean checkout of commit `c772c08` on
-eight threads, which builds the base (revision 1) from the frozen RTL, applies
+**not signed off**. Release 1.2 is the commit titled "Release 1.2: record route 15", which records route 15;
+release 1.1 (commit `f4e079e`, route 11) is the release before it. Route 15
+is one `make signoff` from a clean checkout of commit `c092e05` on eight
+threads, which builds the base (revision 1) from the frozen RTL, applies
 ECO 1 to the base's routed database and runs the sign-off command and the own
-checks on both layouts. It ended with exit 0.
+checks on both layouts. It ended with exit 0 after 2 h 14 min.
 
-| Configuration | Verdict | Open rows |
+| Configuration | Verdict (route 15) | Open rows |
 |---|---|---|
 | `signoff/daroca_isp.toml` (base, revision 1) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check |
 | `signoff/daroca_isp_eco1.toml` (ECO 1, revision 2) | `SIGNOFF OPEN`, 28 groups passed | `rtl` and `equiv`, faults of the check |
 
-Timing in both modes at every corner, the clock tree, IR drop, routing, DRC,
-LVS, the bench, coverage and mutants are closed, and every own check passed
-on both layouts. The `rtl` and `equiv` rows stay open because the
-equivalence checks themselves are at fault (signoff/pending). Until they are
-mended the design cannot reach `SIGNOFF PASS`, and the release bar
-(`signoff run --release`) fails on both configurations because it allows
-nothing open. The
-[release notes](doc/release_notes.rst) give the reasoning behind the open
-rows, the thin margins, the limits of the checks and the other open items.
-
-Main has moved on from release 1.1. From commit `63ba565` the flow gives the
-scan chain links a hold repair of their own in `shift` (the
-[scan link hold recovery](doc/hold_recovery.rst)). Its first whole run,
-route 13 of commit `81dcd5e`, cut the base's hold buffers from 5,613 to
-1,543 (588 of 7,359 links buffered, 8.0%), its placed cells from 47,437 to
-43,366, its cell area from 6,647.6 to 6,350.8 um2 and its power from 72.00
-to 71.81 mW, with setup and hold met in both modes at every corner. It is not
-a release. The base failed sign-off's slew check on one net (357 ps at SS
-against 320 ps), and ECO 1 did not route on the new base
-([release 1.2 record](runs/release-1.2.rst)). Commit `f7cee7e` mends the
-slew: route 13's clock tree routed again with it passes sign-off's slew
-check, though with only +0.03 ps of shift hold at FF on `vid_ready`. No whole
-`make signoff` of main has passed since release 1.1.
+Release 1.2 takes most hold buffers off the scan chain links (the
+[scan link hold recovery](doc/hold_recovery.rst)): 8.0% of links carry one,
+against 62.3% in release 1.1, and the block has 4,069 fewer cells,
+297 um2 less cell area and 0.19 mW less power in the workload. Timing in both
+modes at every corner, the clock tree, IR drop, routing, DRC, LVS, the bench,
+coverage and mutants are closed, both goals of the recovery passed, and every
+own check passed on both layouts. The `rtl` and `equiv` rows stay open
+because the equivalence checks themselves are at fault (signoff/pending), so
+the release bar (`signoff run --release`) fails on both configurations. The
+[release notes](doc/release_notes.rst) give the verdicts, the reasoning behind
+the open rows, the thin margins and the other open items, and the run record
+[Release 1.2](runs/release-1.2.rst) gives every run of this release, the
+failed ones too.
 
 ## Using the repository
 
@@ -105,9 +99,11 @@ that the netlist still gives the fixed outline, runs early sign-off on the
 placed database and the floorplan check with its bad case. A failure in
 either part fails `make ci`, and both failure paths were seen to fail once,
 with a target that does not exist in each part. On a clean checkout of
-commit `f7cee7e` with an empty home folder it took 10 min 12 s beside a
-detailed route on eight threads, and on one of commit `63ba565` 11 min 26 s
-beside a whole flow run. Run one after the other, the same checks had taken
+commit `3e0c9d1` with an empty home folder it took 10 min 49 s beside a
+sign-off run on four jobs (the commits after it change records and documents
+only), on one of commit `f7cee7e` 10 min 12 s beside a detailed route on
+eight threads, and on one of commit `63ba565` 11 min 26 s beside a whole
+flow run. Run one after the other, the same checks had taken
 21 min 36 s on a clean checkout of commit `e878c5c`, alone on this machine,
 over the 20 minutes that CI aims at.
 
@@ -129,7 +125,7 @@ in eco/, which `make` applies to a copy under build/eco1.
 | `make scan-enable-check` | every scan enable pin reaches `scan_en` through buffers only |
 | `make clock-report` | insertion and skew of every clock region at SS and FF, written to runs/clock-regions.rst |
 | `make views`, `make views-check` | the hand-off views of the ECO's database in build/views, and their read-back |
-| `make pictures` | the routed picture of this README (runs/layout.png) and the placement by unit (runs/placement.png) from the final layout |
+| `make pictures` | the routed picture of this README (runs/layout.png) and the placement by unit (runs/placement.png) from the final layout; for the release's pictures, with `FLOW_RESULTS` and `FLOW_REPORTS` set to the ECO's folders under build/flow |
 | `make figures` | gated-flop share, SLVT share, scan-link hold buffer share and starting utilization |
 | `make link-hold` | hold slack of every scan link in `shift` at FF, on the flow's estimate and on sign-off's extraction |
 | `make power-sources` | the supply feed points for sign-off |
@@ -137,11 +133,12 @@ in eco/, which `make` applies to a copy under build/eco1.
 | `make cases` | regenerate the test cases from the reference model |
 | `make -f tb/bench.mk` | the testbench without sign-off, with run times |
 
-On this machine, with eight threads (`FLOW_CORES`), route 11's whole
-`make signoff` took 3 h 28 min, 84 minutes of it in the base flow. Another
-machine of the same kind took longer for route 8's commit. Start no other
-sign-off run beside a whole `make signoff`, because two of them beside it
-exhaust the machine's 47 GB (route 10).
+On this machine, with eight threads (`FLOW_CORES`), route 15's whole
+`make signoff` took 2 h 14 min, 53 minutes of it in the base flow (route
+11's took 3 h 28 min). Start no other sign-off run beside a whole
+`make signoff` while a detailed route runs in it, because two of them beside
+it exhaust the machine's 47 GB (route 10); route 15's release runs ran on
+four jobs each once ECO 1's routing had ended.
 
 ## Tools
 
