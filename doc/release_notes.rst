@@ -4,7 +4,7 @@ Daroca-ISP release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit titled "Release 1.2: record route 15", which records route 15. It holds the block
+Release 1.2 is commit ``80c2fd6``, which records route 15. It holds the block
 at revision 2, as release 1.1 does, with the same frozen RTL (commit
 ``074af32``), synthesis settings and synthesized netlist (43,720 cells, and
 the base's ``equiv`` passes). Its run of record is route 15, one

@@ -56,7 +56,7 @@ run is listed in [Runs](runs/runs.rst).
 ## Status
 
 The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.2 is the commit titled "Release 1.2: record route 15", which records route 15;
+**not signed off**. Release 1.2 is commit `80c2fd6`, which records route 15;
 release 1.1 (commit `f4e079e`, route 11) is the release before it. Route 15
 is one `make signoff` from a clean checkout of commit `c092e05` on eight
 threads, which builds the base (revision 1) from the frozen RTL, applies
