@@ -629,7 +629,8 @@ and 13, from a defect-list bank macro to the list's pointer registers:
      - +34.8
      - SRAM access and 14 cells
 
-What would be tried next is unchanged from route 13: a later clock to the
+On route 15's base the same five lead, at +20.4, +21.0, +21.3, +22.1 and
++34.7 ps. What would be tried next is unchanged from route 13: a later clock to the
 pointer registers' leaf, within the 66.1 ps of skew at SS, then sizing the
 compare chain; registering the macro output needs an RTL change.
 
@@ -672,4 +673,7 @@ and adds no cell. The four ``vid_ready`` paths, now at
 +14.9 to +16.4 ps on the ECO, still have +0.03 to +2.2 ps on the base, whose
 flow keeps the whole ``vid_ready`` net off its repairs: the buffer of ECO 1
 belongs in the base flow too, as a repair of those four gate inputs alone.
+On route 15's base the worst shift hold paths at FF are those four
+(+0.03, +0.6, +2.0 and +2.2 ps) and then the link from
+``u_defect_fix.u_pixel_even.upper_outer[0][2]`` at +5.1 ps.
 

@@ -376,7 +376,7 @@ the run of record, written by the sign-off command's ``--record``.
      - :doc:`release-1.2`
    * - route-15
      - ``074af32``, one ``make signoff`` of ``c092e05`` from a clean
-       checkout; the run of record of release 1.2
+       checkout; the run of record of release 1.2 (commit ``80c2fd6``)
      - the base and ECO 1 to GDS, both sign-off runs and the own checks,
        then both release runs
      - +20.4 ps (base), +20.6 ps (ECO)
