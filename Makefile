@@ -76,24 +76,35 @@ early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: the base flow to GDS, then the base's sign-off and own checks
-# beside ECO 1 on its routed database, then the ECO's. Each part runs even if
-# an earlier one failed.
+# Whole sign-off: the base flow to GDS with the speed grade's flow up to its
+# clock tree beside it; then the grade's routing beside the base's sign-off
+# and own checks; then ECO 1 on the routed base beside the grade's checks;
+# then the ECO's. No two detailed routes (about 25 GB each) run at once, and
+# each part runs even if an earlier one failed.
 SIGNOFF_FLAGS ?=
-# The base's checks share the machine with the ECO's detailed routing, which
-# takes about 27 GB, so they run fewer jobs at once
+# The checks share the machine with a detailed routing, so they run fewer
+# jobs at once
 SIGNOFF_SIDE_CORES ?= 4
 
 signoff:
-	@echo "make: flow to GDS"
-	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES)
-	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	echo "make: the base's sign-off beside ECO 1 on the routed base, its log in $(SIGNOFF_OUT)/base_checks.log"; \
+	echo "make: the base flow to GDS beside the grade's flow to its clock tree, the grade's log in $(SIGNOFF_OUT)/grade_flow.log"; \
+	$(MAKE) grade-cts FLOW_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/grade_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES) && \
+	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml \
+		|| { echo "make: the base flow failed"; status=1; }; \
+	wait $$grade || { echo "make: the grade's flow to its clock tree failed"; status=1; }; \
+	cat $(SIGNOFF_OUT)/grade_flow.log; \
+	echo "make: the grade's routing beside the base's sign-off, its log in $(SIGNOFF_OUT)/base_checks.log"; \
 	$(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/base_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
+	$(MAKE) grade FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: the grade's flow failed"; status=1; }; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/base_checks.log; \
+	echo "make: ECO 1 beside the grade's sign-off, its log in $(SIGNOFF_OUT)/grade_checks.log"; \
+	$(MAKE) grade-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/grade_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/grade_checks.log; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
@@ -112,6 +123,56 @@ signoff-checks:
 	done; \
 	if [ $$status -ne 0 ]; then echo "make: sign-off has failures"; exit 1; fi; \
 	echo "make: sign-off and the own checks passed"
+
+# Speed grade at 1.1 GHz: revision 2 (ECO 1's patched copy of the RTL)
+# through the base's flow with the settings of flow/grade_1100.mk, in a work
+# folder of its own
+GRADE = 1100
+GRADE_CONFIG = signoff/daroca_isp_$(GRADE).toml
+GRADE_WORK = build/flow_$(GRADE)
+GRADE_ARGS = FLOW_GRADE=$(GRADE) FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=grade_$(GRADE) DESIGN_JSON=$(ECO1_DESIGN)
+# Sign-off reads a design file of the grade's own, whose clk_core period sets
+# the bench's clock and the power run's
+GRADE_DESIGN = build/grade_$(GRADE)/design.json
+GRADE_PERIOD_NS = 0.909
+GRADE_CHECK_ARGS = $(GRADE_ARGS) CLOCK_REGIONS=runs/grade-$(GRADE)-clock-regions.rst \
+	VIEWS_DIR=build/views_$(GRADE) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/grade_$(GRADE)
+
+.PHONY: grade grade-cts grade-checks grade-design grade-bench
+
+grade-design: eco1-src
+	@mkdir -p $(dir $(GRADE_DESIGN))
+	$(PYTHON) eco/eco_design.py --copy $(ECO1_SRC) --clock clk_core=$(GRADE_PERIOD_NS) \
+		--sdc constraints/func_$(GRADE).sdc --output $(GRADE_DESIGN)
+
+# The bench on the grade's RTL at its own clock
+grade-bench: grade-design
+	@echo "make: the $(GRADE) grade's lock, design and bench"
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/grade_$(GRADE)_bench
+
+grade-cts: eco1-src
+	@echo "make: the $(GRADE) grade's flow to its clock tree"
+	$(MAKE) -f flow/flow.mk cts $(GRADE_ARGS)
+
+grade: eco1-src
+	@echo "make: the $(GRADE) grade's flow to GDS"
+	$(MAKE) -f flow/flow.mk finish $(GRADE_ARGS)
+	$(MAKE) -f flow/flow.mk power-sources $(GRADE_ARGS) POWER_SOURCES_TOML=$(GRADE_WORK)/power_sources.toml
+
+grade-checks: grade-design
+	@status=0; \
+	echo "make: the $(GRADE) grade's sign-off run, every group"; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/grade_$(GRADE) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim scan-sim-bad scan-enable-check scan-enable-check-bad clock-report figures figures-bad \
+		views views-check views-check-bad; do \
+		$(MAKE) -f flow/flow.mk -f flow/views.mk $$target $(GRADE_CHECK_ARGS) \
+			CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) || { echo "make: the grade's $$target failed"; status=1; }; \
+	done; \
+	for target in xcheck xcheck-bad; do \
+		$(MAKE) $$target RTL_FILES="$(ECO1_RTL_FILES)" XCHECK_DIR=$(GRADE_WORK)/xcheck || { echo "make: the grade's $$target failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make: the grade's sign-off has failures"; exit 1; fi; \
+	echo "make: the grade's sign-off and the own checks passed"
 
 # Test command of the README. The layout's checks (synthesis to placement on
 # four flow threads) run beside the sources' checks, and their log is printed

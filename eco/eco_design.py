@@ -10,6 +10,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", required=True, help="patched copy, relative to the project's root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="another period and target for a clock, for a speed grade")
+    parser.add_argument("--sdc", help="the speed grade's functional constraints")
     args = parser.parse_args()
 
     with open(os.path.join(args.copy, "design.json")) as handle:
@@ -28,6 +31,16 @@ def main():
     cases = moved("tests/cases") + "/"
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     design["model"] = moved(design["model"])
+
+    # Set a speed grade's clocks and constraints
+    for setting in args.clock:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            raise SystemExit(f"eco: no clock {port} in the design file")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = [args.sdc]
 
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)

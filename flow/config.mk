@@ -114,3 +114,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# A speed grade's settings, over the base's
+ifneq ($(FLOW_GRADE),)
+  include $(FLOW_DIR)/grade_$(FLOW_GRADE).mk
+endif

@@ -1,8 +1,13 @@
 # Daroca-ISP physical flow
 
 FLOW_WORK ?= build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/daroca_isp/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/daroca_isp/base
+# A speed grade (FLOW_GRADE=1100) builds in a work folder and variant of its
+# own, with the settings of flow/grade_<grade>.mk over the base's
+FLOW_GRADE ?=
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/daroca_isp/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/daroca_isp/$(FLOW_VARIANT)
+FUNC_SDC_FILE = constraints/func$(if $(FLOW_GRADE),_$(FLOW_GRADE)).sdc
 FLOW_CORES ?= 4
 DESIGN_JSON ?= design.json
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -12,11 +17,16 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 # until the timing repair after the clock tree.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 EARLY_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+ifneq ($(FLOW_GRADE),)
+PROJECT_DIR ?= $(CURDIR)
+include flow/grade_$(FLOW_GRADE).mk
+endif
 
 ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) FLOW_GRADE=$(FLOW_GRADE) \
 	NUM_CORES=$(FLOW_CORES)
 ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(EARLY_DONT_USE)'
 ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -31,7 +41,7 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # less than 150 ps of func setup slack, and no swap slows a cell with less
 # than that in the mode's own setup. A buffer in front of an SI pin delays no
 # func path, so the link session keeps off no net.
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)
 HOLD_MARGIN_CTS = 20
 # The scan links (SI pins) get their repair in shift alone, with a margin from
 # the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst)
@@ -40,6 +50,9 @@ HOLD_MARGIN_LINK = 12
 # register nearest the mean arrival, and routing moves far registers against it
 HOLD_PORT_MARGIN = 20
 HOLD_MARGIN_ECO = 5
+# The vid_ready gate inputs of the video frame and line flag registers get a
+# buffer of their own in the shift repair of the other ends (flow/port_flags.tcl)
+FLAG_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 MODE_CRITICAL_SLACK = 150
 HOLD_ECO_REPAIR ?= 1
 MODE_HOLD = mkdir -p $(FLOW_WORK)/mode_hold && $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_hold.tcl \
@@ -50,28 +63,29 @@ MODE_HOLD = mkdir -p $(FLOW_WORK)/mode_hold && $(ORFS_LATE) run RUN_SCRIPT=$(CUR
 # A stage is kept while the content of its inputs is unchanged, and redone
 # with every later one when it changes, whatever the files' dates
 STAMPS = python3 flow/stage_stamps.py
+STAMP_ARGS = --work $(FLOW_WORK) --variant $(FLOW_VARIANT) --design $(DESIGN_JSON) $(if $(FLOW_GRADE),--grade $(FLOW_GRADE))
 
 synth:
 	@echo "flow: synthesis"
-	$(STAMPS) sync --work $(FLOW_WORK)
+	$(STAMPS) sync $(STAMP_ARGS)
 	$(ORFS) synth
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 floorplan: synth
 	@echo "flow: floorplan"
 	$(ORFS) floorplan
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 place: floorplan
 	@echo "flow: placement"
 	$(ORFS) place
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 cts: place
 	@echo "flow: clock tree"
 	$(ORFS_LATE) cts
 	@if [ ! $(FLOW_RESULTS)/4_2_shift_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/$(FUNC_SDC_FILE) \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_1_cts.odb MODE_OUTPUT= \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
@@ -81,19 +95,19 @@ cts: place
 			MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_links.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb \
-			MODE_REPAIR=1 MODE_HOLD_ENDS=others MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) \
+			MODE_REPAIR=1 MODE_HOLD_ENDS=others MODE_HOLD_MARGIN=$(HOLD_MARGIN_CTS) MODE_FLAG_BUFFER=$(FLAG_HOLD_BUFFER) \
 			MODE_PORT_MARGIN=$(HOLD_PORT_MARGIN) MODE_PORT_CLOCK=scan_clk \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_cts.txt > /dev/null && \
 		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_shift_report MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null && \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_func_report MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=4_3_func_report MODE_NAME=func MODE_SDC=$(CURDIR)/$(FUNC_SDC_FILE) \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/4_2_shift_hold.odb MODE_OUTPUT= MODE_REPAIR=0 > /dev/null || exit 1; \
 		grep -h "^mode hold\|^worst slack" $(FLOW_LOGS)/4_2_shift_links.log $(FLOW_LOGS)/4_2_shift_hold.log \
 			$(FLOW_LOGS)/4_3_shift_report.log $(FLOW_LOGS)/4_3_func_report.log; \
 		cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
 		touch $(FLOW_RESULTS)/4_cts.sdc; \
 	fi
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 # Routing, then a hold ECO in each mode on the extracted layout, shift first
 # The first session extracts the layout and writes no database; the ECO
@@ -103,7 +117,7 @@ route: cts
 	@echo "flow: routing"
 	$(ORFS_LATE) route
 	@if [ ! $(FLOW_RESULTS)/5_4_eco_func.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_func_check MODE_NAME=func MODE_SDC=$(CURDIR)/$(FUNC_SDC_FILE) MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb MODE_OUTPUT= \
 			MODE_REPAIR=0 MODE_CRITICAL=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt \
 			MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null && \
@@ -112,7 +126,7 @@ route: cts
 			MODE_SPEF=$(abspath $(FLOW_WORK))/mode_hold/mode_hold_func.spef \
 			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) \
 			MODE_PROTECT=$(abspath $(FLOW_WORK))/mode_hold/func_critical_route.txt > /dev/null && \
-		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_func MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func.sdc MODE_ROUTED=1 \
+		$(MODE_HOLD) RUN_LOG_NAME_STEM=5_4_eco_func MODE_NAME=func MODE_SDC=$(CURDIR)/$(FUNC_SDC_FILE) MODE_ROUTED=1 \
 			MODE_INPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_shift.odb MODE_OUTPUT=$(abspath $(FLOW_RESULTS))/5_4_eco_func.odb \
 			MODE_SPEF=$(abspath $(FLOW_WORK))/mode_hold/mode_hold_func.spef \
 			MODE_REPAIR=$(HOLD_ECO_REPAIR) MODE_HOLD_MARGIN=$(HOLD_MARGIN_ECO) MODE_CRITICAL_SLACK=$(MODE_CRITICAL_SLACK) > /dev/null || exit 1; \
@@ -120,12 +134,12 @@ route: cts
 		cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb; \
 		touch $(FLOW_RESULTS)/5_route.sdc; \
 	fi
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 finish: route
 	@echo "flow: finishing"
 	$(ORFS_LATE) finish
-	$(STAMPS) save --work $(FLOW_WORK)
+	$(STAMPS) save $(STAMP_ARGS)
 
 # Outline from the current netlist, which must equal the fixed one
 outline: synth
@@ -145,7 +159,7 @@ flow-clean:
 check-place: place
 	@echo "flow: placement checks"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_7_check \
-		CHECK_SDC=$(CURDIR)/constraints/func.sdc PLACED_DEF=$(CURDIR)/$(PLACED_DEF)
+		CHECK_SDC=$(CURDIR)/$(FUNC_SDC_FILE) PLACED_DEF=$(CURDIR)/$(PLACED_DEF)
 	python3 flow/place_image.py --def $(PLACED_DEF) --output $(FLOW_REPORTS)/3_place.png
 
 check-floorplan:
@@ -220,7 +234,7 @@ CLOCK_SKEW_LIMIT = 80
 CLOCK_REPORT_CORNERS = slow fast
 CLOCK_REPORT_MODES = func shift
 CLOCK_REPORT_STEM ?= clock_report
-CLOCK_REPORT_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/base
+CLOCK_REPORT_LOGS = $(FLOW_LOGS)
 CLOCK_REGIONS ?= runs/clock-regions.rst
 CLOCK_REPORT_COMMIT ?=
 CLOCK_REPORT_COMMAND = make -f flow/flow.mk clock-report FLOW_WORK=$(FLOW_WORK)$(if $(filter command line,$(origin CLOCK_REPORT_ODB)), CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))$(if $(CLOCK_REPORT_COMMIT), CLOCK_REPORT_COMMIT=$(CLOCK_REPORT_COMMIT))
@@ -272,7 +286,7 @@ FIGURES_HOLD_TSV ?=
 figures:
 	@echo "flow: clock gating, threshold, scan link and utilization figures"
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures $(FIGURES_ARGS) | grep "^figures"
-	@grep -q "^figures: PASS" $(FLOW_WORK)/logs/asap7/daroca_isp/base/figures.log
+	@grep -q "^figures: PASS" $(FLOW_LOGS)/figures.log
 
 # The same script on a database with every clock gate bypassed, on one with
 # every cell swapped to SLVT, and on one with a hold buffer on every scan link,
@@ -282,7 +296,7 @@ figures-bad:
 		echo "flow: figures with the bad input '$$bad', which must fail"; \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures_bad_$$bad \
 			$(FIGURES_ARGS) FIGURES_BREAK=$$bad > /dev/null 2>&1; \
-		log=$(FLOW_WORK)/logs/asap7/daroca_isp/base/figures_bad_$$bad.log; \
+		log=$(FLOW_LOGS)/figures_bad_$$bad.log; \
 		case $$bad in gates) pattern="FAIL gated share";; slvt) pattern="FAIL SLVT share";; *) pattern="FAIL scan link hold buffer share";; esac; \
 		grep "^figures: $$pattern" $$log || { echo "flow: the figures passed the bad input '$$bad'"; exit 1; }; \
 	done

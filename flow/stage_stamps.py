@@ -10,15 +10,16 @@ import sys
 import time
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = "results/asap7/daroca_isp/base"
 DIRECTORIES = ("results", "logs", "reports", "objects")
 
-# Each stage: the files it writes (below each of DIRECTORIES/asap7/daroca_isp/base
-# and in the work folder), the result that shows it has run, and its own inputs
+# Each stage: the files it writes (below each of DIRECTORIES/asap7/daroca_isp/VARIANT
+# and in the work folder), the result that shows it has run, and its own inputs.
+# The synthesis stage also reads the design file and its RTL, and a speed
+# grade adds its settings and constraints to every stage's inputs.
 FLOW_SETTINGS = ["flow/config.mk", "flow/flow.mk"]
 STAGES = [
     ("synth", ["1_*", "mem*.json", "clock_period.txt", "synth_*"], "1_synth.odb",
-     FLOW_SETTINGS + ["design.json", "flow/design_files.py", "constraints/flow.sdc", "constraints/func.sdc"]),
+     FLOW_SETTINGS + ["flow/design_files.py", "constraints/flow.sdc", "constraints/func.sdc"]),
     ("floorplan", ["2_*"], "2_floorplan.odb",
      FLOW_SETTINGS + ["flow/outline.mk", "flow/dont_use.tcl", "flow/pins.tcl", "flow/scan.tcl",
                       "flow/macros.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
@@ -27,7 +28,7 @@ STAGES = [
     ("cts", ["4_*"], "4_cts.odb",
      FLOW_SETTINGS + ["flow/clock_procs.tcl", "flow/clock_trunk.tcl", "flow/sram_clocks.tcl",
                       "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_leaf.tcl", "flow/post_cts.tcl",
-                      "flow/mode_hold.tcl", "flow/gate_liberty.tcl", "flow/vt_swap.tcl", "flow/hold_buffers.tcl",
+                      "flow/mode_hold.tcl", "flow/port_flags.tcl", "flow/gate_liberty.tcl", "flow/vt_swap.tcl", "flow/hold_buffers.tcl",
                       "constraints/shift.sdc"]),
     ("route", ["5_*", "route.guide", "maze.log", "congestion.rpt", "drt*", "grt*"], "5_route.odb",
      FLOW_SETTINGS + ["flow/route_margin.tcl"]),
@@ -36,10 +37,10 @@ STAGES = [
 ]
 
 
-def rtl_inputs():
-    with open(os.path.join(PROJECT, "design.json")) as handle:
+def rtl_inputs(design_file):
+    with open(os.path.join(PROJECT, design_file)) as handle:
         design = json.load(handle)
-    files = list(design.get("files", []))
+    files = [design_file] + list(design.get("files", []))
     for folder in design.get("include", design.get("inc", [])):
         files += sorted(glob.glob(os.path.join(PROJECT, folder, "*")))
     return files
@@ -55,10 +56,10 @@ def digest(previous, inputs):
     return hasher.hexdigest()
 
 
-def stage_files(work, patterns):
+def stage_files(work, variant, patterns):
     found = []
     for directory in DIRECTORIES:
-        base = os.path.join(work, directory, "asap7", "daroca_isp", "base")
+        base = os.path.join(work, directory, "asap7", "daroca_isp", variant)
         for pattern in patterns:
             found += glob.glob(os.path.join(base, pattern))
     for pattern in patterns:
@@ -70,12 +71,13 @@ def stage_files(work, patterns):
     return sorted(set(path for path in found if os.path.isfile(path)), key=order)
 
 
-def expected_stamps():
+def expected_stamps(design_file, grade):
     stamps = {}
     previous = ""
+    grade_inputs = [f"flow/grade_{grade}.mk", f"constraints/func_{grade}.sdc"] if grade else []
     for name, _, _, inputs in STAGES:
-        extra = rtl_inputs() if name == "synth" else []
-        previous = digest(previous, inputs + extra)
+        extra = rtl_inputs(design_file) if name == "synth" else []
+        previous = digest(previous, inputs + grade_inputs + extra)
         stamps[name] = previous
     return stamps
 
@@ -84,18 +86,19 @@ def stamp_path(work, name):
     return os.path.join(work, "stamps", name + ".sha256")
 
 
-def sync(work):
+def sync(work, variant, design_file, grade):
     """Keep each stage whose inputs are unchanged, newer than every source; remove the first changed one and after."""
-    stamps = expected_stamps()
+    stamps = expected_stamps(design_file, grade)
+    results = os.path.join("results", "asap7", "daroca_isp", variant)
     now = time.time()
     step = 0
     stale = False
     for name, patterns, key, _ in STAGES:
         path = stamp_path(work, name)
-        files = stage_files(work, patterns)
+        files = stage_files(work, variant, patterns)
         if not stale:
             saved = open(path).read().strip() if os.path.exists(path) else ""
-            done = os.path.exists(os.path.join(work, RESULTS, key))
+            done = os.path.exists(os.path.join(work, results, key))
             if saved == stamps[name] and done:
                 for file in files:
                     step += 1
@@ -111,11 +114,12 @@ def sync(work):
             os.remove(path)
 
 
-def save(work):
-    stamps = expected_stamps()
+def save(work, variant, design_file, grade):
+    stamps = expected_stamps(design_file, grade)
+    results = os.path.join("results", "asap7", "daroca_isp", variant)
     os.makedirs(os.path.join(work, "stamps"), exist_ok=True)
     for name, _, key, _ in STAGES:
-        if not os.path.exists(os.path.join(work, RESULTS, key)):
+        if not os.path.exists(os.path.join(work, results, key)):
             break
         path = stamp_path(work, name)
         if not os.path.exists(path):
@@ -128,11 +132,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("sync", "save"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--variant", default="base")
+    parser.add_argument("--design", default="design.json", help="design file, relative to the project")
+    parser.add_argument("--grade", default="", help="speed grade, such as 1100")
     arguments = parser.parse_args()
-    if arguments.action == "sync":
-        sync(arguments.work)
-    else:
-        save(arguments.work)
+    design_file = os.path.relpath(os.path.abspath(arguments.design), PROJECT)
+    action = sync if arguments.action == "sync" else save
+    action(arguments.work, arguments.variant, design_file, arguments.grade)
     return 0
 
 

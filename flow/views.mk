@@ -31,7 +31,8 @@ views_run = $(ORFS_LATE) run NUM_CORES=1 LOG_DIR=$(abspath $(1)) REPORTS_DIR=$(a
 views_each = pids=; for corner in $(VIEWS_CORNERS); do \
 		( for mode in $(VIEWS_MODES); do \
 			$(call views_run,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/scripts/views/$(3) RUN_LOG_NAME_STEM=$(4)_$${mode}_$${corner} \
-				VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc > /dev/null \
+				VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				VIEWS_SDC=$(CURDIR)/$$(if [ $$mode = func ]; then echo $(FUNC_SDC_FILE); else echo constraints/$$mode.sdc; fi) > /dev/null \
 				|| { echo "views: $(3) failed for $$mode at $$corner"; exit 1; }; \
 		done ) & pids="$$pids $$!"; \
 	done; \

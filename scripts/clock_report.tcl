@@ -270,7 +270,7 @@ if {$last && ![llength $failures]} {
       puts $out [string repeat - [string length $title]]
       puts $out ""
       if {$table_mode == "func"} {
-        puts $out "The constraints are constraints/func.sdc, read through constraints/flow.sdc."
+        puts $out "The constraints are [string map [list $project_dir/ ""] $::env(FUNC_SDC)], read through constraints/flow.sdc."
       } else {
         puts $out "The constraints are constraints/shift.sdc, with ``scan_clk`` on ``clk_core``,"
         puts $out "``clk_rx`` and ``pclk``. The case analysis on ``scan_en`` is taken off again,"

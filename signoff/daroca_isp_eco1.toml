@@ -6,6 +6,15 @@ patience = 4
 [vars]
 flow = "build/flow"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$flow/results/asap7/daroca_isp/eco1/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/eco1/6_final.odb"

@@ -1,13 +1,7 @@
-# Daroca-ISP sign-off settings shared by the base and its ECOs
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Daroca-ISP sign-off settings shared by the base, its ECOs and the speed grade
+#
+# Each configuration names its own modes, since the speed grade's functional
+# constraints differ.
 
 # Macros
 [[macro]]

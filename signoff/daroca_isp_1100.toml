@@ -1,0 +1,35 @@
+# Daroca-ISP sign-off configuration of the 1.1 GHz speed grade
+#
+# Revision 2 (ECO 1's RTL) synthesized afresh at a 909 ps core period and laid
+# out in the base's outline and pin plan by the base's flow with the settings
+# of flow/grade_1100.mk.
+include = ["signoff/daroca_isp_1100.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
+design = "build/grade_1100/design.json"
+patience = 4
+
+[vars]
+flow = "build/flow_1100"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "$flow/results/asap7/daroca_isp/grade_1100/1_2_yosys.v"
+odb = "$flow/results/asap7/daroca_isp/grade_1100/6_final.odb"
+gds = "$flow/results/asap7/daroca_isp/grade_1100/6_final.gds"
+
+# Expected figures of the grade (the Speed grade at 1.1 GHz document, Power
+# and IR drop)
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6700
