@@ -364,6 +364,7 @@ foreach flop [concat $flops [list $before]] {
     set pin [$flop findITerm SI]
     set net [$pin getNet]
     set buffer [odb::dbInst_create $block $hold_master eco1_hold_$hold_count]
+    odb::dbStringProperty_create $buffer hold_buffer "scan link"
     set buffered [odb::dbNet_create $block eco1_hold_net_$hold_count]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
@@ -386,72 +387,23 @@ puts "eco: $hold_count hold buffers on the new scan links"
 # Route 14's ECO missed sign-off's shift hold at FF by 0.19 ps on vid_ready
 # to u_video_out.vid_sol, where its base had +0.03 ps: the ECO's three new
 # flip-flops move the mean clk_core arrival that the port's budget of 0 ns
-# counts from. The flow's repairs keep off the vid_ready net as a whole, since
-# it also feeds the video data registers, but the four flag registers had +71
-# to +79 ps of func setup at SS on sign-off's extraction. One buffer takes the
-# gate inputs that lead from the port's buffer to these four registers alone,
-# and adds about 10 ps to their hold at FF.
-proc port_gate_inputs {register port_net depth} {
-  set found {}
-  foreach iterm [$register getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SI SE}} {
-      continue
-    }
-    if {$net eq $port_net} {
-      lappend found $iterm
-    } elseif {$depth > 0} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver ne "" && [llength [$net getITerms]] == 2} {
-        lappend found {*}[port_gate_inputs $driver $port_net [expr {$depth - 1}]]
-      }
-    }
-  }
-  return $found
+# counts from. The base's flow puts one buffer in front of the four flag
+# gate inputs (flow/port_flags.tcl), and the ECO then adds none; on a base
+# without it the ECO adds it, as on route 15.
+source $::env(ECO_FLOW_DIR)/port_flags.tcl
+set flags_buffer [port_flags_buffer $block]
+if {$flags_buffer ne ""} {
+  puts "eco: the base has the hold buffer [$flags_buffer getName] on vid_ready in front of the four flag gate inputs, so the ECO adds none"
+} else {
+  set flag_pins [buffer_port_flags $block $hold_master eco1_hold_flags find_register]
+  set buffer [$block findInst eco1_hold_flags]
+  set box [$buffer getBBox]
+  dict set placed [$buffer getName] [list [$box xMin] [$box yMin]]
+  lappend new_insts $buffer
+  estimate_parasitics -placement
+  set after_slacks [lmap pin $flag_pins {format %.1f [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_min]}]
+  puts "eco: 1 hold buffer on vid_ready in front of [join [lmap pin $flag_pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}] {, }]; hold slack in shift at the estimate [join $after_slacks {, }] ps after"
 }
-
-set port_loads [[[$block findBTerm vid_ready] getNet] getITerms]
-if {[llength $port_loads] != 1} {
-  utl::error FLW 969 "eco: the vid_ready port drives [llength $port_loads] pins, not its input buffer alone"
-}
-set port_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
-set flag_pins {}
-foreach flag {vid_sol vid_eol vid_sof vid_eof} {
-  set register [find_register u_video_out.$flag]
-  set pins [port_gate_inputs $register $port_net 2]
-  if {[llength $pins] != 1} {
-    utl::error FLW 965 "eco: [llength $pins] gate inputs lead from vid_ready to u_video_out.$flag, not one"
-  }
-  lappend flag_pins {*}$pins
-}
-set before_slacks [lmap pin $flag_pins {format %.1f [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_min]}]
-set buffer [odb::dbInst_create $block $hold_master eco1_hold_flags]
-set buffered [odb::dbNet_create $block eco1_hold_flags_net]
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm Y] connect $buffered
-set xs 0
-set ys 0
-foreach pin $flag_pins {
-  $pin disconnect
-  $pin connect $buffered
-  lassign [inst_centre [$pin getInst]] x y
-  incr xs $x
-  incr ys $y
-}
-set point [list [expr {$xs / [llength $flag_pins]}] [expr {$ys / [llength $flag_pins]}]]
-$buffer setLocation {*}$point
-$buffer setOrient R0
-$buffer setPlacementStatus PLACED
-dict set placed [$buffer getName] $point
-lappend new_insts $buffer
-estimate_parasitics -placement
-set after_slacks [lmap pin $flag_pins {format %.1f [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_min]}]
-puts "eco: 1 hold buffer on vid_ready in front of [join [lmap pin $flag_pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}] {, }]; hold slack in shift at the estimate [join $before_slacks {, }] ps before, [join $after_slacks {, }] ps after"
 
 # Record the filler cells, then free their sites for the new cells
 set fillers {}

@@ -1,9 +1,12 @@
 # Hold buffers and scan chain links
 
-# A hold buffer is a cell that timing repair inserted for hold: named hold<N>
-# by the flow's repair and eco1_hold_<N> by ECO 1.
+# A hold buffer is a cell put in for hold: by OpenROAD's hold repair, which
+# names each one hold<N>, or by the project's own steps, which tag each one
+# with the database property hold_buffer (its value says what for: "scan link"
+# for ECO 1's link buffers, "vid_ready flags" for the buffer of
+# flow/port_flags.tcl)
 proc is_hold_buffer {inst} {
-  regexp {^(hold[0-9]+|eco1_hold_[0-9]+)$} [$inst getName]
+  expr {[regexp {^hold[0-9]+$} [$inst getName]] || [odb::dbStringProperty_find $inst hold_buffer] ne "NULL"}
 }
 
 # The kinds of pin that a hold buffer ends on, through any further hold

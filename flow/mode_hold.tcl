@@ -129,6 +129,20 @@ report_mode "before repair"
 set hold_margin [expr {[info exists ::env(MODE_HOLD_MARGIN)] ? $::env(MODE_HOLD_MARGIN) : 0}]
 set violated [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 
+# Buffer the vid_ready flag paths
+# The buffer goes in before the nets are kept off, since a kept net takes no
+# new pin. Its own net is then kept off with the vid_ready net.
+if {[info exists ::env(MODE_FLAG_BUFFER)] && $::env(MODE_FLAG_BUFFER) ne "" && $::env(MODE_REPAIR) && !$routed} {
+  source [file join [file dirname [file normalize [info script]]] port_flags.tcl]
+  if {[port_flags_buffer $block] ne ""} {
+    utl::error FLW 963 "mode hold: the database already has the flag registers' hold buffer on vid_ready"
+  }
+  set flag_master [[ord::get_db] findMaster $::env(MODE_FLAG_BUFFER)]
+  set flag_pins [buffer_port_flags $block $flag_master hold_flags register_instance]
+  load_parasitics
+  puts "mode hold: $mode put hold_flags ($::env(MODE_FLAG_BUFFER)) on vid_ready in front of [join [lmap pin $flag_pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}] {, }]"
+}
+
 # Keep the hold buffers of this mode off the nets that another mode needs fast
 # A hold repair in one mode can't see the other mode's setup, and one hold
 # buffer costs up to 120 ps at SS.
@@ -139,6 +153,10 @@ if {[info exists ::env(MODE_PROTECT)] && [file exists $::env(MODE_PROTECT)]} {
     [$block findNet $name] setDoNotTouch 1
   }
   puts "mode hold: $mode repair keeps off [llength $protected] nets"
+}
+if {[$block findNet hold_flags_net] ne "NULL" && "hold_flags_net" ni $protected && $protected ne {}} {
+  [$block findNet hold_flags_net] setDoNotTouch 1
+  lappend protected hold_flags_net
 }
 
 # Repair hold, recovery and removal with the stage's margin
