@@ -14,7 +14,13 @@ specification and that plan, before the patch was made. Its ten findings (E1
 to E10) changed the specification and the plan. The plan of the scan link
 hold recovery (the *Scan link hold recovery* document) got the same review
 from a reviewer who saw only the requirements and that plan, before its first
-route. Its eight findings (H1 to H8) changed the flow and the plan.
+route. Its eight findings (H1 to H8) changed the flow and the plan. The plan
+of the 1.1 GHz speed grade (the *Speed grade at 1.1 GHz* document) got the
+same review from a reviewer who saw only the requirements, the architecture's
+speed grade section, the limits and that plan, and read the flow's files to
+check its facts, before the grade's first routing. Its fifteen findings
+(S1 to S15) changed the grade's sign-off configuration, the flow and the
+plan.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -433,3 +439,107 @@ check does not exist yet, the row says so.
      - The comments say 20 ps, the ECO's own margin. Its behaviour is
        unchanged.
      - none needed
+   * - S1
+     - The grade's sign-off read ECO 1's design file, so the bench and the
+       power run's workload would run at 1.0 ns against the grade's 0.909 ns
+       constraints.
+     - high
+     - The grade reads a design file of its own with ``clk_core`` at
+       0.909 ns (``make grade-design``).
+     - ``make grade-bench``: 17 of 17 items, every run at 0.909 ns, 2.00
+       pixels per cycle; the grade's sign-off ``power`` and ``ir``
+   * - S2
+     - The defect-list pointer addresses the banks whose reads set it, so a
+       later pointer clock or an earlier SRAM clock only trades slack between
+       the read (-67.7 ps on route 15 at 909 ps) and the address paths.
+     - high
+     - The plan treats both clock levers as one budget capped by the address
+       paths' slack (over +100 ps on route 15) and plans the rest on delay.
+     - ``scripts/grade_endpoints.tcl`` on the grade's layout, both paths of
+       the loop; sign-off setup at SS
+   * - S3
+     - An earlier SRAM clock makes the SRAM inputs' hold easier, not harder,
+       and costs their setup instead.
+     - medium
+     - The lever's cost and the hold table are corrected.
+     - ``make figures`` (memory input class) and the macro input group at SS
+   * - S4
+     - ABC sees the defect-list chain without the SRAM's access, the wires or
+       the derates, so synthesis at 909 ps cannot be counted on there.
+     - medium
+     - Synthesis is given no gain on that chain.
+     - the grade's placement estimate by path group
+   * - S5
+     - Flip-flops and clock gates stay out of every repair, so hold is cut
+       by useful skew and by the fixed 150 ps bar of the hold repairs, not
+       by SLVT registers.
+     - medium
+     - The hold forecast names both. Useful skew goes in before the hold
+       sessions after the tree, and its links count against the 10% share.
+     - the grade's mode-hold logs, ``make figures`` (link share), sign-off
+       hold at FF in both modes
+   * - S6
+     - The flag buffer step stops the flow (FLW 965, 969) if a new synthesis
+       changes the gates in front of the four flag registers.
+     - medium
+     - The grade's clock tree stage is run early to show the step on the
+       grade's netlist.
+     - the grade's ``4_2_shift_hold`` log line that names ``hold_flags``
+   * - S7
+     - The flow's flag buffer changes the base that ECO 1 starts from, so the
+       base is no longer route 15's.
+     - medium
+     - Release 1.3 carries a new base layout, with its own run record and
+       views, and the plan says so.
+     - the run of record of release 1.3, ECO 1's ``frozen`` figures
+   * - S8
+     - The grade's first sign-off run will fail ``rtl`` on the check's
+       pairing fault, whose pending rows name the base and ECO 1 only.
+     - medium
+     - The plan expects it, and the grade gets rows of its own from the
+       figures of its own run.
+     - the grade's sign-off verdict
+   * - S9
+     - The goals on power and cell area were in the plan only.
+     - low
+     - ``power_mw`` at most 80.0 and ``cell_area_um2`` at most 6,700 are
+       goals of the grade's configuration.
+     - sign-off ``goals`` on the grade
+   * - S10
+     - The leakage estimate took SLVT at ten times RVT and all of route 15's
+       leakage as the cells'. SLVT leaks about 43 times RVT at SS, and 2.32
+       of the 2.66 mW is the SRAMs'.
+     - low
+     - The power estimate is about 79 mW.
+     - sign-off ``power`` on the grade
+   * - S11
+     - The SRAM's 239.8 ps already carries the 10% derate on its typical
+       view (218 ps), and the plan derated it again.
+     - low
+     - The plan gives 218, 239.8 and 196 ps and marks SRAM figures as
+       estimates.
+     - none needed
+   * - S12
+     - The SLVT estimate counted the failing endpoints twice (265 for 209),
+       and the SDC's 454.6 and 454.4 ps are not a rounding of 454.5 ps.
+     - low
+     - Counts and wording corrected.
+     - none needed
+   * - S13
+     - The starting utilization check (54% within 0.5) leaves the grade's
+       synthesized cells 6.5% of growth over route 15's.
+     - low
+     - The plan states the bound.
+     - ``make figures`` on the grade (starting utilization)
+   * - S14
+     - Steps 2 and 3 of ``make signoff`` take about 45 minutes each, so the
+       run takes about 3 hours.
+     - low
+     - The plan's times are corrected.
+     - the wall times of the run of record
+   * - S15
+     - ``scripts/grade_endpoints.tcl`` did not set propagated clocks itself
+       on a SPEF.
+     - low
+     - It does now.
+     - a rerun of the script
