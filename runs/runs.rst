@@ -387,3 +387,39 @@ the run of record, written by the sign-off command's ``--record``.
      - base 43,367, ECO 43,460, 54.3%; 588 of 7,359 and 589 of 7,362 links
        buffered (8.0%)
      - :doc:`release-1.2`
+
+Run times and CI
+----------------
+
+On this machine, with eight threads (``FLOW_CORES``), route 15's whole
+``make signoff`` took 2 h 14 min, 53 minutes of it in the base flow. Route
+11's took 3 h 28 min. Start no other sign-off run beside a whole
+``make signoff`` while a detailed route runs in it, because two of them
+beside it exhaust the machine's 47 GB (route 10). Route 15's release runs
+ran on four jobs each once ECO 1's routing had ended.
+
+``make ci`` runs its two parts side by side. Its times on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Conditions
+     - Time
+   * - ``3e0c9d1``
+     - clean checkout with an empty home folder, beside a sign-off run on
+       four jobs (the commits after it change records and documents only)
+     - 10 min 49 s
+   * - ``f7cee7e``
+     - clean checkout, beside a detailed route on eight threads
+     - 10 min 12 s
+   * - ``63ba565``
+     - clean checkout, beside a whole flow run
+     - 11 min 26 s
+   * - ``e878c5c``
+     - clean checkout, alone on this machine, with the same checks run one
+       after the other
+     - 21 min 36 s, over the 20 minutes that CI aims at
+
+Both failure paths of ``make ci`` were seen to fail once, with a target that
+does not exist in each part.
