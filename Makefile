@@ -138,9 +138,12 @@ GRADE_PERIOD_NS = 0.909
 GRADE_CHECK_ARGS = $(GRADE_ARGS) CLOCK_REGIONS=runs/grade-$(GRADE)-clock-regions.rst \
 	VIEWS_DIR=build/views_$(GRADE) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/grade_$(GRADE)
 
-.PHONY: grade grade-cts grade-checks grade-design grade-bench
+.PHONY: grade grade-cts grade-checks grade-design grade-design-file grade-bench
 
 grade-design: eco1-src
+	$(MAKE) grade-design-file
+
+grade-design-file:
 	@mkdir -p $(dir $(GRADE_DESIGN))
 	$(PYTHON) eco/eco_design.py --copy $(ECO1_SRC) --clock clk_core=$(GRADE_PERIOD_NS) \
 		--sdc constraints/func_$(GRADE).sdc --output $(GRADE_DESIGN)
@@ -154,12 +157,15 @@ grade-cts: eco1-src
 	@echo "make: the $(GRADE) grade's flow to its clock tree"
 	$(MAKE) -f flow/flow.mk cts $(GRADE_ARGS)
 
-grade: eco1-src
+grade: grade-design
 	@echo "make: the $(GRADE) grade's flow to GDS"
 	$(MAKE) -f flow/flow.mk finish $(GRADE_ARGS)
 	$(MAKE) -f flow/flow.mk power-sources $(GRADE_ARGS) POWER_SOURCES_TOML=$(GRADE_WORK)/power_sources.toml
 
-grade-checks: grade-design
+# The design file comes from the grade's flow, since ECO 1 may be writing its
+# patched copy beside these checks
+grade-checks:
+	@test -f $(GRADE_DESIGN) || { echo "make: no $(GRADE_DESIGN); run make grade first"; exit 1; }
 	@status=0; \
 	echo "make: the $(GRADE) grade's sign-off run, every group"; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/grade_$(GRADE) $(SIGNOFF_FLAGS) || status=1; \

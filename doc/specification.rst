@@ -925,3 +925,43 @@ Timing budgets
 Long arithmetic (the gain multiply, the median network, the gradient sums) is
 pipelined until the placed slack at the slow corner, with scan, gates, derates
 and uncertainty in, is within 50 ps of the period.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The block also comes as a 1.1 GHz grade for the same slot. It is revision 2
+with ``clk_core`` at 0.909 ns, in the same outline, pin plan and pin order,
+with the same macros and the same registers. Only the figures below differ
+from the 1.0 GHz block. The link and APB clocks, their budgets, the shift
+mode and every other target are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk_core`` period
+     - 1.000 ns
+     - 0.909 ns
+   * - ``clk_core`` setup uncertainty (3%)
+     - 30 ps
+     - 27.3 ps
+   * - ``vid_ready`` input budget (45% of the period, from the mean arrival)
+     - 450 ps
+     - 409.05 ps
+   * - ``vid_*`` output budget (50% of the period, from the mean arrival)
+     - 500 ps
+     - 454.5 ps
+   * - Pixel rate at 1.99 pixels per core cycle
+     - 1.99 Gpixel/s
+     - 2.19 Gpixel/s
+   * - Macro power at ``workload``
+     - as given per macro
+     - 1.1 times as much
+
+The throughput target stays 1.99 pixels per core cycle. At 0.909 ns the core
+has more spare rate against the link (at most 1.7 Gpixel/s), so the FIFO
+fills less and the unpacker waits more often. The chip must deliver
+``clk_core`` at 1.1 GHz and time the video interface to the budgets above.
+The grade's constraints are ``constraints/func_1100.sdc``.
