@@ -135,10 +135,16 @@ GRADE_ARGS = FLOW_GRADE=$(GRADE) FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=grade_$(GR
 # the bench's clock and the power run's
 GRADE_DESIGN = build/grade_$(GRADE)/design.json
 GRADE_PERIOD_NS = 0.909
-GRADE_CHECK_ARGS = $(GRADE_ARGS) CLOCK_REGIONS=runs/grade-$(GRADE)-clock-regions.rst \
+GRADE_CHECK_ARGS = $(GRADE_ARGS) SCAN_SIM_ODB=$(GRADE_WORK)/results/asap7/daroca_isp/grade_$(GRADE)/6_final.odb \
+	CLOCK_REGIONS=runs/grade-$(GRADE)-clock-regions.rst \
 	VIEWS_DIR=build/views_$(GRADE) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/grade_$(GRADE)
 
-.PHONY: grade grade-cts grade-checks grade-design grade-design-file grade-bench
+.PHONY: grade grade-cts grade-checks grade-design grade-design-file grade-bench grade-sdc
+
+# The grade's functional constraints are written from constraints/func.sdc;
+# the grade's flow writes them again for sign-off's rebuilt check
+grade-sdc:
+	$(PYTHON) scripts/grade_sdc.py --grade $(GRADE) --output constraints/func_$(GRADE).sdc
 
 grade-design: eco1-src
 	$(MAKE) grade-design-file
@@ -161,6 +167,7 @@ grade: grade-design
 	@echo "make: the $(GRADE) grade's flow to GDS"
 	$(MAKE) -f flow/flow.mk finish $(GRADE_ARGS)
 	$(MAKE) -f flow/flow.mk power-sources $(GRADE_ARGS) POWER_SOURCES_TOML=$(GRADE_WORK)/power_sources.toml
+	$(PYTHON) scripts/grade_sdc.py --grade $(GRADE) --output $(GRADE_WORK)/func_$(GRADE).sdc
 
 # The design file comes from the grade's flow, since ECO 1 may be writing its
 # patched copy beside these checks

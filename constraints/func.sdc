@@ -1,22 +1,10 @@
 # Daroca-ISP functional mode
 
-# Core clock figures in ps: the period, its setup uncertainty (3%) and the
-# video budgets (45% of the period in, 50% out), each as the SDC's -max and
-# -min. A speed grade's own file sets ::core_grade first and then reads this
-# one (constraints/func_1100.sdc); without it these are the 1.0 GHz block's.
-if {[info exists ::core_grade]} {
-  set core $::core_grade
-  unset ::core_grade
-} else {
-  set core {period 1000 setup_uncertainty 30 video_in_max 450 video_in_min 450 video_out_max 500 video_out_min 500}
-}
-set core_period [dict get $core period]
-
 # Clocks
-create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_rx -period 6274.5 [get_ports clk_rx]
 create_clock -name pclk -period 10000 [get_ports pclk]
-set_clock_uncertainty -setup [dict get $core setup_uncertainty] [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 188.2 [get_clocks clk_rx]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_rx pclk}]
@@ -55,10 +43,10 @@ set_input_delay -clock clk_rx -min 2500 $link_inputs
 # Video out, against the mean clk_core arrival
 set core_arrival [at_mean_arrival clk_core]
 set video_outputs [get_ports {vid_data[*] vid_sof vid_eof vid_sol vid_eol vid_valid}]
-set_output_delay {*}$core_arrival -max [dict get $core video_out_max] $video_outputs
-set_output_delay {*}$core_arrival -min [dict get $core video_out_min] $video_outputs
-set_input_delay {*}$core_arrival -max [dict get $core video_in_max] [get_ports vid_ready]
-set_input_delay {*}$core_arrival -min [dict get $core video_in_min] [get_ports vid_ready]
+set_output_delay {*}$core_arrival -max 500 $video_outputs
+set_output_delay {*}$core_arrival -min 500 $video_outputs
+set_input_delay {*}$core_arrival -max 450 [get_ports vid_ready]
+set_input_delay {*}$core_arrival -min 450 [get_ports vid_ready]
 
 # APB, against the mean pclk arrival
 set apb_arrival [at_mean_arrival pclk]
@@ -71,7 +59,7 @@ set_output_delay {*}$apb_arrival -min 5500 $apb_outputs
 
 # Resets
 # rst_core_n is asserted asynchronously and released through its reset_sync, so it is bounded to one clk_core period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 1000
 # rst_rx_n is asserted asynchronously and released through its reset_sync, so it is bounded to one clk_rx period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_rx_n] 6274.5
 # presetn is asserted asynchronously and released through its reset_sync, so it is bounded to one pclk period.
@@ -81,19 +69,19 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rx_n presetn}]
 
 # Scan chains
 # The scan ports carry no data while scan_en is 0, so each is bounded to one clk_core period like a static input.
-set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 1000
 # Function mode has no hold requirement on the static scan inputs.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The scan outputs are read only in shift mode, so in function mode each is bounded to one clk_core period.
-set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 1000
 # Function mode has no hold requirement on the scan outputs.
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Clock crossings
 # Every crossing goes through a two-flop synchronizer or carries data held stable behind one, so each is bounded to one period of the faster clock.
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_rx pclk}] -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_rx pclk}] -to [get_clocks clk_core] 1000
 # Crossings out of clk_core are bounded to one clk_core period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rx pclk}] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rx pclk}] 1000
 # Crossings from clk_rx to pclk are bounded to one clk_rx period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks pclk] 6274.5
 # Crossings from pclk to clk_rx are bounded to one clk_rx period.

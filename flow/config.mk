@@ -67,6 +67,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/buffer_reach.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
 # Scan chains, stitched by location after global placement

@@ -45,10 +45,10 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)
 HOLD_MARGIN_CTS = 20
 # The scan links (SI pins) get their repair in shift alone, with a margin from
 # the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst)
-HOLD_MARGIN_LINK = 12
+HOLD_MARGIN_LINK ?= 12
 # Input ports get this much more after the tree: their hold counts from the
 # register nearest the mean arrival, and routing moves far registers against it
-HOLD_PORT_MARGIN = 20
+HOLD_PORT_MARGIN ?= 20
 HOLD_MARGIN_ECO = 5
 # The vid_ready gate inputs of the video frame and line flag registers get a
 # buffer of their own in the shift repair of the other ends (flow/port_flags.tcl)

@@ -6,3 +6,17 @@
 # Period
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func_1100.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Placement
+# Timing-driven placement left line-buffer read buffers at the core's lower
+# edge, 95 um from their nets (flow/buffer_reach.tcl)
+export PLACE_BUFFER_REACH = 40
+
+# Margins
+# The repairs after the tree and after global routing aim 15 ps above the
+# period: route 17 ended +0.6 ps after the tree and +8.8 ps at sign-off.
+export SETUP_SLACK_MARGIN = 15
+# Input ports in shift get 40 ps of extra hold margin after the tree, since
+# route 17 missed scan_in[4] into u_apb_regs.geometry_width[10] by 5.5 ps at
+# FF after routing with 20.
+HOLD_PORT_MARGIN = 40

@@ -1,15 +1,15 @@
 # Hold buffer on the vid_ready flag paths
 
 # The input pins of a register, and of the single-fanout gates before it up
-# to the depth, that the net drives
-proc port_gate_inputs {register port_net depth} {
+# to the depth, on any of the nets
+proc port_gate_inputs {register nets depth} {
   set found {}
   foreach iterm [$register getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SI SE}} {
       continue
     }
-    if {$net eq $port_net} {
+    if {$net in $nets} {
       lappend found $iterm
     } elseif {$depth > 0} {
       set driver ""
@@ -19,7 +19,7 @@ proc port_gate_inputs {register port_net depth} {
         }
       }
       if {$driver ne "" && [llength [$net getITerms]] == 2} {
-        lappend found {*}[port_gate_inputs $driver $port_net [expr {$depth - 1}]]
+        lappend found {*}[port_gate_inputs $driver $nets [expr {$depth - 1}]]
       }
     }
   }
@@ -42,22 +42,33 @@ proc register_instance {name} {
   return [lindex $found 0]
 }
 
-# The net behind the vid_ready port's input buffer
-proc vid_ready_net {block} {
+# The net behind the vid_ready port's input buffer, and every net that
+# buffers drive from it
+proc vid_ready_nets {block} {
   set port_loads [[[$block findBTerm vid_ready] getNet] getITerms]
   if {[llength $port_loads] != 1} {
     utl::error FLW 969 "port flags: the vid_ready port drives [llength $port_loads] pins, not its input buffer alone"
   }
-  return [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  set nets [list [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
 }
 
 # The hold buffer that an earlier step put on vid_ready for the flags, or ""
 proc port_flags_buffer {block} {
-  foreach iterm [[vid_ready_net $block] getITerms] {
-    set inst [$iterm getInst]
-    set tag [odb::dbStringProperty_find $inst hold_buffer]
-    if {$tag ne "NULL" && [$tag getValue] eq "vid_ready flags"} {
-      return $inst
+  foreach net [vid_ready_nets $block] {
+    foreach iterm [$net getITerms] {
+      set tag [odb::dbStringProperty_find [$iterm getInst] hold_buffer]
+      if {[$iterm isInputSignal] && $tag ne "NULL" && [$tag getValue] eq "vid_ready flags"} {
+        return [$iterm getInst]
+      }
     }
   }
   return ""
@@ -70,15 +81,21 @@ proc port_flags_buffer {block} {
 # at SS. The shift repair keeps off the vid_ready net as a whole, since it
 # also feeds the video data registers. The buffer is tagged as a hold buffer.
 proc buffer_port_flags {block master name find_register} {
-  set port_net [vid_ready_net $block]
+  set nets [vid_ready_nets $block]
   set flag_pins {}
   foreach flag {vid_sol vid_eol vid_sof vid_eof} {
     set register [$find_register u_video_out.$flag]
-    set pins [port_gate_inputs $register $port_net 2]
+    set pins [port_gate_inputs $register $nets 2]
     if {[llength $pins] != 1} {
       utl::error FLW 965 "port flags: [llength $pins] gate inputs lead from vid_ready to u_video_out.$flag, not one"
     }
     lappend flag_pins {*}$pins
+  }
+
+  # Take the pins from the one vid_ready net that they share
+  set port_net [lsort -unique [lmap pin $flag_pins {$pin getNet}]]
+  if {[llength $port_net] != 1} {
+    utl::error FLW 962 "port flags: the flag gate inputs lie on [llength $port_net] buffered vid_ready nets, not one"
   }
   set buffer [odb::dbInst_create $block $master $name]
   set buffered [odb::dbNet_create $block ${name}_net]

@@ -24,7 +24,7 @@ STAGES = [
      FLOW_SETTINGS + ["flow/outline.mk", "flow/dont_use.tcl", "flow/pins.tcl", "flow/scan.tcl",
                       "flow/macros.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
     ("place", ["3_*", "scan_chains.txt"], "3_place.odb",
-     FLOW_SETTINGS + ["flow/scan_stitch.tcl", "flow/global_connect.tcl"]),
+     FLOW_SETTINGS + ["flow/scan_stitch.tcl", "flow/buffer_reach.tcl", "flow/global_connect.tcl"]),
     ("cts", ["4_*"], "4_cts.odb",
      FLOW_SETTINGS + ["flow/clock_procs.tcl", "flow/clock_trunk.tcl", "flow/sram_clocks.tcl",
                       "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_leaf.tcl", "flow/post_cts.tcl",

@@ -24,6 +24,11 @@ synth = "$flow/results/asap7/daroca_isp/grade_1100/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/grade_1100/6_final.odb"
 gds = "$flow/results/asap7/daroca_isp/grade_1100/6_final.gds"
 
+# The grade's constraints, written from constraints/func.sdc
+[[rebuilt]]
+committed = "constraints/func_1100.sdc"
+built = "$flow/func_1100.sdc"
+
 # Expected figures of the grade (the Speed grade at 1.1 GHz document, Power
 # and IR drop)
 [[goal]]

@@ -1,0 +1,114 @@
+Speed grade at 1.1 GHz
+======================
+
+These runs build the 1.1 GHz grade (the *Speed grade at 1.1 GHz* document)
+with ``make -f flow/flow.mk`` and the grade's settings (``FLOW_GRADE=1100``,
+work folder build/flow_1100, eight threads). Timing in this record is the
+flow's own at the stage named, at SS in ``func`` unless a corner is given, and
+the endpoint groups come from ``scripts/grade_endpoints.tcl``.
+
+Route 16: the period alone
+--------------------------
+
+Route 16 ran the flow files of commit ``0bdb05f``: synthesis at 909 ps and
+no other change from the base's flow.
+
+Synthesis gave 43,938 cells against the base's 43,738 at 1.0 GHz, so ABC
+changed little. On the placement estimate with ideal clocks only the
+defect-list reads failed (12 endpoints, worst -68.8 ps into
+``u_defect_list.pointer[8]``). Every register path had at least +2.6 ps.
+
+The repair after the tree recovered them with 34 threshold-voltage swaps and
+one upsize::
+
+    0* | ... | -124.844 | ... | u_defect_fix.u_clock_gate.u_icg/ENA
+    final | 2 | 35 | 2 | 0 | 3 | -0.0% | 1.184 | ... | 0 |
+
+It ended at +1.11 ps after the tree and +1.37 ps after global routing. The
+flag registers' hold buffer went on the grade's netlist as on the base's
+(``_69110_/B``, ``_69121_/B``, ``_68659_/B``, ``_69129_/B``).
+
+After detailed routing the flow's extraction read -139.4 ps at SS and
+-29.7 ps at FF, on ten line-buffer reads of ``u_demosaic.u_line_window``::
+
+    u_demosaic.u_line_window.u_line3.u_macro/rd_out[0] (fakeram7_2048x39)  239.8  515.5
+    place6592/Y (BUFx3_ASAP7_75t_R)                                         538.3 1053.8
+    ...
+    -139.4   slack (VIOLATED)
+
+``place6592``, a buffer that timing-driven global placement had put on the
+read net, stood at the core's lower edge (y = 5.4 um), 266 um from its
+macro pin and 90 um from its five loads, and it was already there after
+global placement. The same placement left 464 buffers more than 40 um from
+every other pin of their nets (route 15's ECO 1 layout had 449), most of
+them on long macro nets. At 1.0 GHz the line-buffer reads had +93.8 ps on
+route 15, so such detours passed there.
+
+The grade now moves every buffer that lies more than 40 um from every other
+pin of its nets to the centre of those pins before legalization
+(``flow/buffer_reach.tcl``, ``PLACE_BUFFER_REACH`` in the grade's settings
+only). On route 16's placement that moved 380 buffers, ``place6592`` to
+(289.8, 183.2) um, halfway between its macro pin and its loads.
+
+Hold after routing was +6.7 ps in ``func`` and +5.6 ps in ``shift`` at FF,
+after six threshold-voltage swaps in ``shift``.
+
+Route 17: buffers back to their nets
+------------------------------------
+
+Route 17 ran route 16's flow with ``flow/buffer_reach.tcl`` (380 buffers
+moved before legalization). The repair after the tree ended at +0.61 ps
+(42 threshold-voltage swaps, one upsize), and after routing the flow's
+extraction read +8.8 ps of setup at SS on the defect-list pointer. Then
+``make grade`` and ``make grade-checks`` ran on eight jobs, the first whole
+sign-off run of the grade::
+
+    SIGNOFF FAIL daroca_isp_1100 (not signed off): 27 passed; failed: rtl, slack, record;
+      not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +8.8 / +172.1 / +232.2 ps
+     - +15.4 / +16.7 / +2.5 ps
+   * - ``shift``
+     - +4.41 / +4.81 / +5.02 ns
+     - +10.5 / +0.7 / -5.5 ps
+
+Every path met but one: in ``shift`` at FF, ``scan_in[4]`` into the scan
+input of ``u_apb_regs.geometry_width[10]``, the first register of its chain,
+missed hold by 5.5 ps. The port counts its budget from the mean
+``scan_clk`` arrival (0 ns), and this register sits on the ``pclk`` tree,
+whose branch is padded to the trunk's latest tap. The shift repair after the
+tree had counted input ports 20 ps early, and the swap after routing had
+nothing left to slow (``scan_in_buffer_4`` was already RVT). The grade now
+counts input ports 40 ps early (``HOLD_PORT_MARGIN``). Its repairs after the
+tree and after global routing aim 15 ps above the period
+(``SETUP_SLACK_MARGIN``), since +0.6 ps after the tree is too thin to rely on
+after routing.
+
+``rtl`` failed on the check's register pairing, as on the base and ECO 1
+(1,147 of 6,418 registers, 13 of 1,100 macro inputs), so the grade has
+pending rows of its own. ``equiv`` passed. ``record`` failed because
+runs/signoff.csv has no row for the grade yet.
+
+Route 17's figures: 43,647 placed cells, 6,380.1 um2 of cell area, SLVT on
+456 cells (1.0%, 47 of them data cells), 76.11 mW at ``workload`` (macros
+67.40, clock 2.20, registers 4.09, combinational logic 2.42, leakage 2.66),
+2.53% of IR drop, 361,803 um of wire. ``clk_core`` spanned 252.3 to 307.0 ps
+at SS (54.7 ps of skew) and 167.3 to 212.7 ps at FF (45.5 ps). Hold buffers:
+1,507 (scan input 690, data input 69, reset 4, memory input 59, logic input
+696), and 615 of 7,362 links (8.4%) carry one. Scan shift and the scan
+enable check passed.
+
+Two own checks failed for reasons of the checks' own inputs. The scan shift
+simulation read the placed database, not the final one, since the grade's
+checks did not name it. The views' constraint writer could not carry the
+grade's constraint file, which then read a period from a variable and sourced
+``func.sdc``. The grade's file is now a plain constraint file written from
+``func.sdc`` by ``scripts/grade_sdc.py``, with only the grade's figures
+changed, and ``func.sdc`` is again release 1.2's file byte for byte.
