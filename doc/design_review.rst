@@ -483,14 +483,18 @@ check does not exist yet, the row says so.
        changes the gates in front of the four flag registers.
      - medium
      - The grade's clock tree stage is run early to show the step on the
-       grade's netlist.
+       grade's netlist. Route 18's first try stopped there with FLW 965,
+       since its placement had put a buffer on ``vid_ready`` in front of the
+       flag gates, so the step now follows ``vid_ready`` through buffers.
      - the grade's ``4_2_shift_hold`` log line that names ``hold_flags``
+       (routes 16 to 18)
    * - S7
      - The flow's flag buffer changes the base that ECO 1 starts from, so the
        base is no longer route 15's.
      - medium
      - Release 1.3 carries a new base layout, with its own run record and
-       views, and the plan says so.
+       views, and the plan says so. ECO 1 on the new base adds no buffer of
+       its own (its insertion log says so on the trial of the base).
      - the run of record of release 1.3, ECO 1's ``frozen`` figures
    * - S8
      - The grade's first sign-off run will fail ``rtl`` on the check's

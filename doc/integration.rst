@@ -28,6 +28,50 @@ synthesis kept and so cannot follow a synthesis of the patched RTL. The
 base's equivalence checks, the ECO's frozen figures and the gate-level bench
 runs on the final netlist stand in for them.
 
+The 1.1 GHz grade
+-----------------
+
+The block also comes as a 1.1 GHz grade for a variant that runs the vision
+pipeline faster. It is revision 2 with ``clk_core`` at 0.909 ns, in the same
+outline, pin plan and pin order, so you place it in the same slot and with
+the same supply and blockage rules as the 1.0 GHz block. Its RTL, registers,
+ports and macros are those of revision 2, and its layout is a new one,
+synthesized and placed for the shorter period by the same flow.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz block
+     - 1.1 GHz grade
+   * - ``clk_core`` period and setup uncertainty
+     - 1.000 ns, 30 ps
+     - 0.909 ns, 27.3 ps
+   * - ``vid_ready`` input delay (45% of the period)
+     - 450 ps
+     - 409.05 ps
+   * - ``vid_*`` output delay (50% of the period)
+     - 500 ps
+     - 454.5 ps
+   * - Bounds of one ``clk_core`` period (``rst_core_n``, ``scan_in``,
+       ``scan_out`` and the crossings into and out of ``clk_core``)
+     - 1.000 ns
+     - 0.909 ns
+   * - Functional constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func_1100.sdc``
+   * - Hand-off views (``make views`` and ``make grade-checks``)
+     - build/views
+     - build/views_1100
+
+The video budgets still count from the mean ``clk_core`` arrival at the
+registers, which the grade's views give at each corner. The link and APB
+budgets, the shift mode and its budgets, and the test ports are unchanged.
+The grade's clock tree is its own, so balance your ``clk_core`` source
+against the grade's views, not the 1.0 GHz block's.
+
 What release 1.2 changes for the chip
 -------------------------------------
 

@@ -112,3 +112,108 @@ grade's constraint file, which then read a period from a variable and sourced
 ``func.sdc``. The grade's file is now a plain constraint file written from
 ``func.sdc`` by ``scripts/grade_sdc.py``, with only the grade's figures
 changed, and ``func.sdc`` is again release 1.2's file byte for byte.
+
+Route 18: the grade's margins
+-----------------------------
+
+Route 18 ran the flow of commit ``719e3d2`` with the grade's margins, on four
+threads up to the tree and eight after it, as ``make signoff`` runs the
+grade. Its first try stopped in the shift repair after the tree (FLW 965),
+because its placement had put ``place7649`` on ``vid_ready`` in front of the
+flag gates; the flag step now follows ``vid_ready`` through buffers and put
+``hold_flags`` on the same four gate inputs as route 17. The repair after the
+tree ended at +14.9 ps with 67 threshold-voltage swaps and four upsizes. Then
+``make grade`` and ``make grade-checks`` ran on eight jobs::
+
+    SIGNOFF FAIL daroca_isp_1100 (not signed off): 27 passed; failed: electrical, record; open: rtl;
+      not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +25.6 / +174.1 / +241.1 ps
+     - +7.7 / +9.1 / +6.2 ps
+   * - ``shift``
+     - +4.52 / +4.86 / +5.05 ns
+     - +7.7 / +9.1 / +6.2 ps
+
+Setup and hold now pass in both modes at every corner, and ``rtl`` is open
+on the grade's own rows. Two targets are missed:
+
+* ``electrical``: one pin is over the 320 ps slew limit, the input of
+  ``place6096`` (BUFx6f), 373.7 ps at SS. The buffer drives a line-buffer
+  macro's ``we_in``, and ``flow/buffer_reach.tcl`` had moved it from 71 um
+  beside its driver (``place6097``, BUFx3) towards the centre of its nets,
+  which lies over a macro, so legalization put it 53 um lower and the BUFx3
+  now drives 164 um. No slew repair runs between that move and the tree.
+  The next step is a slew repair after the legalized move, in the grade's
+  placement.
+* ``make clock-report``: ``clk_core`` spans 242.2 to 327.2 ps at SS, 85.0 ps
+  of skew against 80 (168.8 to 237.3 ps and 68.4 ps at FF). The spread is
+  inside the ``u_defect_fix`` region (256.1 to 327.2 ps) and the
+  ``u_demosaic`` region (242.2 to 296.8 ps); route 17 had 54.7 ps over the
+  whole domain. The cause is not yet found.
+
+``record`` fails until the run of record writes the grade's row.
+
+Route 18's figures: 44,287 placed cells, 6,427.2 um2 of cell area, SLVT on
+522 cells (1.2%), 76.24 mW at ``workload`` (macros 67.40, clock 2.28,
+registers 4.09, combinational logic 2.47, leakage 2.67), 2.53% of IR drop,
+364,074 um of wire and no global-route overflow. Hold buffers: 2,133 (scan
+input 791, data input 200, reset 7, memory input 48, logic input 1,093), and
+622 of 7,362 links (8.4%) carry one. The extra 40 ps on input ports put
+about 600 more buffers on port paths in ``shift``. Scan shift, the scan
+enable check, the figures and the four-state check passed, each bad case
+failing as it must. Route 17's LEF equals release 1.2's ECO 1 LEF byte for
+byte.
+
+Route 19: the base and ECO 1 with the flag buffer
+-------------------------------------------------
+
+Route 19 built the 1.0 GHz base by hand with the flow of commit
+``719e3d2``, whose flag step and ``func.sdc`` it still ran in their earlier
+forms (the flag gates hang on the port's net itself in the base, and the
+constraints are the same figures), on eight threads. ECO 1 followed on it, and then the sign-off run and the own checks
+of both (``make signoff-checks`` and ``make eco1-checks`` on four jobs
+each). The
+shift repair after the tree put ``hold_flags`` on the same four gate inputs
+that ECO 1 buffered on route 15 (``_67540_/B``, ``_67548_/B``, ``_67532_/B``,
+``_67556_/B``), and ECO 1 added none::
+
+    eco: the base has the hold buffer hold_flags on vid_ready in front of the four flag gate inputs, so the ECO adds none
+
+ECO 1's routing met no DRT-1231 this time and routed in its first round.
+
+The base::
+
+    SIGNOFF OPEN daroca_isp (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, levels, faults
+
+Its worst slacks were +21.1 ps of setup at SS and +5.1 ps of hold at FF in
+both modes (route 15's base had +0.03 ps of shift hold at FF on
+``vid_ready``). It has 43,370 placed cells, 6,351.1 um2 of cell area,
+71.81 mW and 2.34% of IR drop, and its LEF is route 15's base LEF byte for
+byte. ``make figures`` counted 1,546 hold buffers, ``hold_flags`` among them.
+Every own check passed, each bad case failing as it must.
+
+ECO 1 on the route 19 base::
+
+    SIGNOFF OPEN daroca_isp_eco1 (not signed off): 29 passed; open: equiv, rtl; not applicable: antenna, levels, faults
+
+Its slack, ``frozen`` and goals passed: 92 cells added, none moved or
+removed, 237 nets rerouted, 43,462 placed cells, 6,361.0 um2, 71.81 mW.
+``clk_core`` spanned 265.1 to 329.9 ps at SS (64.8 ps of skew), and
+``make figures`` counted 1,547 hold buffers, ``hold_flags`` among them, with
+589 of 7,362 links (8.0%) buffered. The ``rtl`` and ``equiv`` rows kept
+route 15's figures (1,072 of 6,803 and 429 of 7,371 registers).
+
+What is open
+------------
+
+The grade is not yet released. Its run of record, one ``make signoff`` from
+a clean checkout that builds the base, the grade and ECO 1, has not been run.
+Before it, the grade needs the slew repair after the moved buffers and the
+cause of route 18's 85.0 ps of ``clk_core`` skew.

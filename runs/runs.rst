@@ -303,6 +303,49 @@ the run of record, written by the sign-off command's ``--record``.
      - not run
      - 5,393 func hold buffers, 4,977 of them on links
      - :doc:`release-1.2`
+   * - route-16
+     - ``074af32`` with ECO 1's patch, the 1.1 GHz grade, flow of
+       ``0bdb05f`` by hand
+     - the grade to GDS, flow timing only
+     - -139.4 ps on the flow's extraction (line-buffer read through a
+       buffer at the core's edge)
+     - not read
+     - +6.7 ps ``func``, +5.6 ps ``shift`` (FF, flow)
+     - not read
+     - not run
+     - 43,938 synthesized
+     - :doc:`grade-1100`
+   * - route-17
+     - the same, with buffers moved back to their nets
+     - the grade to GDS, its sign-off run and own checks
+     - +8.8 ps
+     - 0
+     - -5.5 ps in ``shift`` at FF (``scan_in[4]``)
+     - 0
+     - routing, DRC and LVS passed
+     - 43,647, 8.4% of links buffered
+     - :doc:`grade-1100`
+   * - route-18
+     - the same, with the grade's margins (``719e3d2``)
+     - the grade to GDS, its sign-off run and own checks
+     - +25.6 ps
+     - 0
+     - +6.2 ps (FF, both modes)
+     - 0
+     - routing, DRC and LVS passed; one pin over the slew limit; 85.0 ps
+       of ``clk_core`` skew at SS
+     - 44,287, 8.4% of links buffered
+     - :doc:`grade-1100`
+   * - route-19
+     - ``074af32``, the base and ECO 1 with the flag buffer, by hand
+     - the base and ECO 1 to GDS, both sign-off runs and own checks
+     - +21.1 ps (base)
+     - 0
+     - +5.1 ps (FF, both modes, base)
+     - not read
+     - routing, DRC and LVS passed on both; OPEN on the tool rows only
+     - base 43,370, ECO 43,462; 8.0% of links buffered
+     - :doc:`grade-1100`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends

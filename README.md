@@ -26,26 +26,28 @@ database of route 15, the release's run of record.
 
 The figures of the base (revision 1) and of release 1.1 (route 11) are in
 the [release notes](doc/release_notes.rst) and the run record
-[Release 1.2](runs/release-1.2.rst).
+[Release 1.2](runs/release-1.2.rst). The grade's figures come from route 18,
+a trial of the flow of commit `719e3d2` by hand, recorded in
+[Speed grade at 1.1 GHz](runs/grade-1100.rst); it is not a run of record.
 
-| Target | 1.0 GHz, release 1.2 (route 15, ECO 1 layout) | 1.1 GHz grade | Source |
+| Target | 1.0 GHz, release 1.2 (route 15, ECO 1 layout) | 1.1 GHz grade, route 18 (not released) | Source |
 |---|---|---|---|
-| `clk_core` setup slack in `func` at every corner (1.0 GHz or 909 ps) | +20.6 ps at SS, +155.8 ps at TT, +193.2 ps at FF | not yet run | sign-off |
-| Hold slack in `func` and `shift` at every corner | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF, in both modes | not yet run | sign-off |
-| Setup slack in `shift` | +4.58 ns at SS | not yet run | sign-off |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | not yet run | `make clock-report` |
-| Slew at most 320 ps at every corner, at most 60 ps on clock pins (sign-off's bar) | 291.1 ps at SS, 48.6 ps on clock pins at TT | not yet run | sign-off |
-| Static IR drop at most 3% per rail | 2.34% on VDD (14.7 mV), 2.01% on VSS | not yet run | sign-off |
-| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | not yet run | sign-off |
-| Scan-link hold buffers on at most 10% of links | 8.0% (589 of 7,362) | not yet run | `make figures` |
-| Cell area and power at most the goals (6,430 um2 and 71.87 mW at 1.0 GHz, 6,700 um2 and 80.0 mW for the grade) | 6,360.8 um2, 71.81 mW | not yet run | sign-off `goals` |
-| At least 85% of `clk_core` flip-flops behind regional gates, SLVT at most 32% of cells | 94.6% (5,086 of 5,379) and 0.9% (409 of 43,460) | not yet run | `make figures` |
-| Throughput of at least 1.99 pixels per core cycle | 2.00 | not yet run | bench `workload` |
-| Routing, DRC and LVS | pass | not yet run | sign-off |
-| Equivalence with the synthesized netlist and with the RTL | open, a fault of the check | not yet run | sign-off `equiv`, `rtl` |
-| Bench runs on the RTL and the final netlist | pass, twelve runs | not yet run | sign-off `bench`, `gatesim` |
-| Mutants caught, at least 85% of 30 and 70% of 20 in control logic, line and branch coverage of at least 90% | 100% and 95.0% (19 of 20), 99.7% and 99.2% | not yet run | sign-off |
-| ECO 1: at most 100 cells added, none moved or removed, at most 600 nets rerouted | 93, 0, 0, 239 | not yet run | sign-off `frozen` |
+| `clk_core` setup slack in `func` at every corner (1.0 GHz or 909 ps) | +20.6 ps at SS, +155.8 ps at TT, +193.2 ps at FF | +25.6 ps at SS, +174.1 ps at TT, +241.1 ps at FF | sign-off |
+| Hold slack in `func` and `shift` at every corner | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF, in both modes | +7.7 ps at SS, +9.1 ps at TT, +6.2 ps at FF, in both modes | sign-off |
+| Setup slack in `shift` | +4.58 ns at SS | +4.52 ns at SS | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | **missed**: 242.2 to 327.2 ps and 85.0 ps (168.8 to 237.3 ps and 68.4 ps at FF) | `make clock-report` |
+| Slew at most 320 ps at every corner, at most 60 ps on clock pins (sign-off's bar) | 291.1 ps at SS, 48.6 ps on clock pins at TT | **missed** on one pin, 373.7 ps at SS; 48.5 ps on clock pins at TT | sign-off |
+| Static IR drop at most 3% per rail | 2.34% on VDD (14.7 mV), 2.01% on VSS | 2.53% (15.9 mV) | sign-off |
+| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | the same die, 44,287 cells and 18 macros; LEF equal to release 1.2's (route 17) | sign-off |
+| Scan-link hold buffers on at most 10% of links | 8.0% (589 of 7,362) | 8.4% (622 of 7,362) | `make figures` |
+| Cell area and power at most the goals (6,430 um2 and 71.87 mW at 1.0 GHz, 6,700 um2 and 80.0 mW for the grade) | 6,360.8 um2, 71.81 mW | 6,427.2 um2, 76.24 mW | sign-off `goals` |
+| At least 85% of `clk_core` flip-flops behind regional gates, SLVT at most 32% of cells | 94.6% (5,086 of 5,379) and 0.9% (409 of 43,460) | 94.6% and 1.2% (522 of 44,287) | `make figures` |
+| Throughput of at least 1.99 pixels per core cycle | 2.00 | 2.00 at 0.909 ns | bench `workload` |
+| Routing, DRC and LVS | pass | pass | sign-off |
+| Equivalence with the synthesized netlist and with the RTL | open, a fault of the check | `equiv` passed; `rtl` open, a fault of the check | sign-off `equiv`, `rtl` |
+| Bench runs on the RTL and the final netlist | pass, twelve runs | pass, twelve runs at 0.909 ns | sign-off `bench`, `gatesim` |
+| Mutants caught, at least 85% of 30 and 70% of 20 in control logic, line and branch coverage of at least 90% | 100% and 95.0% (19 of 20), 99.7% and 99.2% | 100% and 95.0%, 99.7% and 99.2% | sign-off |
+| ECO 1: at most 100 cells added, none moved or removed, at most 600 nets rerouted | 93, 0, 0, 239 | not applicable | sign-off `frozen` |
 
 Route 15's figures are in runs/signoff.csv and its
 [clock report of ECO 1](runs/eco-1-clock-regions.rst).
@@ -67,8 +69,16 @@ Release 1.2 takes most hold buffers off the scan chain links, as the
 [scan link hold recovery](doc/hold_recovery.rst) plans, and every own check
 passed on both layouts. The `rtl` and `equiv` rows stay open because the
 equivalence checks themselves are at fault (signoff/pending), so the release
-bar (`signoff run --release`) fails on both configurations. The 1.1 GHz grade
-is being built and is not yet released.
+bar (`signoff run --release`) fails on both configurations.
+
+The 1.1 GHz grade is **open**. On route 18 its sign-off ended
+`SIGNOFF FAIL daroca_isp_1100`: setup and hold pass in both modes at every
+corner and `rtl` is open on the check's fault, but one pin is over the slew
+limit (373.7 ps against 320) and `make clock-report` finds 85.0 ps of
+`clk_core` skew against 80. `record` fails until the run of record writes the
+grade's row. The base and ECO 1 with the flow's new `vid_ready` hold buffer
+(route 19) ended `SIGNOFF OPEN` on the check's faults alone. Release 1.3, which
+adds the grade, has no run of record yet.
 
 ## Using the repository
 
