@@ -156,7 +156,11 @@ on the grade's own rows. Two targets are missed:
   of skew against 80 (168.8 to 237.3 ps and 68.4 ps at FF). The spread is
   inside the ``u_defect_fix`` region (256.1 to 327.2 ps) and the
   ``u_demosaic`` region (242.2 to 296.8 ps); route 17 had 54.7 ps over the
-  whole domain. The cause is not yet found.
+  whole domain. The 330 latest sinks (over 310 ps) are 248 flip-flops of
+  ``u_defect_fix.u_pixel_odd``, 80 of ``u_defect_fix.u_line_window`` and two
+  of ``u_pixel_even``, all behind one regional gate; the earliest is one
+  line-window SRAM clock pin of ``u_demosaic``. The cause inside the
+  ``u_defect_fix`` subtree is not yet found.
 
 ``record`` fails until the run of record writes the grade's row.
 
@@ -167,9 +171,11 @@ registers 4.09, combinational logic 2.47, leakage 2.67), 2.53% of IR drop,
 input 791, data input 200, reset 7, memory input 48, logic input 1,093), and
 622 of 7,362 links (8.4%) carry one. The extra 40 ps on input ports put
 about 600 more buffers on port paths in ``shift``. Scan shift, the scan
-enable check, the figures and the four-state check passed, each bad case
-failing as it must. Route 17's LEF equals release 1.2's ECO 1 LEF byte for
-byte.
+enable check, the figures, the views with their read-back and the
+four-state check passed, each bad case failing as it must; of the own checks
+only the clock report failed. The grade's LEF (``make views`` on route 18,
+as on route 17) equals release 1.2's ECO 1 LEF byte for byte, so its pins,
+pin order and outline are those of the slot.
 
 Route 19: the base and ECO 1 with the flag buffer
 -------------------------------------------------

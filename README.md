@@ -38,7 +38,7 @@ a trial of the flow of commit `719e3d2` by hand, recorded in
 | `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | **missed**: 242.2 to 327.2 ps and 85.0 ps (168.8 to 237.3 ps and 68.4 ps at FF) | `make clock-report` |
 | Slew at most 320 ps at every corner, at most 60 ps on clock pins (sign-off's bar) | 291.1 ps at SS, 48.6 ps on clock pins at TT | **missed** on one pin, 373.7 ps at SS; 48.5 ps on clock pins at TT | sign-off |
 | Static IR drop at most 3% per rail | 2.34% on VDD (14.7 mV), 2.01% on VSS | 2.53% (15.9 mV) | sign-off |
-| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | the same die, 44,287 cells and 18 macros; LEF equal to release 1.2's (route 17) | sign-off |
+| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | the same die, 44,287 cells and 18 macros; LEF equal to release 1.2's byte for byte | sign-off |
 | Scan-link hold buffers on at most 10% of links | 8.0% (589 of 7,362) | 8.4% (622 of 7,362) | `make figures` |
 | Cell area and power at most the goals (6,430 um2 and 71.87 mW at 1.0 GHz, 6,700 um2 and 80.0 mW for the grade) | 6,360.8 um2, 71.81 mW | 6,427.2 um2, 76.24 mW | sign-off `goals` |
 | At least 85% of `clk_core` flip-flops behind regional gates, SLVT at most 32% of cells | 94.6% (5,086 of 5,379) and 0.9% (409 of 43,460) | 94.6% and 1.2% (522 of 44,287) | `make figures` |
