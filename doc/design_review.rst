@@ -502,13 +502,15 @@ check does not exist yet, the row says so.
      - medium
      - The plan expects it, and the grade gets rows of its own from the
        figures of its own run.
-     - the grade's sign-off verdict
+     - the grade's sign-off verdict: ``rtl`` failed on route 17 and was
+       open on the grade's rows on route 18
    * - S9
      - The goals on power and cell area were in the plan only.
      - low
      - ``power_mw`` at most 80.0 and ``cell_area_um2`` at most 6,700 are
        goals of the grade's configuration.
-     - sign-off ``goals`` on the grade
+     - sign-off ``goals`` on the grade (route 18: 6,427.2 um2, 76.24 mW,
+       passed)
    * - S10
      - The leakage estimate took SLVT at ten times RVT and all of route 15's
        leakage as the cells'. SLVT leaks about 43 times RVT at SS, and 2.32
@@ -534,7 +536,8 @@ check does not exist yet, the row says so.
        synthesized cells 6.5% of growth over route 15's.
      - low
      - The plan states the bound.
-     - ``make figures`` on the grade (starting utilization)
+     - ``make figures`` on the grade (starting utilization 54.06% on
+       routes 17 and 18)
    * - S14
      - Steps 2 and 3 of ``make signoff`` take about 45 minutes each, so the
        run takes about 3 hours.
