@@ -449,6 +449,15 @@ ran on four jobs each once ECO 1's routing had ended.
    * - Commit
      - Conditions
      - Time
+   * - ``a0da7ff``
+     - clean checkout with an empty home folder, beside the end of the
+       grade's own checks (the commits after it change records and
+       documents only)
+     - 10 min 17 s
+   * - ``0bdb05f``
+     - clean checkout with an empty home folder, beside a detailed route on
+       eight threads
+     - 11 min 6 s
    * - ``3e0c9d1``
      - clean checkout with an empty home folder, beside a sign-off run on
        four jobs (the commits after it change records and documents only)
