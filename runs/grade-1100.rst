@@ -159,8 +159,14 @@ on the grade's own rows. Two targets are missed:
   whole domain. The 330 latest sinks (over 310 ps) are 248 flip-flops of
   ``u_defect_fix.u_pixel_odd``, 80 of ``u_defect_fix.u_line_window`` and two
   of ``u_pixel_even``, all behind one regional gate; the earliest is one
-  line-window SRAM clock pin of ``u_demosaic``. The cause inside the
-  ``u_defect_fix`` subtree is not yet found.
+  line-window SRAM clock pin of ``u_demosaic``. In that subtree the tree's
+  upper buffers stand in one column at x = 29.4 um: ``clkbuf_2_1__f``
+  (BUFx12f) drives 11 leaf buffers at x = 77 to 100 um and y = 81 to
+  100 um from (29.4, 155.8) um, and the farthest leaf
+  (``clkbuf_leaf_30``) takes 97.1 ps at SS against about 25 ps for a leaf
+  near its driver. Route 17's tree of the same region had no such level.
+  The next step is to move the tree's inner buffers to their loads after
+  legalization, as ``flow/clock_leaf.tcl`` does for the leaves.
 
 ``record`` fails until the run of record writes the grade's row.
 
