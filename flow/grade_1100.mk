@@ -20,3 +20,14 @@ export SETUP_SLACK_MARGIN = 15
 # route 17 missed scan_in[4] into u_apb_regs.geometry_width[10] by 5.5 ps at
 # FF after routing with 20.
 HOLD_PORT_MARGIN = 40
+
+# Slew margin (percent) of the repair after global routing. Route 18's one
+# slew miss, the input of place6096 at the end of 97 um of M3, read 261.8 ps
+# on the placement estimate and 373.7 ps extracted (1.43 times); at 30% the
+# repair's bar is 224 ps, which that ratio takes to 320 ps.
+export ROUTE_SLEW_MARGIN = 30
+
+# Clock tree: inner tree buffers with a load over 40 um away move to their
+# loads (flow/clock_inner.tcl). On route 18, clkbuf_2_1__f of u_defect_fix's
+# tree drove 11 leaf buffers 60 um away and set the domain's skew.
+export CLOCK_INNER_REACH = 40

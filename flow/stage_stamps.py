@@ -27,7 +27,7 @@ STAGES = [
      FLOW_SETTINGS + ["flow/scan_stitch.tcl", "flow/buffer_reach.tcl", "flow/global_connect.tcl"]),
     ("cts", ["4_*"], "4_cts.odb",
      FLOW_SETTINGS + ["flow/clock_procs.tcl", "flow/clock_trunk.tcl", "flow/sram_clocks.tcl",
-                      "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_leaf.tcl", "flow/post_cts.tcl",
+                      "flow/clock_balance.tcl", "flow/clock_finish.tcl", "flow/clock_inner.tcl", "flow/clock_leaf.tcl", "flow/post_cts.tcl",
                       "flow/mode_hold.tcl", "flow/port_flags.tcl", "flow/gate_liberty.tcl", "flow/vt_swap.tcl", "flow/hold_buffers.tcl",
                       "constraints/shift.sdc"]),
     ("route", ["5_*", "route.guide", "maze.log", "congestion.rpt", "drt*", "grt*"], "5_route.odb",
