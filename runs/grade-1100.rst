@@ -222,6 +222,68 @@ removed, 237 nets rerouted, 43,462 placed cells, 6,361.0 um2, 71.81 mW.
 589 of 7,362 links (8.0%) buffered. The ``rtl`` and ``equiv`` rows kept
 route 15's figures (1,072 of 6,803 and 429 of 7,371 registers).
 
+Route 20: inner clock buffers and the slew margin
+-------------------------------------------------
+
+Commit ``c35ca55`` adds two grade settings for route 18's two misses
+(``flow/grade_1100.mk``):
+
+* ``CLOCK_INNER_REACH = 40`` (``flow/clock_inner.tcl``): a tree buffer that
+  drives only tree buffers, with one of them over 40 um away, moves to the
+  nearest room to its loads' centre, the buffers nearest the leaves first,
+  ahead of the branch balance. The base leaves it unset.
+* ``ROUTE_SLEW_MARGIN = 30`` for the slew repair after global routing
+  (the base keeps 10). Route 18's ``place6096`` input read 261.8 ps on the
+  placement estimate and 373.7 ps extracted: its driver's net runs 97 um
+  upright on M3 along the core's left channel and 52 um on M4 under the
+  macros (the route in route 18's DEF). At 30% the repair's bar is 224 ps.
+
+A third change was written and dropped before any run: keeping a
+``buffer_reach`` buffer in place when its nets' centre lies over a macro.
+On route 18's placement that kept 139 of 369 buffers where the placer left
+them, the kind of far buffer (``place6592``) that cost route 16 139 ps.
+
+Route 20 started from route 18's placement (its synthesis, floorplan and
+placement databases, stamped again for the new settings, which no stage
+before the tree reads), so that only the two settings differ. It ran the
+tree on four threads and routing on eight, as ``make signoff`` does, in a
+work folder of its own (``build/flow_1100t``). The tree step moved 17 inner
+buffers, among them ``clkbuf_2_1__f_u_defect_fix.gated_clk``::
+
+    clock: clkbuf_2_1__f_u_defect_fix.gated_clk reaches a load 144.6 um away, moved to its loads' centre, 20.9 um now
+    clock: 17 inner buffers moved, 0 kept
+
+The tree step's estimate of ``clk_core`` went from 282.4 to 349.7 ps
+(route 18) to 289.6 to 342.4 ps, and the ``u_defect_fix`` region's spread
+from 60.3 to 36.3 ps. The repair after global routing found 72 slew
+misses at the 30% margin (24 at 10% on route 18) and put 145 buffers on 70
+nets; its timing repair ended at +15.1 ps against the 15 ps margin.
+
+Sign-off's groups that judge the layout's timing and supply
+(``--only corners,parasitics,slack,clocks,electrical,power,ir,goals`` on
+three jobs) passed, but for ``goals``, which has no size or bench figures
+in such a run::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+
+Setup at SS, TT and FF: +26.6, +168.4 and +236.6 ps in ``func``; hold at
+FF +5.0 ps in both modes; 76.24 mW; 2.53% IR drop; clock slew 47.1 ps.
+``make clock-report`` passed at both corners: ``clk_core`` 259.7 to
+311.8 ps at SS, 52.1 ps of skew (174.0 to 220.5 ps and 46.4 ps at FF),
+with the ``u_defect_fix`` region now both the earliest and the latest.
+``make figures`` passed: 44,050 placed cells, SLVT on 592 (1.3%), 94.6% of
+``clk_core`` flip-flops gated, 1,787 hold buffers (scan input 669, data
+input 148, reset 6, memory input 64, logic input 917), 571 of 7,362 links
+(7.8%) buffered.
+
+The post-route shift session of the flow reported ``worst slack max
+-5312.82`` after it swapped 14 launching flip-flops from LVT to RVT, where
+sign-off's extraction of the same database gave +4,489.0 ps of shift setup
+at SS; the flow's figure was not looked into further.
+
 What is open
 ------------
 

@@ -346,6 +346,20 @@ the run of record, written by the sign-off command's ``--record``.
      - routing, DRC and LVS passed on both; OPEN on the tool rows only
      - base 43,370, ECO 43,462; 8.0% of links buffered
      - :doc:`grade-1100`
+   * - route-20
+     - ``074af32`` with ECO 1's patch, the grade with inner clock buffers
+       moved and a 30% slew margin after global routing (``c35ca55``),
+       from route 18's placement
+     - the grade to GDS; sign-off's timing, electrical, clock, power and
+       IR groups, the clock report and the figures
+     - +26.6 ps
+     - 0
+     - +5.0 ps (FF, both modes)
+     - 0
+     - not run; slew, clock and IR groups passed; 52.1 ps of ``clk_core``
+       skew at SS
+     - 44,050, 7.8% of links buffered
+     - :doc:`grade-1100`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends
