@@ -1,6 +1,86 @@
 Daroca-ISP release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.1 GHz grade (``signoff/daroca_isp_1100.toml``):
+revision 2 with ``clk_core`` at 0.909 ns in the same outline, pin plan and
+pin order, as the *Speed grade at 1.1 GHz* document plans. Its run of record
+is route 21, one ``make signoff`` from a clean checkout of commit
+``c35ca55`` with ``--record`` and eight threads, started with ``build/``
+empty at 08:04 UTC; it ended with exit 0 after 3 h 2 min. The release commit
+adds only the records and documents of that run. The block is **not signed
+off**: the ``rtl`` and ``equiv`` rows stay open as faults of the check.
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_1100 (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+``signoff run --release`` on route 21's databases:
+
+.. code-block:: text
+
+   SIGNOFF FAIL daroca_isp (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_1100 (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL daroca_isp_eco1 (not signed off): 29 passed; failed: equiv, rtl; not applicable: antenna, levels, faults
+
+They fail only on the rows that the run of record leaves open with
+``tool:`` reasons (the grade's ``rtl``: 1,145 of 6,418 registers and 13 of
+1,100 macro inputs). Every own check passed on all three layouts.
+
+The grade against the 1.0 GHz block (route 21's grade against route 21's
+ECO 1, from sign-off's figures, ``make figures`` and ``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1, 1.0 GHz
+     - Grade, 1.1 GHz
+   * - Placed cells, cell area
+     - 43,462, 6,361.0 um2
+     - 44,050, 6,425.7 um2
+   * - SLVT cells
+     - 409 (0.9%)
+     - 592 (1.3%)
+   * - Hold buffers (scan input, data input, reset, memory input, logic input)
+     - 1,547 (706, 108, 4, 56, 688)
+     - 1,787 (669, 148, 6, 64, 917)
+   * - Links with a hold buffer
+     - 589 of 7,362 (8.0%)
+     - 571 of 7,362 (7.8%)
+   * - Power at ``workload`` (clock, registers, combinational, macros, leakage)
+     - 71.81 mW (2.13, 4.05, 2.45, 63.18, 2.66)
+     - 76.24 mW (2.28, 4.09, 2.47, 67.40, 2.68)
+   * - Wire length, global-route overflow
+     - 377,980 um, 0
+     - 364,228 um, 0
+   * - Worst func setup at SS, TT, FF
+     - +21.3, +158.1, +195.9 ps
+     - +26.6, +168.4, +236.6 ps
+   * - Worst hold at FF, func and shift
+     - +4.9 and +4.9 ps
+     - +5.0 and +5.0 ps
+   * - ``clk_core`` at SS (insertion, skew)
+     - 265.1 to 329.9 ps, 64.8 ps
+     - 259.7 to 311.8 ps, 52.1 ps
+   * - ``clk_core`` at FF
+     - 175.8 to 223.0 ps, 47.2 ps
+     - 174.0 to 220.5 ps, 46.4 ps
+   * - IR drop
+     - 2.34%
+     - 2.53%
+
+Route 15's ECO 1 (release 1.2) had 43,460 cells, 6,360.8 um2, 71.81 mW,
++20.6 ps of func setup at SS and 66.1 ps of ``clk_core`` skew. The grade's
+LEF equals the base's byte for byte. Its hand-off views (GDS, LEF, Liberty
+and SDC for both modes at each corner, netlist, SPEF) are written to
+build/views_1100 by ``make grade-checks``, and its clock report by region is
+runs/grade-1100-clock-regions.rst.
+
 Release 1.2
 -----------
 

@@ -284,10 +284,55 @@ The post-route shift session of the flow reported ``worst slack max
 sign-off's extraction of the same database gave +4,489.0 ps of shift setup
 at SS; the flow's figure was not looked into further.
 
+Route 21, the run of record of release 1.3
+------------------------------------------
+
+Route 21 was one ``make signoff`` of commit ``c35ca55`` from a clean
+checkout with ``--record`` and eight threads (the grade's tree on four),
+started with ``build/`` empty at 08:04 UTC. It ended with exit 0 after
+3 h 2 min: the base's GDS at 08:53, the grade's tree at 08:56 and its GDS at
+09:34, ECO 1's GDS at 10:11, and the last own checks at 11:05. The grade's
+DEF equals route 20's byte for byte, and the base's and ECO 1's figures equal
+route 19's.
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_1100 (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_eco1 (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, levels, faults, record
+
+Every own check passed on the three layouts, each bad case failing as it
+must. The grade's ``rtl`` row failed 1,145 of 6,418 registers and 13 of
+1,100 macro inputs (the check's pairing fault, signoff/pending). The grade's
+figures are those of route 20 above; its cell area is 6,425.7 um2, wire
+364,228 um, 44,050 cells at 54.4%.
+
+The five worst func setup paths at SS (``scripts/worst_paths.py`` on
+sign-off's report):
+
+==========================================  ==================================================  ===========  ==================
+Startpoint                                  Endpoint                                            Slack (ps)   Limited by
+==========================================  ==================================================  ===========  ==================
+``u_pixel_unpack.cfg_hot[0]``               ``u_defect_fix.u_pixel_even.hot_limit[11]``          +26.6        wire (128.9 ps launch stage)
+``u_defect_fix.u_defect_list.u_bank2``      ``u_defect_fix.u_defect_list.pointer[9]``            +27.9        SRAM access (239.8 ps)
+``u_defect_fix.u_defect_list.u_bank2``      ``u_defect_fix.u_defect_list.pointer[5]``            +30.3        SRAM access
+``u_defect_fix.u_defect_list.u_bank2``      ``u_defect_fix.u_defect_list.pointer[3]``            +30.4        SRAM access
+``u_demosaic.x_value[0][12]``               ``u_demosaic.laplacian_negative[1][0]``              +30.6        wire (70.3 ps launch stage)
+==========================================  ==================================================  ===========  ==================
+
+The first is a configuration register driving a long wire into the defect
+test; next would be a register copy near its loads. The defect-list reads
+are the plan's loop (review row S2); next would be an earlier bank clock
+within the address paths' slack. The worst hold at FF, the same three
+paths in ``func`` and ``shift`` (+5.0, +5.0 and +5.8 ps), are scan links
+from ``u_defect_fix.u_pixel_even`` registers straight into
+``u_pixel_unpack`` registers with no cell between; they sit at the routed
+session's 5 ps margin, and next would be a larger margin for links in the
+post-route session.
+
 What is open
 ------------
 
-The grade is not yet released. Its run of record, one ``make signoff`` from
-a clean checkout that builds the base, the grade and ECO 1, has not been run.
-Before it, the grade needs the slew repair after the moved buffers and the
-cause of route 18's 85.0 ps of ``clk_core`` skew.
+Nothing of the grade's own targets is open after route 21. The ``rtl``
+rows stay open on the check's fault. The integration guide's tables and the
+layout picture still show release 1.2.

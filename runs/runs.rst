@@ -360,6 +360,18 @@ the run of record, written by the sign-off command's ``--record``.
        skew at SS
      - 44,050, 7.8% of links buffered
      - :doc:`grade-1100`
+   * - route-21
+     - ``074af32`` (and ECO 1's patch), the run of record of release 1.3
+       (``c35ca55``)
+     - the base, the grade and ECO 1 to GDS, three sign-off runs and own
+       checks
+     - +21.1 ps (base), +26.6 ps (grade, 909 ps)
+     - 0
+     - +5.1 ps (base), +5.0 ps (grade) (FF, both modes)
+     - 0
+     - routing, DRC and LVS passed on all three; OPEN on the tool rows only
+     - base 43,370, grade 44,050, ECO 43,462
+     - :doc:`grade-1100`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends

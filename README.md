@@ -20,28 +20,28 @@ under build/eco1.
 <img src="runs/layout.png" alt="Routed block" width="480">
 
 The picture shows release 1.2, drawn by `make pictures` from the ECO
-database of route 15, the release's run of record.
+database of route 15; release 1.3 has not redrawn it.
 
 ## Targets and results
 
 The figures of the base (revision 1) and of release 1.1 (route 11) are in
 the [release notes](doc/release_notes.rst) and the run record
-[Release 1.2](runs/release-1.2.rst). The grade's figures come from route 18,
-a trial of the flow of commit `719e3d2` by hand, recorded in
-[Speed grade at 1.1 GHz](runs/grade-1100.rst); it is not a run of record.
+[Release 1.2](runs/release-1.2.rst). The grade's figures come from route 21,
+release 1.3's run of record (one `make signoff` of commit `c35ca55`), recorded
+in [Speed grade at 1.1 GHz](runs/grade-1100.rst).
 
-| Target | 1.0 GHz, release 1.2 (route 15, ECO 1 layout) | 1.1 GHz grade, route 18 (not released) | Source |
+| Target | 1.0 GHz, release 1.2 (route 15, ECO 1 layout) | 1.1 GHz grade, release 1.3 (route 21) | Source |
 |---|---|---|---|
-| `clk_core` setup slack in `func` at every corner (1.0 GHz or 909 ps) | +20.6 ps at SS, +155.8 ps at TT, +193.2 ps at FF | +25.6 ps at SS, +174.1 ps at TT, +241.1 ps at FF | sign-off |
-| Hold slack in `func` and `shift` at every corner | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF, in both modes | +7.7 ps at SS, +9.1 ps at TT, +6.2 ps at FF, in both modes | sign-off |
-| Setup slack in `shift` | +4.58 ns at SS | +4.52 ns at SS | sign-off |
-| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | **missed**: 242.2 to 327.2 ps and 85.0 ps (168.8 to 237.3 ps and 68.4 ps at FF) | `make clock-report` |
-| Slew at most 320 ps at every corner, at most 60 ps on clock pins (sign-off's bar) | 291.1 ps at SS, 48.6 ps on clock pins at TT | **missed** on one pin, 373.7 ps at SS; 48.5 ps on clock pins at TT | sign-off |
+| `clk_core` setup slack in `func` at every corner (1.0 GHz or 909 ps) | +20.6 ps at SS, +155.8 ps at TT, +193.2 ps at FF | +26.6 ps at SS, +168.4 ps at TT, +236.6 ps at FF | sign-off |
+| Hold slack in `func` and `shift` at every corner | +15.9 ps at SS, +10.7 ps at TT, +5.1 ps at FF, in both modes | +6.6 ps at SS, +6.4 ps at TT, +5.0 ps at FF, in both modes | sign-off |
+| Setup slack in `shift` | +4.58 ns at SS | +4.49 ns at SS | sign-off |
+| `clk_core` insertion at most 350 ps, skew at most 80 ps, at SS | 265.2 to 331.2 ps and 66.1 ps (176.3 to 224.2 ps and 47.9 ps at FF) | 259.7 to 311.8 ps and 52.1 ps (174.0 to 220.5 ps and 46.4 ps at FF) | `make clock-report` |
+| Slew at most 320 ps at every corner, at most 60 ps on clock pins (sign-off's bar) | 291.1 ps at SS, 48.6 ps on clock pins at TT | pass; 47.1 ps on clock pins | sign-off |
 | Static IR drop at most 3% per rail | 2.34% on VDD (14.7 mV), 2.01% on VSS | 2.53% (15.9 mV) | sign-off |
-| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | the same die, 44,287 cells and 18 macros; LEF equal to release 1.2's byte for byte | sign-off |
-| Scan-link hold buffers on at most 10% of links | 8.0% (589 of 7,362) | 8.4% (622 of 7,362) | `make figures` |
-| Cell area and power at most the goals (6,430 um2 and 71.87 mW at 1.0 GHz, 6,700 um2 and 80.0 mW for the grade) | 6,360.8 um2, 71.81 mW | 6,427.2 um2, 76.24 mW | sign-off `goals` |
-| At least 85% of `clk_core` flip-flops behind regional gates, SLVT at most 32% of cells | 94.6% (5,086 of 5,379) and 0.9% (409 of 43,460) | 94.6% and 1.2% (522 of 44,287) | `make figures` |
+| Outline from a starting utilization of 54% at 1.25:1, about 50,000 placed cells and 18 macros | die 340.632 x 273.240 um, core 336.312 x 268.920 um (flow/outline.mk), 43,460 cells and 18 macros at 54.3% of the core (the measured count is the corrected plan) | the same die, 44,050 cells and 18 macros at 54.4%; LEF equal to the base's byte for byte | sign-off |
+| Scan-link hold buffers on at most 10% of links | 8.0% (589 of 7,362) | 7.8% (571 of 7,362) | `make figures` |
+| Cell area and power at most the goals (6,430 um2 and 71.87 mW at 1.0 GHz, 6,700 um2 and 80.0 mW for the grade) | 6,360.8 um2, 71.81 mW | 6,425.7 um2, 76.24 mW | sign-off `goals` |
+| At least 85% of `clk_core` flip-flops behind regional gates, SLVT at most 32% of cells | 94.6% (5,086 of 5,379) and 0.9% (409 of 43,460) | 94.6% and 1.3% (592 of 44,050) | `make figures` |
 | Throughput of at least 1.99 pixels per core cycle | 2.00 | 2.00 at 0.909 ns | bench `workload` |
 | Routing, DRC and LVS | pass | pass | sign-off |
 | Equivalence with the synthesized netlist and with the RTL | open, a fault of the check | `equiv` passed; `rtl` open, a fault of the check | sign-off `equiv`, `rtl` |
@@ -54,31 +54,28 @@ Route 15's figures are in runs/signoff.csv and its
 
 ## Status
 
-The block is at **revision 2**, made by ECO 1 on the routed base, and is
-**not signed off**. Release 1.2 is commit `80c2fd6`. Its run of record,
-route 15, is one `make signoff` from a clean checkout of commit `c092e05` on
-eight threads, which built the base and ECO 1 and ran the sign-off command
-and the own checks on both. It ended with exit 0.
+The block is at **revision 2** and is **not signed off**. Release 1.3 adds
+the 1.1 GHz grade beside the 1.0 GHz block. Its run of record, route 21, is
+one `make signoff` from a clean checkout of commit `c35ca55` on eight
+threads, started with `build/` empty; it built the base, the grade and ECO 1,
+ran the sign-off command and the own checks on each, and ended with exit 0
+after 3 h 2 min. The release commit adds only that run's records and
+documents. Release 1.2 is commit `80c2fd6` (route 15).
 
-| Configuration | Verdict (route 15) | Open rows |
-|---|---|---|
-| `signoff/daroca_isp.toml` (base, revision 1) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check |
-| `signoff/daroca_isp_eco1.toml` (ECO 1, revision 2) | `SIGNOFF OPEN`, 28 groups passed | `rtl` and `equiv`, faults of the check |
+| Configuration | Verdict (route 21) | Open rows | `--release` on route 21's databases |
+|---|---|---|---|
+| `signoff/daroca_isp.toml` (base, revision 1) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check | `SIGNOFF FAIL`, 29 passed; failed: `rtl` |
+| `signoff/daroca_isp_eco1.toml` (ECO 1, revision 2) | `SIGNOFF OPEN`, 28 groups passed | `rtl` and `equiv`, faults of the check | `SIGNOFF FAIL`, 29 passed; failed: `equiv`, `rtl` |
+| `signoff/daroca_isp_1100.toml` (1.1 GHz grade) | `SIGNOFF OPEN`, 28 groups passed | `rtl`, a fault of the check | `SIGNOFF FAIL`, 29 passed; failed: `rtl` |
 
-Release 1.2 takes most hold buffers off the scan chain links, as the
-[scan link hold recovery](doc/hold_recovery.rst) plans, and every own check
-passed on both layouts. The `rtl` and `equiv` rows stay open because the
-equivalence checks themselves are at fault (signoff/pending), so the release
-bar (`signoff run --release`) fails on both configurations.
-
-The 1.1 GHz grade is **open**. On route 18 its sign-off ended
-`SIGNOFF FAIL daroca_isp_1100`: setup and hold pass in both modes at every
-corner and `rtl` is open on the check's fault, but one pin is over the slew
-limit (373.7 ps against 320) and `make clock-report` finds 85.0 ps of
-`clk_core` skew against 80. `record` fails until the run of record writes the
-grade's row. The base and ECO 1 with the flow's new `vid_ready` hold buffer
-(route 19) ended `SIGNOFF OPEN` on the check's faults alone. Release 1.3, which
-adds the grade, has no run of record yet.
+Every own check passed on all three layouts: scan shift, scan enable, the
+clock report by region at SS and FF, the figures, the views with their
+read-back and the four-state check, each bad case failing as it must. The
+`rtl` and `equiv` rows stay open because the equivalence checks themselves
+are at fault (signoff/pending), so the release bar fails on those rows only.
+The base's and ECO 1's figures in route 21 equal route 19's; the 1.0 GHz
+column above is still route 15's. The integration guide's tables have not
+been updated with route 21's views.
 
 ## Using the repository
 
