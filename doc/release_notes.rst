@@ -4,7 +4,8 @@ Daroca-ISP release notes
 Release 1.3
 -----------
 
-Release 1.3 adds the 1.1 GHz grade (``signoff/daroca_isp_1100.toml``):
+Release 1.3 is commit ``be2a3f2``, which records route 21. It adds the
+1.1 GHz grade (``signoff/daroca_isp_1100.toml``):
 revision 2 with ``clk_core`` at 0.909 ns in the same outline, pin plan and
 pin order, as the *Speed grade at 1.1 GHz* document plans. Its run of record
 is route 21, one ``make signoff`` from a clean checkout of commit

@@ -55,7 +55,8 @@ Route 15's figures are in runs/signoff.csv and its
 ## Status
 
 The block is at **revision 2** and is **not signed off**. Release 1.3 adds
-the 1.1 GHz grade beside the 1.0 GHz block. Its run of record, route 21, is
+the 1.1 GHz grade beside the 1.0 GHz block. Release 1.3 is commit `be2a3f2`,
+which records route 21. Its run of record, route 21, is
 one `make signoff` from a clean checkout of commit `c35ca55` on eight
 threads, started with `build/` empty; it built the base, the grade and ECO 1,
 ran the sign-off command and the own checks on each, and ended with exit 0
