@@ -66,6 +66,14 @@ What differs for the chip:
      - build/views
      - build/views_1100
 
+The grade is part of release 1.3 (commit ``be2a3f2``), whose run of record
+is route 21 of commit ``c35ca55`` (runs/grade-1100.rst). On route 21 the
+grade's ``clk_core`` arrives at its sinks 259.7 to 311.8 ps after the port
+at SS (mean 284.8 ps, 52.1 ps of skew) and 174.0 to 220.5 ps at FF (mean
+189.2 ps), against 265.1 to 329.9 ps and 175.8 to 223.0 ps for route 21's
+ECO 1 at 1.0 GHz; its LEF equals the 1.0 GHz block's byte for byte. The
+comparison tables below are still those of release 1.2.
+
 The video budgets still count from the mean ``clk_core`` arrival at the
 registers, which the grade's views give at each corner. The link and APB
 budgets, the shift mode and its budgets, and the test ports are unchanged.
