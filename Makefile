@@ -12,6 +12,7 @@ all: ci
 include flow/flow.mk
 include flow/views.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # Reference model self-test
 model-test:
@@ -190,7 +191,7 @@ grade-checks:
 # Test command of the README. The layout's checks (synthesis to placement on
 # four flow threads) run beside the sources' checks, and their log is printed
 # after them. Either part's failure fails the whole.
-CI_SOURCE_CHECKS = model-test function eco1-bench xcheck xcheck-bad
+CI_SOURCE_CHECKS = model-test function eco1-bench eco2-bench xcheck xcheck-bad
 CI_LAYOUT_CHECKS = check-place outline early check-floorplan check-floorplan-bad
 CI_LAYOUT_LOG = build/ci_layout.log
 

@@ -20,7 +20,12 @@ same review from a reviewer who saw only the requirements, the architecture's
 speed grade section, the limits and that plan, and read the flow's files to
 check its facts, before the grade's first routing. Its fifteen findings
 (S1 to S15) changed the grade's sign-off configuration, the flow and the
-plan.
+plan. The plan of the spare cells and ECO 2 (the *Spare cells and ECO 2*
+document) got the same review from a reviewer who saw only the requirements
+and that plan, read the specification, the register file and the flow's
+files, and queried the grade's route 21 database, before the first run with
+spares. Its twelve findings (M1 to M12) changed the specification, the
+plan, the flow's checks and the spare placement.
 
 Bench runs are named by their ``+test=`` argument (see the testbench). Flow
 checks name the script or the sign-off check that covers them. Where a run or
@@ -502,15 +507,15 @@ check does not exist yet, the row says so.
      - medium
      - The plan expects it, and the grade gets rows of its own from the
        figures of its own run.
-     - the grade's sign-off verdict: ``rtl`` failed on route 17 and was
-       open on the grade's rows on route 18
+     - the grade's sign-off verdict in the run of record of release 1.3
+       (route 21): ``rtl`` open on the grade's rows only
    * - S9
      - The goals on power and cell area were in the plan only.
      - low
      - ``power_mw`` at most 80.0 and ``cell_area_um2`` at most 6,700 are
        goals of the grade's configuration.
-     - sign-off ``goals`` on the grade (route 18: 6,427.2 um2, 76.24 mW,
-       passed)
+     - sign-off ``goals`` on the grade in the run of record of release 1.3
+       (route 21: 6,425.7 um2, 76.24 mW, passed)
    * - S10
      - The leakage estimate took SLVT at ten times RVT and all of route 15's
        leakage as the cells'. SLVT leaks about 43 times RVT at SS, and 2.32
@@ -536,17 +541,124 @@ check does not exist yet, the row says so.
        synthesized cells 6.5% of growth over route 15's.
      - low
      - The plan states the bound.
-     - ``make figures`` on the grade (starting utilization 54.06% on
-       routes 17 and 18)
+     - ``make figures`` on the grade in the run of record of release 1.3
+       (route 21: starting utilization 54.06%)
    * - S14
      - Steps 2 and 3 of ``make signoff`` take about 45 minutes each, so the
        run takes about 3 hours.
      - low
      - The plan's times are corrected.
-     - the wall times of the run of record
+     - the wall time of the run of record of release 1.3 (route 21: 3 h
+       2 min for the base, the grade and ECO 1)
    * - S15
      - ``scripts/grade_endpoints.tcl`` did not set propagated clocks itself
        on a SPEF.
      - low
      - It does now.
      - a rerun of the script
+   * - M1
+     - A patch that reads only register outputs and ports must rebuild the
+       three address decodes, the transfer commit and the reset: mapped onto
+       the spare kinds it came to 70 gates (23 NAND2, 26 NOR2, 18 INV, 3
+       OAI22), where a cluster has 2 of each. The register file lies in the
+       west column (x 17 to 28 um, y 103 to 136 um), not on the north edge.
+     - high
+     - The patch taps the layout's existing decode and select nets, found by
+       query and proved by ``equiv``, where they exist, and the plan counts
+       its cells against the clusters of the west column. The stage fails
+       when a kind runs out.
+     - the ECO 2 stage's log (cells by kind and cluster), sign-off
+       ``equiv`` on ECO 2
+   * - M2
+     - The three new flip-flops are off the chains with ``SE`` low, so their
+       ``D`` paths stay live in shift, where every input, ``presetn``
+       included, has a minimum input delay of 0. The rebuilt reset passes
+       ``presetn`` through in scan mode, one or two gates from a new ``D``.
+     - high
+     - The plan times shift too, and hold is mended with spare buffers on
+       the routed estimate in both modes.
+     - sign-off ``timing`` (shift, FF) on ECO 2
+   * - M3
+     - Revision 3 had no bench patch, so ``make eco2-bench`` failed every run
+       on the ``ID`` value. The design check allows no more than 12 bench
+       runs.
+     - high
+     - The bench patch adds the revision-3 cases to the existing runs.
+     - ``make eco2-bench`` in the CI
+   * - M4
+     - ``equiv`` and ``rtl`` failed on ECO 1 and fail on the grade for the
+       check's pairing faults, and no check has yet seen 54 flip-flops with a
+       tied clock and constant data.
+     - high
+     - The grade's first layout with spares gets the logic and timing
+       checks before ECO 2 is signed off, and a tool row is added only for a
+       fault that shows on the new configuration, with its own figures.
+     - sign-off on the trial of the grade with spares (route 22) and on
+       ECO 2
+   * - M5
+     - A core reset of 4 ns keeps the idle report low for about 6 ns, less
+       than a ``pclk`` period, so the synchronizer can miss it and the bit
+       is not set, where the specification said it is.
+     - medium
+     - The specification gives the 20 ns bound and says that a shorter
+       reset may pass unseen.
+     - bench case of a short core reset in the revision-3 bench patch
+   * - M6
+     - The register map gave ``IRQ_STATUS`` a reset value of 0 without
+       saying that bit 10 sets after an APB reset; the table said the core's
+       reset ends last when all three end together, where the APB reset
+       does; the ``rst_rx_n`` row implied that the reset sets the bit.
+     - medium
+     - The specification and the interface are corrected.
+     - bench reads of ``IRQ_STATUS`` right after each reset
+   * - M7
+     - The plan did not name the ``pclk`` leaf. The ``irq_status`` registers
+       are on two leaves of about 30 sinks, each a BUFx8 routed on M1 to
+       M4, and a long branch to a cluster can break the 60 ps clock slew
+       limit and delay the capture clock into the new registers.
+     - medium
+     - The stage picks, by query, the leaf nearest to the new flip-flops
+       whose wiring stays below M6, and prints it.
+     - sign-off ``clocks``, ``electrical`` and hold at FF on ECO 2, the
+       clock report on ECO 2
+   * - M8
+     - The plan did not say how wiring is removed from a pin that leaves its
+       net (tie nets, old next-state nets), which would short to the new net;
+       cutting a tie net can leave other spares floating; held M6 wiring
+       keeps its V5 pads; a DEF round trip can drop vias; and long new nets
+       can break antenna rules with no diode to add.
+     - medium
+     - Nets that lose a pin are routed again whole below M6 in the scratch
+       session; the tie net stays one net. ``make figures`` fails on an
+       unused spare with an input off its tie cell.
+     - sign-off ``routing``, ``lvs``, ``antenna`` and ``frozen`` on ECO 2,
+       ``make figures`` on ECO 2
+   * - M9
+     - The flip-flops off the chains are unknown in capture, so faults on
+       ``irq``'s OR and on the ``prdata[10]`` read path behind them are also
+       lost to scan, and bit 10 holds what the test left until an APB reset.
+     - medium
+     - The plan and the specification say both.
+     - none: no fault simulation was run on ECO 2
+   * - M10
+     - The scan enable check exempted every ``SE`` driven by a tie cell, so a
+       chain flip-flop with a tied ``SE`` would pass.
+     - low
+     - Only the listed spares are exempt, and a second bad input ties a chain
+       flip-flop's ``SE`` to a spare tie net.
+     - ``make scan-enable-check-bad`` on the grade
+   * - M11
+     - The figures' spare check ignored orientation and the spares' inputs,
+       and its sampling was fixed at every seventh row.
+     - low
+     - Orientation and the inputs of unused spares are checked, and the
+       sampling follows the placement setting. Only a removed spare is a
+       bad input of ``make figures-bad``.
+     - ``make figures`` and ``make figures-bad`` on the grade
+   * - M12
+     - The plan's grid figures were those of a 48 um cell; the script makes
+       8 x 6 seeds at 42.0 x 44.8 um. A cluster half that did not fit at its
+       point was put at the start of its row.
+     - low
+     - Figures corrected; the script stops instead of moving a half.
+     - the placement log of the grade

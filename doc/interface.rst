@@ -203,7 +203,8 @@ are ignored without an error.
      - RO
      - ``0xDA18rr0n``
      - [31:16] block code ``0xDA18``, [15:8] revision ``rr`` (1 for the
-       base netlist, 2 after ECO 1), [3:0] ``GRAD_DIRS``
+       base netlist, 2 after ECO 1 and for the 1.1 GHz grade, 3 for the
+       grade after ECO 2), [3:0] ``GRAD_DIRS``
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -304,11 +305,21 @@ later.
    * - 9
      - ``LINE_ORDER``
      - a LINE_START was out of order or beyond ``HEIGHT``
+   * - 10
+     - ``IDLE``
+     - revision 3 only: ``STATUS.IDLE`` rose from 0 to 1 as ``pclk`` sees it
+       (the path has stopped); it is 0 at reset and is set a few ``pclk``
+       cycles after an APB reset once the core is idle; in revisions 1 and 2
+       the bit reads 0 and its ``IRQ_ENABLE`` bit is not stored
 
 A write of 1 clears a bit. When an event and a clearing write meet in the same
 ``pclk`` cycle, the bit stays set. Events of different kinds that coincide all
 set their bits. ``FRAME_COUNT`` counts in the ``pclk`` domain, so a read while
 it counts returns a value that was true in the cycle of the read.
+
+In revision 3 the ``IDLE`` bit follows the same rules; what each reset does to
+it is given in the *Daroca-ISP specification*, section *Revision 3: the IDLE
+interrupt*.
 
 Locked registers and tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -965,3 +965,82 @@ has more spare rate against the link (at most 1.7 Gpixel/s), so the FIFO
 fills less and the unpacker waits more often. The chip must deliver
 ``clk_core`` at 1.1 GHz and time the video interface to the budgets above.
 The grade's constraints are ``constraints/func_1100.sdc``.
+
+Revision 3: the IDLE interrupt
+------------------------------
+
+Revision 3 is the 1.1 GHz grade after ECO 2, a metal-only change made with
+the grade's spare cells. It adds one interrupt so that software can wait for
+the video path to stop instead of polling ``STATUS.IDLE`` before it writes
+the locked registers. Everything else is revision 2. The revisions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``ID`` bits [15:8]
+   * - 1.0 GHz base
+     - 1
+   * - 1.0 GHz after ECO 1
+     - 2
+   * - 1.1 GHz grade
+     - 2
+   * - 1.1 GHz grade after ECO 2
+     - 3
+
+``IRQ_STATUS`` bit 10, ``IDLE``, is set when ``STATUS.IDLE`` goes from 0 to 1
+as the ``pclk`` domain sees it: in a ``pclk`` cycle in which a read of
+``STATUS`` would return ``IDLE`` at 1 after a cycle in which it would have
+returned 0, the bit is set at the next rising edge of ``pclk``, so a read of
+``IRQ_STATUS`` returns it from the cycle after the first one in which
+``STATUS.IDLE`` reads 1. A write of 1 to bit 10 clears it, and when the rise
+and a clearing write meet in one cycle the bit stays set, as for every other
+bit. ``IRQ_ENABLE`` bit 10 passes it to ``irq``, which is registered as for
+every other bit. ``STATUS.IDLE`` is 0 while ``CONTROL.ENABLE`` is 1, so the bit
+is never set while the path runs: clearing ``ENABLE`` in mid-frame sets it
+once the frame has completed (or been padded) and the core has seen the 0.
+
+The resets act on the bit as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``IRQ_STATUS.IDLE`` and ``IRQ_ENABLE.IDLE``
+   * - ``presetn``
+     - Both return to 0, and so does the ``pclk`` register that holds the
+       previous value of ``STATUS.IDLE``. ``STATUS.IDLE`` reads 0 during the
+       reset and rises a few ``pclk`` cycles after it ends once the core is
+       idle, since the reset leaves ``CONTROL.ENABLE`` at 0. That rise sets
+       the bit: after an APB reset the bit reads 0 in the first cycle and is
+       set once the path has stopped, which is when the locked registers can
+       be written.
+   * - ``rst_core_n``
+     - The bits keep their values. The core's idle report is 0 from the
+       first edge in reset until two ``clk_core`` edges after the release,
+       and ``STATUS.IDLE`` follows it through a ``pclk`` synchronizer. With
+       ``CONTROL.ENABLE`` at 0, a core reset that keeps the report at 0 for
+       two ``pclk`` periods (20 ns) or more makes ``STATUS.IDLE`` fall and
+       rise again, and the rise sets the bit. A shorter one may pass unseen
+       in ``pclk`` and then leaves the bit as it was. With ``ENABLE`` at 1,
+       ``IDLE`` stays 0 and the bit is not set.
+   * - ``rst_rx_n``
+     - None. ``STATUS.IDLE`` does not depend on the receive side, so the
+       bit changes only if the path stops for another reason (``ENABLE`` at
+       0 and the frame in progress padded and flushed).
+   * - All three together
+     - As ``presetn``: both bits are 0 during the resets and in the first
+       ``pclk`` cycle after the APB reset ends, and the rise of
+       ``STATUS.IDLE`` once the core is idle and the APB reset has ended
+       sets ``IRQ_STATUS.IDLE``.
+
+The events of *Resets* that may be lost or set after an APB reset do not
+apply: the bit's event is made in the ``pclk`` domain from ``STATUS.IDLE``
+itself, so it crosses no clock domain of its own. ``STATUS.IDLE``, the locked
+registers and every other bit behave as in revision 2.
+
+The three registers of the bit are not on a scan chain. After scan shift or
+capture, ``IRQ_STATUS.IDLE``, ``IRQ_ENABLE.IDLE`` and the previous value hold
+whatever the functional logic gave them during the test, so an APB reset
+must follow scan testing before the bit is used, as it must for every other
+register.

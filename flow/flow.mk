@@ -210,21 +210,33 @@ SCAN_ENABLE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: scan-enable-check scan-enable-check-bad
 
+SCAN_ENABLE_SPARES = $(if $(SPARE_REACH),$(abspath $(FIGURES_SPARES)))
+
 scan-enable-check:
 	@echo "flow: scan enable reach in $(SCAN_ENABLE_ODB)"
 	@$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_check.tcl RUN_LOG_NAME_STEM=scan_enable \
-		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) > /dev/null 2>&1; \
+		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_SPARES=$(SCAN_ENABLE_SPARES) > /dev/null 2>&1; \
 	grep "^scan enable" $(FLOW_LOGS)/scan_enable.log; grep -q "^scan enable: PASS" $(FLOW_LOGS)/scan_enable.log
 
 scan-enable-check-bad:
 	@echo "flow: scan enable reach with an inverter ahead of one SE pin, which must fail"
 	@$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_check.tcl RUN_LOG_NAME_STEM=scan_enable_bad \
-		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_BREAK=1 \
+		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_SPARES=$(SCAN_ENABLE_SPARES) SCAN_ENABLE_BREAK=1 \
 		> /dev/null 2>&1 && { echo "flow: the scan enable check passed a bad input"; exit 1; }; \
 	grep "^scan enable" $(FLOW_LOGS)/scan_enable_bad.log; \
 	grep -q "^scan enable: FAIL .*through buffers only (via scan_enable_break" $(FLOW_LOGS)/scan_enable_bad.log || \
 		{ echo "flow: the scan enable check failed for another reason"; exit 1; }; \
 	echo "flow: the scan enable check failed on the bad input, as it must"
+ifneq ($(SPARE_REACH),)
+	@echo "flow: scan enable reach with one chain flip-flop's SE on a spare tie net, which must fail"
+	@$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_check.tcl RUN_LOG_NAME_STEM=scan_enable_bad_tie \
+		SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_SPARES=$(SCAN_ENABLE_SPARES) SCAN_ENABLE_BREAK=tie \
+		> /dev/null 2>&1 && { echo "flow: the scan enable check passed a chain flip-flop with a tied SE"; exit 1; }; \
+	grep "^scan enable" $(FLOW_LOGS)/scan_enable_bad_tie.log; \
+	grep -q "^scan enable: FAIL .*through buffers only (via spare_" $(FLOW_LOGS)/scan_enable_bad_tie.log || \
+		{ echo "flow: the scan enable check failed for another reason"; exit 1; }; \
+	echo "flow: the scan enable check failed on the tied SE, as it must"
+endif
 
 # Clock insertion and skew of every region in both modes at both corners,
 # from the routed database, with the clk_core budgets checked in func
@@ -278,8 +290,10 @@ ci-flow:
 FIGURES_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FIGURES_ARGS = FIGURES_ODB=$(abspath $(FIGURES_ODB)) FIGURES_START_ODB=$(abspath $(FLOW_RESULTS)/2_1_floorplan.odb) \
 	FIGURES_CLOCK=clk_core FIGURES_GATED_MIN=85 FIGURES_SLVT_MAX=32 FIGURES_LINK_SHARE_MAX=10 \
-	FIGURES_UTILIZATION=54 FIGURES_UTILIZATION_TOLERANCE=0.5 FIGURES_HOLD_TSV=$(FIGURES_HOLD_TSV)
+	FIGURES_UTILIZATION=54 FIGURES_UTILIZATION_TOLERANCE=0.5 FIGURES_HOLD_TSV=$(FIGURES_HOLD_TSV) \
+	FIGURES_SPARES=$(if $(SPARE_REACH),$(abspath $(FIGURES_SPARES)),) FIGURES_SPARE_REACH=$(SPARE_REACH) FIGURES_SPARE_SAMPLE=$(SPARE_SAMPLE)
 FIGURES_HOLD_TSV ?=
+FIGURES_SPARES ?= $(FLOW_RESULTS)/spare_cells.txt
 
 .PHONY: figures figures-bad
 
@@ -289,18 +303,21 @@ figures:
 	@grep -q "^figures: PASS" $(FLOW_LOGS)/figures.log
 
 # The same script on a database with every clock gate bypassed, on one with
-# every cell swapped to SLVT, and on one with a hold buffer on every scan link,
-# must fail
+# every cell swapped to SLVT, on one with a hold buffer on every scan link, and
+# with spare cells on one that lost a spare, must fail
+FIGURES_BAD = gates slvt links $(if $(SPARE_REACH),spares)
+
 figures-bad:
-	@for bad in gates slvt links; do \
+	@for bad in $(FIGURES_BAD); do \
 		echo "flow: figures with the bad input '$$bad', which must fail"; \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/design_figures.tcl RUN_LOG_NAME_STEM=figures_bad_$$bad \
 			$(FIGURES_ARGS) FIGURES_BREAK=$$bad > /dev/null 2>&1; \
 		log=$(FLOW_LOGS)/figures_bad_$$bad.log; \
-		case $$bad in gates) pattern="FAIL gated share";; slvt) pattern="FAIL SLVT share";; *) pattern="FAIL scan link hold buffer share";; esac; \
+		case $$bad in gates) pattern="FAIL gated share";; slvt) pattern="FAIL SLVT share";; spares) pattern="FAIL spare .* was removed";; \
+			*) pattern="FAIL scan link hold buffer share";; esac; \
 		grep "^figures: $$pattern" $$log || { echo "flow: the figures passed the bad input '$$bad'"; exit 1; }; \
 	done
-	@echo "flow: the figures failed on the three bad inputs, as they must"
+	@echo "flow: the figures failed on every bad input ($(strip $(FIGURES_BAD))), as they must"
 
 # Supply feed points for sign-off, one every 50 um on each M9 strap
 POWER_SOURCES_TOML ?= signoff/power_sources.toml

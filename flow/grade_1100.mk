@@ -31,3 +31,15 @@ export ROUTE_SLEW_MARGIN = 30
 # loads (flow/clock_inner.tcl). On route 18, clkbuf_2_1__f of u_defect_fix's
 # tree drove 11 leaf buffers 60 um away and set the domain's skew.
 export CLOCK_INNER_REACH = 40
+
+# Spare cells for metal-only changes (flow/spare_cells.tcl), after the scan
+# chains are stitched. A 48 um grid keeps every row point within 35 um of a
+# cluster; each cluster has two scan flip-flops of the design's own kind and
+# two of each common gate but XOR2 and the buffer, all inputs on one tie cell.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_global_place.tcl
+export SPARE_REACH = 35
+export SPARE_PITCH = 48
+export SPARE_SAMPLE = 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_MIX = SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 \
+	AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1

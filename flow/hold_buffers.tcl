@@ -92,6 +92,11 @@ proc scan_links {block} {
     }
     set count 0
     set driver [net_driver [[$inst findITerm SI] getNet]]
+
+    # Skip spare flip-flops, whose SI is tied
+    if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+      continue
+    }
     while {$driver ne "" && [is_hold_buffer $driver]} {
       incr count
       set driver [net_driver [[$driver findITerm A] getNet]]

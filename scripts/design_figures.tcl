@@ -37,6 +37,9 @@ if {$break_input == "slvt"} {
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL twin]} {
       set master [[ord::get_db] findMaster $twin]
       if {$master != "NULL" && [$inst swapMaster $master]} {
@@ -65,6 +68,23 @@ if {$break_input == "links"} {
   puts "figures: a hold buffer put in front of each of $added scan inputs, as a bad input"
 }
 
+# Remove one spare cell, for the check's own failing run
+if {$break_input == "spares"} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      puts "figures: spare [$inst getName] removed, as a bad input"
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
 # Share of clk_core flip-flops behind a regional clock gate
 set clock_net [[$block findBTerm $::env(FIGURES_CLOCK)] getNet]
 set flops 0
@@ -89,6 +109,130 @@ puts [format "figures: %s flip-flops behind a clock gate %d of %d, %.1f%% (at le
   $::env(FIGURES_CLOCK) $gated $flops $gated_pct $::env(FIGURES_GATED_MIN)]
 if {$gated_pct < $::env(FIGURES_GATED_MIN)} {
   lappend failures [format "gated share %.1f%% is under %s%%" $gated_pct $::env(FIGURES_GATED_MIN)]
+}
+
+# Spare cells against the list that placement wrote
+# Each listed spare must keep its cell, place and orientation. Distances run
+# from row points sampled as placement sampled them to the nearest cluster
+# centre.
+if {[info exists ::env(FIGURES_SPARES)] && $::env(FIGURES_SPARES) ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $::env(FIGURES_SPARES)]
+  gets $handle
+  set listed 0
+  set kinds [dict create]
+  set members [dict create]
+  set used 0
+  set spare_flops 0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name cell cluster x y orient
+    incr listed
+    dict incr kinds $cell
+    dict incr members $cluster
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend failures "spare $name was removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend failures "spare $name is [[$inst getMaster] getName], placed as $cell"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - round($x * $units)) > 1 || abs($inst_y - round($y * $units)) > 1} {
+      lappend failures [format "spare %s moved from (%.3f, %.3f) to (%.3f, %.3f)" $name $x $y \
+        [expr {$inst_x / double($units)}] [expr {$inst_y / double($units)}]]
+    }
+    if {[$inst getOrient] ne $orient} {
+      lappend failures "spare $name is turned to [$inst getOrient], placed $orient"
+    }
+    set box [$inst getBBox]
+    dict lappend centres $cluster [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isSequential]} {
+      incr spare_flops
+    }
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set driven [$iterm getNet]
+        if {[llength [$driven getITerms]] > 1 || [llength [$driven getBTerms]]} {
+          set in_use 1
+        }
+      }
+    }
+    if {![string match TIE* $cell]} {
+      incr used $in_use
+    }
+
+    # An unused spare keeps every input on a tie cell
+    if {!$in_use && ![string match TIE* $cell]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set tied 0
+        if {[$iterm getNet] ne "NULL"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend failures "unused spare $name has [[$iterm getMTerm] getName] off its tie cell"
+        }
+      }
+    }
+  }
+  close $handle
+  if {$listed == 0} {
+    lappend failures "the spare list $::env(FIGURES_SPARES) is empty"
+  }
+
+  # Cluster centres and the farthest row point
+  set cluster_points {}
+  dict for {cluster coordinates} $centres {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $coordinates {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $coordinates] / 2}]
+    lappend cluster_points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set farthest 0.0
+  set step [expr {round($::env(FIGURES_SPARE_SAMPLE) * $units)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {([$row_box yMin] / [$row_box dy]) % max(1, round(double($step) / [$row_box dy]))} {
+      continue
+    }
+    set y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    for {set x [$row_box xMin]} {$x <= [$row_box xMax]} {incr x $step} {
+      set nearest inf
+      foreach point $cluster_points {
+        lassign $point px py
+        set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+    }
+  }
+  set farthest [expr {$farthest / $units}]
+  set sizes [dict values $members]
+  puts -nonewline [format "figures: spare cells %d in %d clusters of %d to %d, %d in use |" $listed [dict size $members] \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $used]
+  dict for {cell count} $kinds {
+    puts -nonewline " $cell $count"
+  }
+  puts ""
+  dict for {cluster count} $members {
+    puts "figures: spare cluster $cluster $count cells"
+  }
+  puts [format "figures: farthest row point %.1f um from its nearest spare cluster (at most %s um)" $farthest $::env(FIGURES_SPARE_REACH)]
+  puts "figures: the $spare_flops spare flip-flops are on no clock and out of the clk_core count above"
+  if {$farthest > $::env(FIGURES_SPARE_REACH)} {
+    lappend failures [format "a row point lies %.1f um from every spare cluster" $farthest]
+  }
 }
 
 # Share of SLVT cells, physical-only cells left out

@@ -1,0 +1,222 @@
+Spare cells and ECO 2
+=====================
+
+The 1.1 GHz grade is the layout that goes to tape-out next, so its flow
+places spare cells, and its first field change, ECO 2, is made in the metal
+masks alone by rewiring some of them. ECO 2 makes revision 3 of the grade,
+which adds the ``IDLE`` interrupt described in the *Daroca-ISP
+specification*, section *Revision 3: the IDLE interrupt*. The 1.0 GHz base
+and ECO 1 carry no spares and do not change. This document is the plan that
+the spares and the ECO follow and the source of their targets.
+
+Spare cells
+-----------
+
+The spares are placed by ``flow/spare_cells.tcl`` at the end of global
+placement, after the scan chains are stitched, so they join no chain. The
+script reads the rows of the placed database, which exist only outside the
+macros and their halos, and samples a point every 2 um along every seventh
+row (1.89 um apart). Cluster seeds lie on a square grid over the core, 48 um
+apart in the settings. Each seed moves to its nearest row point, and a seed
+with no row point within half a pitch, over a macro, is dropped. Clusters
+are then added at the row point farthest from every cluster until all row
+points lie within 35 um of one. On this core the 48 um setting gives 8 x 6
+seeds 42.0 x 44.8 um apart, whose cells have a half-diagonal of 30.8 um, so
+a row point is farther than that only where its seed moved off a macro, and
+no cluster needs to be added.
+
+Every cluster holds the same cells, on two neighbouring rows around its
+point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Leakage at SS (nW)
+   * - ``SDFHx1_ASAP7_75t_L``, the design's scan flip-flop
+     - 2
+     - 0.729
+     - 25.3
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - 1.0
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - 1.4
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.087
+     - 0.7
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - 0.292
+     - 2.3
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - 0.292
+     - 2.4
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.175
+     - 1.5
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.073
+     - 0.9
+   * - ``TIELOx1_ASAP7_75t_R``, which ties every input
+     - 1
+     - 0.044
+     - 0.0
+   * - Cluster
+     - 15
+     - 2.04
+     - 35.6
+
+Leakage is the mean of the Liberty states. The gates are RVT because no
+path through them is fast, and the flip-flops are the LVT scan flop that the
+design uses everywhere, so that a spare can take any register's place.
+
+On route 21's global placement the script made 27 clusters from the 8 x 6
+grid and left every row point within 34.1 um of a cluster. That is 405
+cells, 55.1 um2 and about 1.0 uW of leakage at SS: 0.9% of the grade's
+44,050 cells and of its 6,426 um2 of cell area, and 0.001% of its 76 mW. The
+figures of the grade's run of record replace these once it has run.
+
+Every input of a cluster, the flip-flops' ``CLK``, ``SE``, ``SI`` and ``D``
+included, is on the cluster's tie net, and every output is open, so the
+spares have no timing path and no clock. Their placement is ``LOCKED``, and
+the gates, the tie cells and the tie nets are ``dont_touch``, so the tree,
+the repairs, hold buffering and fill leave them in place. The flip-flops
+are not ``dont_touch``, because the tree builder stops on a ``dont_touch``
+flip-flop. ``make figures`` checks each spare against the list that
+placement wrote (``spare_cells.txt``), prints the count by kind and by
+cluster and the largest distance from a row point to its nearest cluster,
+and fails on a spare that was removed, resized or moved. The spare
+flip-flops are on no clock, so they are not among the ``clk_core``
+flip-flops of the clock gating figure. The scan enable check counts their
+tied-low ``SE`` pins apart.
+
+The change
+----------
+
+Revision 3 sets ``IRQ_STATUS`` bit 10 when ``STATUS.IDLE`` rises in the
+``pclk`` domain, enables it onto ``irq`` with ``IRQ_ENABLE`` bit 10, and
+reads 3 in ``ID`` bits [15:8]. In the RTL (eco/eco2_rtl.patch, applied after
+ECO 1's patch), ``apb_regs`` gets one register with the previous value of
+``status_idle``, and ``irq_status`` and ``irq_enable`` grow to 11 bits. The
+event is ``status_idle & ~previous``. It uses the existing write-one-to-clear
+and read paths, and crosses no clock domain, because ``status_idle`` is
+already a ``pclk`` signal. The model and bench patches sit beside the RTL
+patch.
+
+The netlist patch
+-----------------
+
+As for ECO 1, the patch logic is written by hand (eco/eco2_patch.sv) from
+what the layout has: the outputs of existing registers and the ports. The
+sign-off command then compares the patched layout with a fresh synthesis of
+the revision-3 RTL. The patch has these parts:
+
+* The APB reset, rebuilt as ``reset_sync`` drives it from its last stage and
+  the ports, since synthesis spread it over cells of both polarities.
+* ``STATUS.IDLE``, rebuilt from the registers ``control_enable``,
+  ``enable_request`` and the two ``pclk`` synchronizer outputs that it is made
+  of.
+* Three flip-flops: the previous value of ``STATUS.IDLE``, ``IRQ_STATUS``
+  bit 10 and ``IRQ_ENABLE`` bit 10, each with its reset, write and clear
+  terms.
+* The next state of ``irq``, ``prdata[10]`` and ``prdata[8]``. As in ECO 1,
+  the existing next-state net of each register becomes an input of the
+  patch, and the patch drives the register's ``D``: ``irq`` gains
+  ``status & enable``, ``prdata[10]`` gains the two new bits on reads of
+  their registers, and ``prdata[8]`` reads 1 on ``ID``.
+
+The patch is synthesized onto the spare kinds only (NAND2, NOR2, INV,
+AOI22, OAI22, XOR2 and the buffer, with the flip-flops as ``SDFHx1``, whose
+only output is ``QN``). Rebuilt from register outputs and ports alone, the
+three address decodes, the transfer commit and the reset come to about 70
+gates, more than the NAND2, NOR2 and inverters of the nearby clusters. So the
+patch taps the layout's own decode and select nets where they exist, found
+by query from the registers that they feed, and the sign-off ``equiv``
+proves each tap together with the rest. The aim is three flip-flops and
+fifteen to thirty gates. Each patch cell takes a spare of its kind from the
+cluster nearest to its connections that still has one. The ``apb_regs``
+registers lie in the west column of the core (x 17 to 28 um, y 103 to
+136 um), so the patch draws on the clusters there, and the stage fails
+rather than substitute when a kind runs out. It prints each choice with its
+reason.
+
+Clock and scan
+--------------
+
+The three flip-flops join the ``pclk`` tree as sinks of the leaf net
+nearest to them whose wiring stays below M6, chosen by query; the
+``irq_status`` registers sit on two leaves of about 30 sinks, each driven
+by a BUFx8 and routed on M1 to M4. The branch is new wiring on M1 to M5, and
+the clock slew and hold checks judge it. The flip-flops stay out of the scan
+chains. Their ``SE`` and ``SI`` pins stay on the tie net, so scan can
+neither load nor observe them. The stuck-at faults of the logic that feeds
+only them are lost to scan test, and so are faults on the paths that they
+feed (``irq``'s OR and the ``prdata[10]`` read path), since they are unknown
+in capture. After scan testing they hold what the test left until an APB
+reset. The scan enable check lists their tied ``SE`` pins. The scan shift
+check covers the chains, which keep the grade's order, and the functional
+bench runs on the ECO's netlist cover the new logic. No fault simulation
+was run to count the faults lost.
+
+Routing and masks
+-----------------
+
+A metal-only change keeps every cell of the grade in its place, fill
+included (``base_layers`` in the ``[frozen]`` check), and ECO 2 also keeps
+every wire and via from V5 up (V5, M6, V6, M7, V7, M8, V8 and M9), so that
+only the masks from M1 to M5 and their vias (V0 to V4) change. The nets
+that the ECO touches are:
+
+* the tie nets of the clusters it draws on, which lose pins;
+* the nets that the patch reads (register outputs, the ports' nets, and the
+  old next-state nets), which gain a pin;
+* the old next-state nets of ``irq``, ``prdata[10]`` and ``prdata[8]``,
+  which lose their register's ``D`` pin;
+* the ``pclk`` leaf net, which gains three sinks;
+* the patch's own nets.
+
+The stage routes only these. The router moves neighbouring wires and clock
+trunks when it routes a database in place, so the stage routes in a scratch
+session from the DEF in which every other net is special wiring, with M5 as
+the top layer, and splices the new wiring back. A net that loses a pin is
+routed again whole, so no wire is left on a pin that is now another net's,
+and a tie net stays one net. A net whose present wiring reaches M6 or above
+keeps that wiring and gets a branch. Held M6 wiring keeps its V5 pads, which
+the new M5 wiring must avoid, and long new nets are judged by the antenna
+check, since the ECO can add no diode. The ECO's sign-off configuration
+``daroca_isp_1100_eco2`` checks the held layers (``[frozen]``, ``layers``)
+against the grade's routed database.
+
+Timing
+------
+
+Every patch path is in the ``pclk`` domain (10 ns), so setup has several
+nanoseconds to spare whatever the spares' distance. Hold at FF is the
+concern on the short paths, in func (the previous-value register into the
+event logic) and in shift, where the new flip-flops capture with ``SE`` low
+and every input, ``presetn`` included, has a minimum input delay of 0. A
+spare buffer is added where the routed estimate leaves less than the flow's
+margin in either mode. The new sinks move the mean ``pclk`` arrival by a few
+picoseconds at most, which the APB port budgets of 5.5 ns absorb.
+
+Targets
+-------
+
+ECO 2 closes at the grade's locked limits in both modes and at every
+corner, with the own checks (scan shift, scan enable, clock report by
+region at SS and FF, figures, views and read-back, four-state) on its
+layout. Its goals are the grade's power and cell area (80 mW and
+6,700 um2), no cell added, moved or removed, and a small number of rerouted
+nets (the touched nets above). If three different, well-founded attempts
+cannot keep M6 and above unchanged, the ECO may change them, and the miss
+is listed with the layers that changed and why.
