@@ -215,11 +215,16 @@ foreach name $protected {
 }
 
 # Report the mode after the repair
-# A swap keeps every wire, so the routed parasitics stand.
+# A swap keeps every wire, so the routed parasitics stand. The arrivals are
+# searched again from scratch before the report: after replace_cell on
+# registers, OpenSTA's running worst slack and TNS counted the floating output
+# of a clock load cell on a swapped register's leaf net as a failing end
+# (-5312.82 ps on route 21's grade), while every path met.
 if {$repaired} {
   if {!$routed} {
     load_parasitics
   }
+  sta::arrivals_invalid
   report_mode "after repair"
 } else {
   puts "mode hold: $mode needs no repair here"
