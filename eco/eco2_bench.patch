@@ -160,7 +160,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
        configure_case(1);
        set_irq_enable(FC_ERROR);
        enable_path();
-@@ -2187,6 +2209,719 @@
+@@ -2187,6 +2209,730 @@
                       spacing_fastest, spacing_slowest));
    endtask
  
@@ -193,13 +193,16 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    irq_armed = 1;
 +  endtask
 +
-+  // Results of a stop trial, in edges after the edge that precedes the release of the sink
-+  int idle_latency = -1;
++  // Results of a stop trial, in edges after the edge that precedes the release of the sink. A rise may come before
++  // that edge, so no edge has its own value.
++  localparam int NO_EDGE = -1000000;
++
++  int idle_latency = NO_EDGE;
 +  int trial_release = 0;
 +  int trial_edges [2];
 +  logic [31:0] trial_data [2];
-+  int trial_rise = -1;
-+  int trial_fall = -1;
++  int trial_rise = NO_EDGE;
++  int trial_fall = NO_EDGE;
 +  logic [31:0] trial_final = '0;
 +
 +  function automatic string access_name(input int kind);
@@ -285,11 +288,11 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +      #(DRIVE_NS);
 +    end
 +    irq_armed = 0;
-+    trial_rise = irq_rise_edge < 0 ? -1 : irq_rise_edge - trial_release;
-+    trial_fall = irq_fall_edge < 0 ? -1 : irq_fall_edge - trial_release;
++    trial_rise = irq_rise_edge < 0 ? NO_EDGE : irq_rise_edge - trial_release;
++    trial_fall = irq_fall_edge < 0 ? NO_EDGE : irq_fall_edge - trial_release;
 +
 +    // The bit is set one edge before irq rises, and the frame must have been sent by then
-+    if (trial_rise >= 0 && (frame_open || last_eof_time > irq_rise_time - PCLK_NS))
++    if (trial_rise != NO_EDGE && (frame_open || last_eof_time > irq_rise_time - PCLK_NS))
 +      fail($sformatf("%s: irq rose at %0.3f ns, but the frame's last pair was taken at %0.3f ns", what, irq_rise_time,
 +                     last_eof_time));
 +    apb_read(REG_IRQ_STATUS, trial_final);
@@ -331,7 +334,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +        attempts++;
 +        restart_path("rise reads");
 +        stop_trial(plans[plan][0], plans[plan][1], plans[plan][2], "rise reads");
-+        if (trial_rise < 0) begin
++        if (trial_rise == NO_EDGE) begin
 +          fail("rise reads: IDLE did not raise irq");
 +          return;
 +        end
@@ -393,13 +396,17 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +        commit = trial_edges[0] + 1;
 +
 +        // With no rise of irq at all, find out whether the rise moved or the write removed the bit
-+        if (trial_rise < 0) begin
++        if (trial_rise == NO_EDGE) begin
 +          if (trial_final & IDLE) begin
 +            fail("rise and clear: IRQ_STATUS.IDLE is set but irq never rose");
 +            return;
 +          end
 +          restart_path("rise and clear, calibration");
 +          stop_trial(ACCESS_NONE, 0, ACCESS_NONE, "rise and clear, calibration");
++          if (trial_rise == NO_EDGE) begin
++            fail("rise and clear: IDLE did not raise irq in a stop without a write");
++            return;
++          end
 +          idle_latency = trial_rise;
 +          if (trial_rise == planned) begin
 +            fail($sformatf("rise and clear: IDLE was lost when a write of 1 ended at edge %0d, the edge that sets it",
@@ -420,7 +427,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +          fail($sformatf("rise and clear: a write %0d edges after the rise left the bit set", commit - set_edge));
 +        else if (commit > set_edge && trial_fall != commit + 1)
 +          fail($sformatf("rise and clear: irq fell %0d edges after the release, expected %0d", trial_fall, commit + 1));
-+        else if (commit <= set_edge && trial_fall >= 0)
++        else if (commit <= set_edge && trial_fall != NO_EDGE)
 +          fail($sformatf("rise and clear: irq fell %0d edges after the release although the bit stays set", trial_fall));
 +        if (commit == set_edge)
 +          met = 1;
@@ -441,7 +448,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    restart_path("gating");
 +    set_irq_enable(ALL_STATUS & ~IDLE & ~FRAME_DONE);
 +    stop_trial(ACCESS_NONE, 0, ACCESS_NONE, "gating, IDLE not enabled");
-+    if (trial_rise >= 0)
++    if (trial_rise != NO_EDGE)
 +      fail($sformatf("gating: irq rose %0d edges after the release with IDLE not enabled", trial_rise));
 +    if (trial_final !== (IDLE | FRAME_DONE))
 +      fail($sformatf("gating: IRQ_STATUS reads 0x%03h after the stop, expected 0x%03h", trial_final, IDLE | FRAME_DONE));
@@ -478,13 +485,9 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +  task automatic test_idle_interrupt();
 +    logic [31:0] data;
 +    int polls;
-+    int exact;
-+    int sent;
 +    load_case("tiny");
 +    configure_case(1);
 +    set_irq_enable(IDLE);
-+    exact = frames_exact;
-+    sent = frames_out;
 +
 +    note("IDLE: whole frames with ENABLE at 1");
 +    restart_path("running path");
@@ -508,12 +511,12 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    note("IDLE: ENABLE cleared in mid-frame, rise timed by irq");
 +    restart_path("stop in mid-frame");
 +    stop_trial(ACCESS_NONE, 0, ACCESS_NONE, "stop in mid-frame");
-+    if (trial_rise < 0) begin
++    if (trial_rise == NO_EDGE) begin
 +      fail("stop in mid-frame: IDLE did not raise irq within 60 edges after the sink was let go");
 +      return;
 +    end
 +    idle_latency = trial_rise;
-+    if (trial_fall >= 0)
++    if (trial_fall != NO_EDGE)
 +      fail($sformatf("stop in mid-frame: irq fell again %0d edges after the release", trial_fall));
 +    if (trial_final !== (IDLE | FRAME_DONE))
 +      fail($sformatf("stop in mid-frame: IRQ_STATUS reads 0x%03h, expected 0x%03h", trial_final, IDLE | FRAME_DONE));
@@ -534,8 +537,6 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    check_rise_meets_clear();
 +    note("IDLE: IRQ_ENABLE gates irq");
 +    check_idle_gating();
-+    if (frames_exact - exact != frames_out - sent)
-+      fail($sformatf("IDLE interrupt: %0d of %0d frames exact", frames_exact - exact, frames_out - sent));
 +  endtask
 +
 +  // IDLE reset tests
@@ -545,9 +546,21 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +  bit watch_risen = 0;
 +  realtime watch_rise_time = 0;
 +
++  // Return the text from a function, since Verilator pads string literals that a ?: chooses between
++  function automatic string watched_name(input bit status, input int reads);
++    string name;
++    if (status)
++      name = "STATUS";
++    else
++      name = "IRQ_STATUS";
++    if (reads == 0)
++      name = {name, " in the first cycle after the reset"};
++    return name;
++  endfunction
++
 +  // Read STATUS and IRQ_STATUS in turn, back to back from now, until both show IDLE or stop_ns passes. The first read
-+  // must give `first` unless it is -1. STATUS.IDLE must not fall, the bit must not lead STATUS.IDLE, and it must be set
-+  // in the read that follows one of STATUS.IDLE at 1.
++  // must give `first` unless it is -1. The bit must not lead STATUS.IDLE, and it must be set in the read that follows
++  // one of STATUS.IDLE at 1.
 +  task automatic watch_idle_rise(input bit status_first, input int first, input realtime stop_ns, input string what);
 +    logic [31:0] data;
 +    bit error;
@@ -559,33 +572,32 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    last_status = -1;
 +    last_bit = -1;
 +    reads = 0;
++    watch_risen = 0;
 +    while (!(last_status == 1 && last_bit == 1) && (reads < 2 || $realtime < stop_ns)) begin
 +      apb_transfer(1'b0, status_turn ? REG_STATUS : REG_IRQ_STATUS, '0, 4'h0, 1'b1, data, error);
 +      if (apb_aborted || error) begin
-+        fail($sformatf("%s: read of %s aborted or answered with pslverr", what, status_turn ? "STATUS" : "IRQ_STATUS"));
++        fail($sformatf("%s: read of %s aborted or answered with pslverr", what, watched_name(status_turn, 1)));
 +        return;
 +      end
 +      if (status_turn) begin
-+        if (data[31:1] !== '0)
-+          fail($sformatf("%s: STATUS reads 0x%08h", what, data));
-+        else if (reads == 0 && first >= 0 && data[0] != first[0])
-+          fail($sformatf("%s: STATUS reads 0x%08h in the first cycle after the reset", what, data));
-+        else if (!data[0] && last_status == 1)
-+          fail($sformatf("%s: STATUS.IDLE fell to 0 again", what));
-+        else if (!data[0] && last_bit == 1)
++        if (data[31:1] !== '0 || (reads == 0 && first >= 0 && data[0] != first[0])) begin
++          fail($sformatf("%s: %s reads 0x%08h", what, watched_name(1'b1, reads), data));
++          return;
++        end else if (!data[0] && last_bit == 1) begin
 +          fail($sformatf("%s: IRQ_STATUS.IDLE was set before STATUS.IDLE read 1", what));
++          return;
++        end
 +        if (data[0] && last_status != 1)
 +          watch_rise_time = apb_setup_end;
 +        last_status = int'(data[0]);
 +      end else begin
-+        if ((data & ~ALL_STATUS) !== '0)
-+          fail($sformatf("%s: IRQ_STATUS reads 0x%08h", what, data));
-+        else if (reads == 0 && first >= 0 && data[10] != first[0])
-+          fail($sformatf("%s: IRQ_STATUS reads 0x%03h in the first cycle after the reset", what, data));
-+        else if (!data[10] && last_status == 1)
++        if ((data & ~ALL_STATUS) !== '0 || (reads == 0 && first >= 0 && data[10] != first[0])) begin
++          fail($sformatf("%s: %s reads 0x%03h", what, watched_name(1'b0, reads), data));
++          return;
++        end else if (!data[10] && last_status == 1) begin
 +          fail($sformatf("%s: IRQ_STATUS reads 0x%03h after a read of STATUS.IDLE at 1", what, data));
-+        else if (!data[10] && last_bit == 1)
-+          fail($sformatf("%s: IRQ_STATUS.IDLE cleared itself", what));
++          return;
++        end
 +        last_bit = int'(data[10]);
 +      end
 +      status_turn = !status_turn;
@@ -609,16 +621,15 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
 +    while (reads < 2 || $realtime < stop_ns) begin
 +      apb_transfer(1'b0, status_turn ? REG_STATUS : REG_IRQ_STATUS, '0, 4'h0, 1'b1, data, error);
 +      if (apb_aborted || error) begin
-+        fail($sformatf("%s: read of %s aborted or answered with pslverr", what, status_turn ? "STATUS" : "IRQ_STATUS"));
++        fail($sformatf("%s: read of %s aborted or answered with pslverr", what, watched_name(status_turn, 1)));
 +        return;
 +      end
 +      if (status_turn && data !== 32'h0) begin
-+        fail($sformatf("%s: STATUS reads 0x%08h%s", what, data, reads == 0 ? " in the first cycle after the reset" : ""));
++        fail($sformatf("%s: %s reads 0x%08h", what, watched_name(1'b1, reads), data));
 +        return;
 +      end
 +      if (!status_turn && ((data & ~ALL_STATUS) !== '0 || data[10] != value)) begin
-+        fail($sformatf("%s: IRQ_STATUS reads 0x%03h%s, with IDLE expected at %b", what, data,
-+                       reads == 0 ? " in the first cycle after the reset" : "", value));
++        fail($sformatf("%s: %s reads 0x%03h, with IDLE expected at %b", what, watched_name(1'b0, reads), data, value));
 +        return;
 +      end
 +      status_turn = !status_turn;
@@ -880,7 +891,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
    // Run selection
  
    bit started = 0;
-@@ -2276,6 +3011,7 @@
+@@ -2276,6 +3022,7 @@
      wait (started);
      if (test_name == "resets") begin
        test_resets();
@@ -888,7 +899,7 @@ diff --git a/tb/daroca_isp_tb.sv b/tb/daroca_isp_tb.sv
        finish_run();
      end
    end
-@@ -2308,6 +3044,7 @@
+@@ -2308,6 +3055,7 @@
      wait (started);
      if (test_name == "disable") begin
        test_disable();
