@@ -29,6 +29,75 @@ proc clock_leaf_centre {values} {
   return [expr {([lindex $sorted 0] + [lindex $sorted end]) / 2}]
 }
 
+# Give part of a leaf net's registers a copy of its buffer
+# The registers are sorted along the longer side of their box and cut in two
+# where the longer part is shortest. The copy takes the same input, and each
+# buffer goes to the centre of its part.
+proc clock_leaf_split {net inst} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [clock_leaf_is_register $term]} {
+      lassign [$term getAvgXY] found x y
+      lappend registers [list $term $x $y]
+    }
+  }
+  set xs [lmap register $registers {lindex $register 1}]
+  set ys [lmap register $registers {lindex $register 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set registers [lsort -integer -index $axis $registers]
+
+  # Cut where the longer of the two halves is shortest
+  set values [lmap register $registers {lindex $register $axis}]
+  set half 1
+  set best inf
+  for {set cut 1} {$cut < [llength $values]} {incr cut} {
+    set span [expr {max([lindex $values $cut-1] - [lindex $values 0], [lindex $values end] - [lindex $values $cut])}]
+    if {$span < $best} {
+      set best $span
+      set half $cut
+    }
+  }
+
+  # Make the copy and its net
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    } elseif {[$term isOutputSignal]} {
+      [$copy findITerm [[$term getMTerm] getName]] connect $copy_net
+    }
+  }
+  foreach register [lrange $registers $half end] {
+    set term [lindex $register 0]
+    $term disconnect
+    $term connect $copy_net
+  }
+  global_connect
+
+  # Put each buffer at the centre of its half
+  foreach buffer [list $inst $copy] part [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]] {
+    set mx [clock_leaf_centre [lmap register $part {lindex $register 1}]]
+    set my [clock_leaf_centre [lmap register $part {lindex $register 2}]]
+    $buffer setLocation [expr {$mx - [$master getWidth] / 2}] [expr {$my - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  set reaches {}
+  foreach buffer [list $inst $copy] buffer_net [list $net $copy_net] {
+    foreach term [$buffer getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend reaches [clock_leaf_reach $buffer_net $term]
+      }
+    }
+  }
+  puts [format "clock: %s split, %d registers within %.1f um of %s and %d within %.1f um of %s" [$net getName] \
+            $half [lindex $reaches 0] [$inst getName] [expr {[llength $registers] - $half}] [lindex $reaches 1] [$copy getName]]
+}
+
 proc clock_leaf_move {} {
   set block [ord::get_db_block]
   set moved 0
@@ -103,6 +172,11 @@ proc clock_leaf_move {} {
     puts [format "clock: %s reaches a register %.1f um away, %s moved to the registers' centre, %.1f um now" \
               [$net getName] $reach [$inst getName] $now]
     incr moved
+
+    # Split a net that is still too long into two halves along its longer side
+    if {$now > $::env(CLOCK_LEAF_REACH)} {
+      clock_leaf_split $net $inst
+    }
   }
   puts "clock: $moved leaf buffers moved, $kept long clock nets kept"
   return $moved

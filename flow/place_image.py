@@ -22,6 +22,8 @@ UNITS = [
 OTHER_COLOUR = "#bcbd22"
 MACRO_COLOUR = "#7f7f7f"
 PIN_COLOUR = "#000000"
+SPARE_COLOUR = "#000000"
+SPARE_MARGIN_UM = 2.5
 PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
 
@@ -30,6 +32,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--spares", action="store_true", help="mark the spare clusters (spare_NN_*) in black")
     args = parser.parse_args()
 
     # Read the placement
@@ -46,7 +49,10 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("placement")
     layers = {}
-    for index, (unit, _) in enumerate(UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]):
+    drawn = UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]
+    if args.spares:
+        drawn.append(("spares", SPARE_COLOUR))
+    for index, (unit, _) in enumerate(drawn):
         layers[unit] = layout.layer(index + 1, 0)
     top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
     # Give a cell without a unit name the unit that most of its neighbours on its nets have
@@ -68,6 +74,7 @@ def main():
                 if votes:
                     units[name] = max(set(votes), key=votes.count)
 
+    clusters = {}
     for match in re.finditer(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components):
         name, master, x, y, orientation = match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
         if PHYSICAL_ONLY.match(master):
@@ -81,6 +88,16 @@ def main():
         else:
             layer = layers[units[name]] if units.get(name) else layers["other"]
         top.shapes(layer).insert(shape)
+        cluster = re.match(r"(spare_\d+)_", name)
+        if args.spares and cluster:
+            clusters[cluster.group(1)] = clusters.get(cluster.group(1), db.Box()) + shape
+
+    # Frame each spare cluster
+    margin = round(SPARE_MARGIN_UM * dbu)
+    for box in clusters.values():
+        top.shapes(layers["spares"]).insert(box.enlarged(margin, margin))
+    if args.spares:
+        print(f"image: {len(clusters)} spare clusters marked")
     for statement in pins.split(";"):
         match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
         if not match or re.search(r"USE (POWER|GROUND)", statement):
@@ -95,13 +112,14 @@ def main():
     view.set_config("text-visible", "false")
     index = view.show_layout(layout, False)
     view.clear_layers()
-    for unit, colour in UNITS + [("other", OTHER_COLOUR), ("macros", MACRO_COLOUR), ("pins", PIN_COLOUR), ("die", PIN_COLOUR)]:
+    for unit, colour in drawn:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layers[unit] + 1}/0@{index + 1}"
         properties.source_layer_index = layers[unit]
         properties.fill_color = int(colour[1:], 16)
         properties.frame_color = int(colour[1:], 16)
-        properties.dither_pattern = 1 if unit == "die" else 0
+        properties.dither_pattern = 1 if unit in ("die", "spares") else 0
+        properties.width = 3 if unit == "spares" else 1
         properties.name = unit
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()

@@ -252,6 +252,9 @@ foreach point $clusters {
     }
   }
 
+  # Join the supplies now: global_connect leaves dont_touch cells alone
+  global_connect
+
   # Tie every input to the cluster's tie cell
   set tie_inst [lindex $cells 0]
   set tie_net [odb::dbNet_create $block ${cluster}_tie]
