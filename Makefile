@@ -80,7 +80,8 @@ early: check-place
 # Whole sign-off: the base flow to GDS with the speed grade's flow up to its
 # clock tree beside it; then the grade's routing beside the base's sign-off
 # and own checks; then ECO 1 on the routed base beside the grade's checks;
-# then the ECO's. No two detailed routes (about 25 GB each) run at once, and
+# then ECO 2 on the routed grade beside ECO 1's checks; then ECO 2's. No two
+# detailed routes (about 25 GB each) run at once, and
 # each part runs even if an earlier one failed.
 SIGNOFF_FLAGS ?=
 # The checks share the machine with a detailed routing, so they run fewer
@@ -106,7 +107,12 @@ signoff:
 	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/grade_checks.log; \
-	$(MAKE) eco1-checks || status=1; \
+	echo "make: ECO 2 on the grade beside ECO 1's sign-off, its log in $(SIGNOFF_OUT)/eco1_checks.log"; \
+	$(MAKE) eco1-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/eco1_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco2 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 2 failed"; status=1; }; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/eco1_checks.log; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -140,7 +146,7 @@ GRADE_CHECK_ARGS = $(GRADE_ARGS) SCAN_SIM_ODB=$(GRADE_WORK)/results/asap7/daroca
 	CLOCK_REGIONS=runs/grade-$(GRADE)-clock-regions.rst \
 	VIEWS_DIR=build/views_$(GRADE) VIEWS_SIGNOFF=$(SIGNOFF_OUT)/grade_$(GRADE)
 
-.PHONY: grade grade-cts grade-checks grade-design grade-design-file grade-bench grade-sdc
+.PHONY: eco2-checks grade grade-cts grade-checks grade-design grade-design-file grade-bench grade-sdc
 
 # The grade's functional constraints are written from constraints/func.sdc;
 # the grade's flow writes them again for sign-off's rebuilt check
@@ -187,6 +193,35 @@ grade-checks:
 	done; \
 	if [ $$status -ne 0 ]; then echo "make: the grade's sign-off has failures"; exit 1; fi; \
 	echo "make: the grade's sign-off and the own checks passed"
+
+# Sign-off of ECO 2 and the own checks on its database and revision 3
+# The checks read ECO 2's results as a variant of the grade's work folder,
+# with the grade's scan chains, spare list and start floorplan, which the
+# ECO keeps.
+ECO2_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO2_DESIGN)'))['files']))" 2>/dev/null)
+ECO2_CHECK_ARGS = FLOW_GRADE=$(GRADE) FLOW_WORK=$(ECO2_WORK) FLOW_VARIANT=eco2 DESIGN_JSON=$(ECO2_DESIGN) \
+	SCAN_SIM_ODB=$(ECO2_RESULTS)/6_final.odb FIGURES_SPARES=$(ECO2_WORK)/results/asap7/daroca_isp/grade_$(GRADE)/spare_cells.txt \
+	CLOCK_REGIONS=runs/eco-2-clock-regions.rst CLOCK_REPORT_STEM=eco2_clock_report \
+	VIEWS_DIR=build/views_eco2 VIEWS_SIGNOFF=$(SIGNOFF_OUT)/eco2 VIEWS_FROZEN_START=$(ECO2_START)
+
+eco2-checks:
+	@test -f $(ECO2_DESIGN) || { echo "make: no $(ECO2_DESIGN); run make eco2 first"; exit 1; }
+	@status=0; \
+	for file in scan_chains.txt 2_1_floorplan.odb; do \
+		ln -sf ../grade_$(GRADE)/$$file $(ECO2_RESULTS)/$$file; \
+	done; \
+	echo "make: ECO 2 sign-off run, every group"; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco2 $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim scan-sim-bad scan-enable-check scan-enable-check-bad clock-report figures figures-bad \
+		views views-check views-check-bad; do \
+		$(MAKE) -f flow/flow.mk -f flow/views.mk $$target $(ECO2_CHECK_ARGS) \
+			CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) || { echo "make: ECO 2 $$target failed"; status=1; }; \
+	done; \
+	for target in xcheck xcheck-bad; do \
+		$(MAKE) $$target RTL_FILES="$(ECO2_RTL_FILES)" XCHECK_DIR=$(ECO2_DIR)/xcheck || { echo "make: ECO 2 $$target failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make: ECO 2 sign-off has failures"; exit 1; fi; \
+	echo "make: ECO 2 sign-off and the own checks passed"
 
 # Test command of the README. The layout's checks (synthesis to placement on
 # four flow threads) run beside the sources' checks, and their log is printed

@@ -88,6 +88,26 @@ proc clock_report_sinks {} {
   return $sinks
 }
 
+# Read the spare cells, whose clock pins may be tied low
+set ::clock_report_spares [dict create]
+if {[info exists ::env(CLOCK_REPORT_SPARES)] && $::env(CLOCK_REPORT_SPARES) ne ""} {
+  set handle [open $::env(CLOCK_REPORT_SPARES)]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    dict set ::clock_report_spares [lindex [split $line \t] 0] 1
+  }
+  close $handle
+}
+
+proc clock_report_tied {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check that every register and SRAM clock pin was reached from a clock port
 proc clock_report_missed {sinks} {
   set block [ord::get_db_block]
@@ -96,6 +116,7 @@ proc clock_report_missed {sinks} {
     dict set reached [lindex $sink 4] 1
   }
   set missed 0
+  set spare_clocks 0
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       set master [$inst getMaster]
@@ -109,13 +130,20 @@ proc clock_report_missed {sinks} {
         set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
         set clocked [expr {$lib_pin != "" && [get_property $lib_pin is_register_clock] && ![clock_is_gate $inst]}]
       }
-      if {$clocked} {
+
+      # Count a listed spare's tied clock pin apart
+      if {$clocked && [dict exists $::clock_report_spares [$inst getName]] && [clock_report_tied $iterm]} {
+        incr spare_clocks
+      } elseif {$clocked} {
         incr missed
         if {$missed <= 10} {
           puts "clock report: $name is not reached from a clock port"
         }
       }
     }
+  }
+  if {$spare_clocks} {
+    puts "clock report: $spare_clocks clock pins of spare flip-flops are tied low and on no clock"
   }
   if {$missed} {
     lappend ::failures "$missed register or SRAM clock pins are not reached from a clock port"
