@@ -567,8 +567,10 @@ check does not exist yet, the row says so.
        query and proved by ``equiv``, where they exist, and the plan counts
        its cells against the clusters of the west column. The stage fails
        when a kind runs out.
-     - the ECO 2 stage's log (cells by kind and cluster), sign-off
-       ``equiv`` on ECO 2
+     - route 24's ECO 2 stage log (25 cells from four clusters, 13 input
+       nets found by simulation); sign-off ``equiv`` on route 24 proved
+       every output and the patch's registers, with 33 CRC registers
+       undecided (open)
    * - M2
      - The three new flip-flops are off the chains with ``SE`` low, so their
        ``D`` paths stay live in shift, where every input, ``presetn``
@@ -577,14 +579,15 @@ check does not exist yet, the row says so.
      - high
      - The plan times shift too, and hold is mended with spare buffers on
        the routed estimate in both modes.
-     - sign-off ``timing`` (shift, FF) on ECO 2
+     - sign-off ``slack`` on route 24 (hold +5.8 ps at FF in both modes;
+       the patch paths at least +48.8 ps)
    * - M3
      - Revision 3 had no bench patch, so ``make eco2-bench`` failed every run
        on the ``ID`` value. The design check allows no more than 12 bench
        runs.
      - high
      - The bench patch adds the revision-3 cases to the existing runs.
-     - ``make eco2-bench`` in the CI
+     - ``make eco2-bench`` in the CI (passes from commit ``cfba159``)
    * - M4
      - ``equiv`` and ``rtl`` failed on ECO 1 and fail on the grade for the
        check's pairing faults, and no check has yet seen 54 flip-flops with a
@@ -593,8 +596,9 @@ check does not exist yet, the row says so.
      - The grade's first layout with spares gets the logic and timing
        checks before ECO 2 is signed off, and a tool row is added only for a
        fault that shows on the new configuration, with its own figures.
-     - sign-off on the trial of the grade with spares (route 22) and on
-       ECO 2
+     - sign-off on the grade with spares (route 23: ``SIGNOFF OPEN`` on
+       ``rtl`` only) and on ECO 2 (route 24: ``equiv`` undecided on 33 CRC
+       registers, open)
    * - M5
      - A core reset of 4 ns keeps the idle report low for about 6 ns, less
        than a ``pclk`` period, so the synchronizer can miss it and the bit
@@ -602,7 +606,8 @@ check does not exist yet, the row says so.
      - medium
      - The specification gives the 20 ns bound and says that a shorter
        reset may pass unseen.
-     - bench case of a short core reset in the revision-3 bench patch
+     - none yet: the revision-3 bench has no core reset shorter than
+       20 ns
    * - M6
      - The register map gave ``IRQ_STATUS`` a reset value of 0 without
        saying that bit 10 sets after an APB reset; the table said the core's
@@ -610,7 +615,8 @@ check does not exist yet, the row says so.
        does; the ``rst_rx_n`` row implied that the reset sets the bit.
      - medium
      - The specification and the interface are corrected.
-     - bench reads of ``IRQ_STATUS`` right after each reset
+     - the revision-3 bench's first-cycle reads after each reset
+       (``resets`` run)
    * - M7
      - The plan did not name the ``pclk`` leaf. The ``irq_status`` registers
        are on two leaves of about 30 sinks, each a BUFx8 routed on M1 to
@@ -619,8 +625,8 @@ check does not exist yet, the row says so.
      - medium
      - The stage picks, by query, the leaf nearest to the new flip-flops
        whose wiring stays below M6, and prints it.
-     - sign-off ``clocks``, ``electrical`` and hold at FF on ECO 2, the
-       clock report on ECO 2
+     - sign-off ``clocks`` and ``electrical`` on route 24 (58.3 ps clock
+       pin slew at TT), the clock report on route 24
    * - M8
      - The plan did not say how wiring is removed from a pin that leaves its
        net (tie nets, old next-state nets), which would short to the new net;
@@ -631,8 +637,9 @@ check does not exist yet, the row says so.
      - Nets that lose a pin are routed again whole below M6 in the scratch
        session; the tie net stays one net. ``make figures`` fails on an
        unused spare with an input off its tie cell.
-     - sign-off ``routing``, ``lvs``, ``antenna`` and ``frozen`` on ECO 2,
-       ``make figures`` on ECO 2
+     - ``lvs`` and ``frozen`` passed on route 24, ``make figures`` passed
+       on route 24; ``routing`` and ``drc`` failed on 20 spacing misses of
+       the ECO's wiring (open)
    * - M9
      - The flip-flops off the chains are unknown in capture, so faults on
        ``irq``'s OR and on the ``prdata[10]`` read path behind them are also
@@ -646,7 +653,7 @@ check does not exist yet, the row says so.
      - low
      - Only the listed spares are exempt, and a second bad input ties a chain
        flip-flop's ``SE`` to a spare tie net.
-     - ``make scan-enable-check-bad`` on the grade
+     - ``make scan-enable-check-bad`` on route 23
    * - M11
      - The figures' spare check ignored orientation and the spares' inputs,
        and its sampling was fixed at every seventh row.
@@ -654,11 +661,11 @@ check does not exist yet, the row says so.
      - Orientation and the inputs of unused spares are checked, and the
        sampling follows the placement setting. Only a removed spare is a
        bad input of ``make figures-bad``.
-     - ``make figures`` and ``make figures-bad`` on the grade
+     - ``make figures`` and ``make figures-bad`` on route 23
    * - M12
      - The plan's grid figures were those of a 48 um cell; the script makes
        8 x 6 seeds at 42.0 x 44.8 um. A cluster half that did not fit at its
        point was put at the start of its row.
      - low
      - Figures corrected; the script stops instead of moving a half.
-     - the placement log of the grade
+     - route 23's placement log (27 clusters, none added or moved)

@@ -116,48 +116,50 @@ patch.
 The netlist patch
 -----------------
 
-As for ECO 1, the patch logic is written by hand (eco/eco2_patch.sv) from
-what the layout has: the outputs of existing registers and the ports. The
-sign-off command then compares the patched layout with a fresh synthesis of
-the revision-3 RTL. The patch has these parts:
+No tool computes a functional patch, so the patch is written by hand
+(eco/eco2_patch.sv) and proved afterwards: the sign-off command compares the
+patched layout with a fresh synthesis of the revision-3 RTL (``equiv``). The
+patch reads nets that the grade's layout already has and drives the next
+state of three existing registers:
 
-* The APB reset, rebuilt as ``reset_sync`` drives it from its last stage and
-  the ports, since synthesis spread it over cells of both polarities.
-* ``STATUS.IDLE``, rebuilt from the registers ``control_enable``,
-  ``enable_request`` and the two ``pclk`` synchronizer outputs that it is made
-  of.
+* The layout's own nets of the APB reset (both polarities), ``STATUS.IDLE``
+  (both polarities), the transfer start, ``pwrite``, ``pwdata[10]``, the
+  ``ID`` and ``IRQ_STATUS`` word decodes, the two halves of the
+  ``IRQ_ENABLE`` compare, the byte-1 clear of ``IRQ_STATUS`` and the load of
+  ``IRQ_ENABLE``. The ECO stage finds each by simulating every net of the
+  layout on 4,096 random patterns from the registers and ports and matching
+  the patch input's function, so no gate name of the netlist is written in
+  the script. Reading these nets, rather than rebuilding the decodes from the
+  ports, keeps the patch at 25 cells instead of about 70.
 * Three flip-flops: the previous value of ``STATUS.IDLE``, ``IRQ_STATUS``
   bit 10 and ``IRQ_ENABLE`` bit 10, each with its reset, write and clear
-  terms.
+  terms in its ``D`` logic.
 * The next state of ``irq``, ``prdata[10]`` and ``prdata[8]``. As in ECO 1,
   the existing next-state net of each register becomes an input of the
   patch, and the patch drives the register's ``D``: ``irq`` gains
   ``status & enable``, ``prdata[10]`` gains the two new bits on reads of
-  their registers, and ``prdata[8]`` reads 1 on ``ID``.
+  their registers, and ``prdata[8]`` reads 1 on ``ID``. An OR into an
+  existing net is an AOI22 with both A pins on that net, and an inverter.
 
-The patch is synthesized onto the spare kinds only (NAND2, NOR2, INV,
-AOI22, OAI22, XOR2 and the buffer, with the flip-flops as ``SDFHx1``, whose
-only output is ``QN``). Rebuilt from register outputs and ports alone, the
-three address decodes, the transfer commit and the reset come to about 70
-gates, more than the NAND2, NOR2 and inverters of the nearby clusters. So the
-patch taps the layout's own decode and select nets where they exist, found
-by query from the registers that they feed, and the sign-off ``equiv``
-proves each tap together with the rest. The aim is three flip-flops and
-fifteen to thirty gates. Each patch cell takes a spare of its kind from the
-cluster nearest to its connections that still has one. The ``apb_regs``
-registers lie in the west column of the core (x 17 to 28 um, y 103 to
-136 um), so the patch draws on the clusters there, and the stage fails
-rather than substitute when a kind runs out. It prints each choice with its
-reason.
+The patch is mapped by hand onto the spare kinds (ABC took 28 to 30 gates
+for the same function): 3 ``SDFHx1``, 6 AOI22, 8 NOR2, 7 inverters and one
+NAND2. ``SDFHx1`` has only ``QN``, which the mapping absorbs. Each patch
+cell takes a spare of its kind from the cluster nearest to the place its
+connections give, and a few exchanges between spares of one kind shorten
+the estimated wiring. The ``apb_regs`` registers lie in the west column of
+the core (x 17 to 28 um, y 103 to 136 um), so the patch draws on the four
+clusters there (``spare_08``, ``spare_16``, ``spare_24`` and ``spare_25``),
+and a cell goes to a farther cluster only where the nearer ones have no spare
+of its kind left; the stage prints each choice with its reason and fails if
+a kind runs out.
 
 Clock and scan
 --------------
 
-The three flip-flops join the ``pclk`` tree as sinks of the leaf net
-nearest to them whose wiring stays below M6, chosen by query; the
-``irq_status`` registers sit on two leaves of about 30 sinks, each driven
-by a BUFx8 and routed on M1 to M4. The branch is new wiring on M1 to M5, and
-the clock slew and hold checks judge it. The flip-flops stay out of the scan
+Each of the three flip-flops joins the ``pclk`` tree as a sink of the leaf
+net nearest to it whose wiring stays below M6, chosen by query, with a new
+branch on M1 to M5 from the nearest clock pin of that leaf. The clock slew
+and hold checks judge the branch. The flip-flops stay out of the scan
 chains. Their ``SE`` and ``SI`` pins stay on the tie net, so scan can
 neither load nor observe them. The stuck-at faults of the logic that feeds
 only them are lost to scan test, and so are faults on the paths that they

@@ -68,11 +68,15 @@ ECO2_LIBS = SEQ_LVT_SS_nldm_220123 SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_
 eco2-patch:
 	@echo "eco: patch logic on the spare kinds"
 	@mkdir -p $(ECO2_PATCH_DIR)
-	@for name in $(ECO2_LIBS); do \
-		source=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$$name.lib; \
-		if [ -f $$source.gz ]; then zcat $$source.gz > $(ECO2_PATCH_DIR)/$$name.lib; else cp $$source $(ECO2_PATCH_DIR)/$$name.lib; fi; \
-	done
-	ECO_PATCH_DIR=$(ECO2_PATCH_DIR) yosys -q -l $(ECO2_PATCH_DIR)/yosys.log -c eco/eco2_patch.tcl
+	@if [ -f $(ECO2_PATCH_JSON) ] && [ $(ECO2_PATCH_JSON) -nt eco/eco2_patch.sv ] && [ $(ECO2_PATCH_JSON) -nt eco/eco2_patch.tcl ]; then \
+		echo "eco: $(ECO2_PATCH_JSON) is newer than the patch sources"; \
+	else \
+		for name in $(ECO2_LIBS); do \
+			source=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$$name.lib; \
+			if [ -f $$source.gz ]; then zcat $$source.gz > $(ECO2_PATCH_DIR)/$$name.lib; else cp $$source $(ECO2_PATCH_DIR)/$$name.lib; fi; \
+		done; \
+		ECO_PATCH_DIR=$(ECO2_PATCH_DIR) yosys -q -l $(ECO2_PATCH_DIR)/yosys.log -c eco/eco2_patch.tcl || exit 1; \
+	fi
 	@grep -m1 "cells$$" $(ECO2_PATCH_DIR)/stat.txt
 
 # Connect the spares in the grade's routed database and route what changed
@@ -80,16 +84,38 @@ eco2-patch:
 # it moves.
 ECO2_HELD_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9
 ECO2_ROUTE_TOP = M5
+# A few dozen nets route clean in three iterations; more only repeat what the
+# held wiring makes unfixable
+ECO2_ROUTE_ITERATIONS = 10
+# A patch net or tap branch longer than this (um) costs the spare choice
+# five times over, since an x1 spare drives about 60 um of it within the
+# slew limit at SS; each tapped net takes at most two new pins.
+ECO2_NET_REACH = 40
+ECO2_TAP_PINS = 2
+
+# The change is kept while it is newer than its start, its patch and the
+# scripts, since routing takes 5 to 25 minutes.
+ECO2_LAYOUT = $(ECO2_RESULTS)/5_eco2_route.odb
+ECO2_LAYOUT_INPUTS = $(ECO2_START) $(ECO2_PATCH_JSON) eco/eco2_insert.tcl eco/eco2_route.tcl
 
 eco2-layout: eco2-patch eco2-synth
 	@echo "eco: spare cell connection and routing on $(ECO2_START)"
 	@test -f $(ECO2_START) || { echo "eco: no start database $(ECO2_START); run the grade's flow first"; exit 1; }
 	@mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
+	@if [ -f $(ECO2_LAYOUT) ] && [ -z "$$(find $(ECO2_LAYOUT_INPUTS) -newer $(ECO2_LAYOUT))" ]; then \
+		echo "eco: $(ECO2_LAYOUT) is newer than its inputs"; \
+	else \
+		$(MAKE) --no-print-directory eco2-insert; \
+	fi
+
+.PHONY: eco2-insert
+eco2-insert:
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_insert.tcl RUN_LOG_NAME_STEM=5_eco2_insert \
-		ECO_START=$(abspath $(ECO2_START)) ECO_OUTPUT=$(abspath $(ECO2_RESULTS))/5_eco2_route.odb \
+		ECO_START=$(abspath $(ECO2_START)) ECO_OUTPUT=$(abspath $(ECO2_LAYOUT)) \
 		ECO_PATCH_JSON=$(abspath $(ECO2_PATCH_JSON)) ECO_PATCH_DIR=$(abspath $(ECO2_PATCH_DIR)) \
-		ECO_WORK=$(abspath $(ECO2_DIR))/work ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" \
-		ECO_ROUTE_TOP=$(ECO2_ROUTE_TOP) > /dev/null || { tail -20 $(ECO2_LOGS)/5_eco2_insert.log; exit 1; }
+		ECO_WORK=$(abspath $(ECO2_WORK))/eco2_insert ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" \
+		ECO_ROUTE_TOP=$(ECO2_ROUTE_TOP) ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) \
+		ECO_NET_REACH=$(ECO2_NET_REACH) ECO_TAP_PINS=$(ECO2_TAP_PINS) > /dev/null || { tail -20 $(ECO2_LOGS)/5_eco2_insert.log; exit 1; }
 	@grep "^eco" $(ECO2_LOGS)/5_eco2_insert.log
 
 # Time the routed change in each mode, one session a mode, as for ECO 1
@@ -98,12 +124,27 @@ ECO2_MODE = mkdir -p $(ECO2_MODE_WORK) && $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/
 	MODE_WORK=$(ECO2_MODE_WORK) MODE_ROUTED=1 MODE_REPAIR=0 MODE_OUTPUT= \
 	MODE_INPUT=$(abspath $(ECO2_RESULTS))/5_eco2_route.odb
 
+# Each mode then gets a session of its own on the patch's endpoints, which
+# fails on a hold miss there.
+# The slew limit is sign-off's, 0.32 ns at every corner.
+ECO2_SLEW_LIMIT = 320
+ECO2_PATHS = $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_paths.tcl ECO_FLOW_DIR=$(CURDIR)/flow \
+	ECO_PATHS_WORK=$(ECO2_MODE_WORK) ECO_PATHS_ODB=$(abspath $(ECO2_LAYOUT)) \
+	ECO_PATHS_SPEF=$(ECO2_MODE_WORK)/mode_hold_func.spef ECO_PATHS_SPARES=$(abspath $(ECO2_RESULTS))/eco2_spares.tsv \
+	ECO_PATHS_NETS=$(abspath $(ECO2_RESULTS))/eco2_nets.tsv ECO_PATHS_SLEW=$(ECO2_SLEW_LIMIT)
+
 eco2-timing: eco2-layout
 	@echo "eco: timing of the routed change in both modes"
 	$(ECO2_MODE) RUN_LOG_NAME_STEM=5_eco2_func MODE_NAME=func MODE_SDC=$(CURDIR)/constraints/func_$(GRADE).sdc > /dev/null
 	$(ECO2_MODE) RUN_LOG_NAME_STEM=5_eco2_shift MODE_NAME=shift MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 		MODE_SPEF=$(ECO2_MODE_WORK)/mode_hold_func.spef > /dev/null
 	@grep -h "^mode hold\|^worst slack" $(ECO2_LOGS)/5_eco2_func.log $(ECO2_LOGS)/5_eco2_shift.log
+	@for mode in func shift; do \
+		sdc=$(CURDIR)/constraints/shift.sdc; [ $$mode = func ] && sdc=$(CURDIR)/constraints/func_$(GRADE).sdc; \
+		$(ECO2_PATHS) RUN_LOG_NAME_STEM=5_eco2_paths_$$mode ECO_PATHS_MODE=$$mode ECO_PATHS_SDC=$$sdc > /dev/null; \
+		status=$$?; grep "^eco paths: $$mode " $(ECO2_LOGS)/5_eco2_paths_$$mode.log | grep -v "worst hold path"; \
+		[ $$status -eq 0 ] || { tail -5 $(ECO2_LOGS)/5_eco2_paths_$$mode.log; exit 1; }; \
+	done
 
 # Finish as the flow does: final report, netlist and GDS
 eco2-finish: eco2-timing

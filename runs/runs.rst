@@ -372,6 +372,42 @@ the run of record, written by the sign-off command's ``--record``.
      - routing, DRC and LVS passed on all three; OPEN on the tool rows only
      - base 43,370, grade 44,050, ECO 43,462
      - :doc:`grade-1100`
+   * - route-22
+     - ``074af32`` with ECO 1's patch, the grade with spare cells
+       (``8de389c`` and the spare scripts then in the work tree)
+     - the grade to GDS, its sign-off run and own checks
+     - +25.5 ps
+     - 0
+     - +5.0 ps (FF, both modes)
+     - 0
+     - routing, DRC and LVS passed; spares' supplies open (``grid``,
+       ``ir``); one ``pclk`` leaf over the 60 ps clock slew bar (80.4 ps)
+     - 44,332 with 405 spares, 7.7% of links buffered
+     - :doc:`spare-cells`
+   * - route-23
+     - ``074af32`` with ECO 1's patch, the grade with spare cells
+       (``16e7ced``)
+     - the grade to GDS, its sign-off run and own checks
+     - +23.3 ps
+     - 0
+     - +5.8 ps (FF, both modes)
+     - 0
+     - routing, DRC and LVS passed; OPEN on the tool row only; every own
+       check passed
+     - 44,318 with 405 spares
+     - :doc:`spare-cells`
+   * - route-24
+     - revision 3, ECO 2 on route 23 with the ECO 2 scripts of 18:27 UTC
+       (before their commit)
+     - ECO 2 to GDS, its sign-off run and own checks
+     - +23.3 ps
+     - 0
+     - +5.8 ps (FF, both modes)
+     - 0
+     - LVS passed, ``frozen`` passed with V5 to M9 unchanged; 20 spacing
+       misses in ``routing`` and ``drc``; one ``gatesim`` run failed
+     - 44,318, 25 spares in use
+     - :doc:`spare-cells`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends

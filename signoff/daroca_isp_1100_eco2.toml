@@ -18,14 +18,36 @@ sdc = ["constraints/func_1100.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Layout of revision 3
-# ECO 2 has no layout yet. The files below are where its flow is to write
-# them; the frozen start on the grade's routed database and the goals of the
-# ECO plan are added here with that flow.
+# Layout of revision 3, from the grade's routed database
 [files]
 synth = "$flow/results/asap7/daroca_isp/eco2/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/eco2/6_final.odb"
 gds = "$flow/results/asap7/daroca_isp/eco2/6_final.gds"
+
+# The grade's routed database is the start, and only metal may change
+# Routing of the change stays on M5 and below, so every wire, via and fill
+# shape from V5 up is the grade's.
+[frozen]
+start = "$flow/results/asap7/daroca_isp/grade_1100/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Nets of the change, 48 on the trial layout: 26 new nets of the patch, the
+# old D nets of irq, prdata[8] and prdata[10], the tie nets of the four
+# clusters used, and 15 nets that gain a branch to a spare (12 taps, among
+# them the APB reset, and two pclk leaves)
+[[goal]]
+figure = "nets_rerouted"
+max = 55
+
+# The grade's figures
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6700
 
 # The grade's constraints, written from constraints/func.sdc
 [[rebuilt]]

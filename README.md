@@ -78,6 +78,28 @@ The base's and ECO 1's figures in route 21 equal route 19's; the 1.0 GHz
 column above is still route 15's. The integration guide's tables have not
 been updated with route 21's views.
 
+### Work toward release 1.4
+
+Release 1.4 is not made yet. Since release 1.3 the grade's flow places
+spare cells (*Spare cells and ECO 2*), and revision 3, the `IDLE`
+interrupt of ECO 2, is in the specification, the interface and the
+patches in eco/, with its bench passing in the CI (`make eco2-bench`). The
+figures below come from trials recorded in
+[Spare cells and ECO 2](runs/spare-cells.rst), not from a run of record.
+
+| Configuration | Trial | Verdict | What is open |
+|---|---|---|---|
+| `signoff/daroca_isp_1100.toml`, grade with 405 spare cells | route 23 (commit `16e7ced`) | `SIGNOFF OPEN`, 29 groups passed | `rtl`, a fault of the check; every own check passed |
+| `signoff/daroca_isp_1100_eco2.toml`, ECO 2 (revision 3) | route 24 (ECO 2 scripts before their commit) | `SIGNOFF FAIL`, 25 groups passed | 20 spacing misses of the ECO's routing (`routing`, `drc`), one gate-level bench run (`reset_sweep`, seed 3) on both netlists, 33 undecided CRC registers (`equiv`), `rtl`, no `--record` row |
+
+ECO 2's `frozen` check passed on route 24 with the held layers (V5 to M9)
+unchanged and no cell added, moved, removed or resized.
+
+<img src="runs/placement-spares.png" alt="Placement of route 23 with the spare clusters framed" width="480">
+
+Route 23's placement with its 27 spare clusters framed in black, drawn by
+`flow/place_image.py --spares` from route 23's final DEF.
+
 ## Using the repository
 
 The test command, which CI runs, is
@@ -123,5 +145,6 @@ provides.
 - [Functional ECO 1](doc/eco_1.rst)
 - [Scan link hold recovery](doc/hold_recovery.rst)
 - [Speed grade at 1.1 GHz](doc/speed_grade.rst)
+- [Spare cells and ECO 2](doc/eco_2.rst)
 - [Release notes](doc/release_notes.rst)
 - [Runs](runs/runs.rst), every run of the flow
