@@ -199,6 +199,23 @@ check, since the ECO can add no diode. The ECO's sign-off configuration
 ``daroca_isp_1100_eco2`` checks the held layers (``[frozen]``, ``layers``)
 against the grade's routed database.
 
+Against special wiring the router keeps its width and spacing rules but not
+all of the corner-to-corner and end-of-line rules: route 24's splice left 20
+such misses on M2 to M4 between new wiring and held neighbours (M2.S.6 and
+M3.S.6 in the deck). The stage therefore runs the router's own rule check
+(``drt::check_drc``) over the spliced wiring with a 2 um margin, takes the
+violations that a touched net is part of, undoes the splice (the nets that
+gain a branch get their wiring back from a copy), and routes again in the
+scratch session with a keep-out of 0.05 um around each violation on its
+layer, for at most four rounds. A keep-out that the router cannot route
+around (it covers the access to a pin, and the scratch session reports
+violations within 0.5 um of it) is dropped for good and that round is routed
+again without it. If violations on touched nets remain after the last
+round, or no new keep-out can be added, the splice with the fewest stays, and
+the stage lists them in ``eco2_rule_misses.rpt`` and in its log for the
+sign-off command's ``routing`` and ``drc`` groups to judge; they are not
+waived.
+
 Timing
 ------
 

@@ -125,6 +125,21 @@ domain may be lost, and one that occurs within 8 cycles before an APB reset
 may still set its status bit after the reset. The frame counter
 follows the same rule.
 
+Known deviation, every revision: an APB reset returns the configuration
+registers (``MODE``, the frame geometry, the thresholds, ``LINK_TIMEOUT``) to
+their reset values at the same ``pclk`` edge at which ``CONTROL.ENABLE``
+falls, while the core sees ``ENABLE`` fall only after its synchronizer, two
+to three ``clk_core`` edges later. A start of frame that reaches the core in
+that window starts a frame with the reset geometry (1920 x 1080), which the
+disable then ends early, so the sink sees a frame of the wrong shape where
+the row above requires that no new frame start. The gate-level bench found it
+(run ``reset_sweep``, seed 3, on revision 3's synthesized and final netlists,
+route 24); revisions 1 and 2 have the same logic, and their bench runs do
+not place a reset in that window. A correction, in which the configuration
+registers reset only from the fourth ``pclk`` edge of an APB reset, passed
+the RTL bench in a trial; it changes the reset logic of about 75 registers,
+which is beyond a metal-only change, and no configuration carries it.
+
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -87,16 +87,27 @@ ECO2_ROUTE_TOP = M5
 # A few dozen nets route clean in three iterations; more only repeat what the
 # held wiring makes unfixable
 ECO2_ROUTE_ITERATIONS = 10
-# A patch net or tap branch longer than this (um) costs the spare choice
-# five times over, since an x1 spare drives about 60 um of it within the
-# slew limit at SS; each tapped net takes at most two new pins.
+# Each um of a patch net, tap branch or clock branch past ECO2_NET_REACH
+# costs the spare choice ECO2_NET_PENALTY um more, and past ECO2_NET_LIMIT a
+# thousand: an x1 spare, or a tapped net's own driver, reaches the slew limit
+# at SS with 60 to 80 um, and a pclk leaf its 60 ps limit at TT with a 60 um
+# branch. Each tapped net takes at most two new pins.
 ECO2_NET_REACH = 40
+ECO2_NET_PENALTY = 30
+ECO2_NET_LIMIT = 60
 ECO2_TAP_PINS = 2
+# The router keeps its rules against held wiring only in part (route 24 left
+# 20 corner and end-of-line spacing misses on M2 to M4 against held nets), so
+# the spliced wiring gets the router's rule check, and each violation on a
+# touched net a keep-out of ECO2_KEEPOUT um around it in the next round; what
+# is left after the last round stays, listed in eco2_rule_misses.rpt
+ECO2_CHECK_ROUNDS = 4
+ECO2_KEEPOUT = 0.05
 
 # The change is kept while it is newer than its start, its patch and the
 # scripts, since routing takes 5 to 25 minutes.
 ECO2_LAYOUT = $(ECO2_RESULTS)/5_eco2_route.odb
-ECO2_LAYOUT_INPUTS = $(ECO2_START) $(ECO2_PATCH_JSON) eco/eco2_insert.tcl eco/eco2_route.tcl
+ECO2_LAYOUT_INPUTS = $(ECO2_START) $(ECO2_PATCH_JSON) eco/eco2_insert.tcl eco/eco2_route.tcl eco/eco2_rule_check.tcl
 
 eco2-layout: eco2-patch eco2-synth
 	@echo "eco: spare cell connection and routing on $(ECO2_START)"
@@ -115,7 +126,9 @@ eco2-insert:
 		ECO_PATCH_JSON=$(abspath $(ECO2_PATCH_JSON)) ECO_PATCH_DIR=$(abspath $(ECO2_PATCH_DIR)) \
 		ECO_WORK=$(abspath $(ECO2_WORK))/eco2_insert ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" \
 		ECO_ROUTE_TOP=$(ECO2_ROUTE_TOP) ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) \
-		ECO_NET_REACH=$(ECO2_NET_REACH) ECO_TAP_PINS=$(ECO2_TAP_PINS) > /dev/null || { tail -20 $(ECO2_LOGS)/5_eco2_insert.log; exit 1; }
+		ECO_NET_REACH=$(ECO2_NET_REACH) ECO_NET_PENALTY=$(ECO2_NET_PENALTY) \
+		ECO_NET_LIMIT=$(ECO2_NET_LIMIT) ECO_TAP_PINS=$(ECO2_TAP_PINS) \
+		ECO_CHECK_ROUNDS=$(ECO2_CHECK_ROUNDS) ECO_KEEPOUT=$(ECO2_KEEPOUT) > /dev/null || { tail -20 $(ECO2_LOGS)/5_eco2_insert.log; exit 1; }
 	@grep "^eco" $(ECO2_LOGS)/5_eco2_insert.log
 
 # Time the routed change in each mode, one session a mode, as for ECO 1

@@ -3,6 +3,7 @@
 package require json
 
 set start $::env(ECO_START)
+set script_dir [file dirname [file normalize [info script]]]
 set output $::env(ECO_OUTPUT)
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -395,8 +396,8 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $spares] spare cells in [dict size $clusters] clusters"
 
 # Locate a patch cell's connections
-# A tap counts at its pin nearest the cell, a new D net at its register and
-# an old one at its driver; patch nets count at the other cells' places.
+# A tap counts at its pin nearest the cell, a new or old D net at its
+# register, and a patch net at the other cells' places.
 set tap_points [dict create]
 dict for {input nets} $candidates {
   foreach net $nets {
@@ -467,6 +468,50 @@ proc mean_point {points} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# Find the pclk leaf nets: the clock tree below the port, down to the nets
+# that reach register clock pins
+set leaf_nets {}
+set clock_nets [list [[$block findBTerm pclk] getNet]]
+set seen [dict create]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      set leaf 1
+    } elseif {[regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend clock_nets [$out getNet]
+        }
+      }
+    }
+  }
+  if {$leaf} {
+    lappend leaf_nets $net
+  }
+}
+puts "eco: [llength $leaf_nets] pclk leaf nets"
+
+# The register clock pins on the leaves, where a spare flip-flop can join
+set clock_points {}
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend clock_points [iterm_point $iterm]
+    }
+  }
+}
+
 # Estimate each patch cell's place from its connections, over a few passes
 set registers_centre [mean_point [lmap inst [dict values $replaced] {inst_centre $inst}]]
 set places [dict create]
@@ -535,13 +580,16 @@ while {[dict size $assigned] < [dict size $cells]} {
   estimate_places
 }
 
-# Estimate the patch's wiring: the half perimeter of each patch net and the
-# branch from each tap reader to the tap's nearest pin
-# Length past ECO_NET_REACH counts five times over: a net that long, driven by
-# an x1 spare, misses the slew limit at the slow corner.
+# Estimate the patch's wiring: the half perimeter of each patch net, the
+# branch from each tap reader to the tap's nearest pin and from each flip-flop
+# to the nearest register clock pin
+# Length past ECO_NET_REACH costs ECO_NET_PENALTY times more, and past
+# ECO_NET_LIMIT a thousand times: a net that long, driven by an x1 spare or
+# added to a tapped net's driver, misses the slew limit at the slow corner.
 set net_reach [expr {$::env(ECO_NET_REACH) * $units}]
+set net_limit [expr {$::env(ECO_NET_LIMIT) * $units}]
 proc wiring_cost {length} {
-  return [expr {$length + 4 * max(0, $length - $::net_reach)}]
+  return [expr {$length + $::env(ECO_NET_PENALTY) * max(0, $length - $::net_reach) + 1000 * max(0, $length - $::net_limit)}]
 }
 proc patch_wiring {} {
   set nets [dict create]
@@ -556,6 +604,16 @@ proc patch_wiring {} {
       lassign [dict get $::bit_roles $bit] role name
       switch $role {
         clock {
+          foreach point $points {
+            set reach -1
+            foreach clock_point $::clock_points {
+              set length [distance $point $clock_point]
+              if {$reach < 0 || $length < $reach} {
+                set reach $length
+              }
+            }
+            set total [expr {$total + [wiring_cost $reach]}]
+          }
           continue
         }
         tap {
@@ -579,52 +637,75 @@ proc patch_wiring {} {
 
 # Exchange spares of a kind between cells, or move a cell to a free spare,
 # while that shortens the estimated wiring
+# A cell that gives up its spare takes the moving cell's old one or any free
+# spare of its kind within reach, so that a kind's last spares near the patch
+# can pass to the cells that need them most.
 set greedy_wiring [patch_wiring]
 set wiring $greedy_wiring
 set moves 0
+set search_reach [expr {150 * $units}]
 for {set round 0} {$round < 10} {incr round} {
   set improved 0
-  dict for {cell_name inst} $assigned {
+  foreach cell_name [dict keys $assigned] {
     set type [dict get $cells $cell_name type]
-    set options [dict get $free $type]
+    set current [dict get $assigned $cell_name]
+    set holders [dict create]
     dict for {other other_inst} $assigned {
       if {$other ne $cell_name && [dict get $cells $other type] eq $type} {
-        lappend options $other_inst
+        dict set holders $other_inst $other
       }
     }
-    set current [dict get $assigned $cell_name]
-    foreach option $options {
-      if {[distance [inst_centre $option] [inst_centre $current]] > 150 * $units} {
+    foreach option [concat [dict get $free $type] [dict keys $holders]] {
+      if {[distance [inst_centre $option] [inst_centre $current]] > $search_reach} {
         continue
       }
-      set holder ""
-      dict for {other other_inst} $assigned {
-        if {$other_inst eq $option} {
-          set holder $other
+      set holder [expr {[dict exists $holders $option] ? [dict get $holders $option] : ""}]
+      set destinations [list $current]
+      if {$holder ne ""} {
+        foreach spare [dict get $free $type] {
+          if {[distance [inst_centre $spare] [inst_centre $option]] <= $search_reach} {
+            lappend destinations $spare
+          }
         }
       }
       dict set places $cell_name [inst_centre $option]
-      if {$holder ne ""} {
-        dict set places $holder [inst_centre $current]
-      }
-      set trial [patch_wiring]
-      if {$trial < $wiring} {
-        set wiring $trial
-        dict set assigned $cell_name $option
+      set best_destination ""
+      foreach destination $destinations {
         if {$holder ne ""} {
-          dict set assigned $holder $current
-        } else {
-          dict set free $type [concat [lsearch -all -inline -not -exact [dict get $free $type] $option] [list $current]]
+          dict set places $holder [inst_centre $destination]
+        } elseif {$destination ne $current} {
+          continue
         }
-        set current $option
-        set improved 1
-        incr moves
-      } else {
+        set trial [patch_wiring]
+        if {$trial < $wiring} {
+          set wiring $trial
+          set best_destination $destination
+        }
+      }
+      if {$best_destination eq ""} {
         dict set places $cell_name [inst_centre $current]
         if {$holder ne ""} {
           dict set places $holder [inst_centre $option]
         }
+        continue
       }
+      set freed [lsearch -all -inline -not -exact [dict get $free $type] $option]
+      dict set assigned $cell_name $option
+      if {$holder ne ""} {
+        dict set assigned $holder $best_destination
+        dict set places $holder [inst_centre $best_destination]
+        set freed [lsearch -all -inline -not -exact $freed $best_destination]
+        dict set holders $best_destination $holder
+        dict unset holders $option
+      }
+      if {$holder eq "" || $best_destination ne $current} {
+        lappend freed $current
+      }
+      dict set free $type $freed
+      dict set places $cell_name [inst_centre $option]
+      set current $option
+      set improved 1
+      incr moves
     }
   }
   if {!$improved} {
@@ -694,40 +775,17 @@ proc reader_tap {input inst} {
   return $net
 }
 
-# Find the pclk leaf nets: the clock tree below the port, down to the nets
-# that reach register clock pins
-set leaf_nets {}
-set clock_nets [list [[$block findBTerm pclk] getNet]]
-set seen [dict create]
-while {[llength $clock_nets]} {
-  set net [lindex $clock_nets 0]
-  set clock_nets [lrange $clock_nets 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential]} {
-      set leaf 1
-    } elseif {[regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend clock_nets [$out getNet]
-        }
-      }
-    }
-  }
-  if {$leaf} {
-    lappend leaf_nets $net
-  }
-}
-puts "eco: [llength $leaf_nets] pclk leaf nets"
 
+proc wire_length {net} {
+  set length 0
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {[string match M* $layer]} {
+      incr length [expr {max($x2 - $x1, $y2 - $y1)}]
+    }
+  }
+  return $length
+}
 proc compare_keys {a b} {
   foreach x $a y $b {
     if {$x < $y} {
@@ -779,14 +837,15 @@ dict for {cell_name inst} $assigned {
     set role [expr {[dict exists $bit_roles $bit] ? [dict get $bit_roles $bit] : "patch"}]
     switch [lindex $role 0] {
       clock {
-        # Take the leaf with the fewest sinks among those within reach, and
-        # the nearest leaf where none is; the leaves without held wiring first
+        # Take the leaf with the least wire among those within reach, and the
+        # nearest leaf where none is; the leaves without held wiring first
+        # A leaf's slew grows with its wire more than with its sinks.
         set point [inst_centre $inst]
         set best ""
         foreach net $leaf_nets {
           set reach [distance $point [iterm_point [nearest_pin $net $point]]]
           set key [list [dict exists $held_before [$net getName]] [expr {$reach > $net_reach}] \
-            [expr {$reach > $net_reach ? $reach : [llength [$net getITerms]]}] $reach]
+            [expr {$reach > $net_reach ? $reach : [wire_length $net] + $reach}] $reach]
           if {$best eq "" || [compare_keys $key [lindex $best 1]] < 0} {
             set best [list $net $key]
           }
@@ -795,7 +854,7 @@ dict for {cell_name inst} $assigned {
         if {[lindex $key 0]} {
           puts "eco: warning, the pclk leaf net [$net getName] taken by [$inst getName] has wiring on the held layers"
         }
-        puts "eco: [$inst getName]/CLK joins [$net getName], [microns [lindex $key 3]] um from its nearest clock pin, with [expr {[llength [$net getITerms]] - 1}] sinks"
+        puts "eco: [$inst getName]/CLK joins [$net getName], [microns [lindex $key 3]] um from its nearest clock pin, with [microns [wire_length $net]] um of wire and [expr {[llength [$net getITerms]] - 1}] sinks"
         $iterm connect $net
         dict lappend gained [$net getName] $iterm
         touch $net branch
@@ -908,53 +967,8 @@ set ::env(ECO_ROUTE_REQUEST) $request_file
 set ::env(ECO_ROUTE_OUTPUT) $routes_file
 set ::env(ECO_ROUTE_DRC) $work/eco2_route_drc.rpt
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-set excluded {}
-for {set round 1} {1} {incr round} {
-  set branches [make_branches $excluded]
-  set handle [open $request_file w]
-  puts $handle [list set reroute $reroute]
-  puts $handle [list set branches $branches]
-  close $handle
-  foreach branch $branches {
-    lassign $branch name anchor members
-    puts "eco: $name gains [join [lmap pin $members {join $pin /}] {, }] as a branch from [join $anchor /]"
-  }
-  puts "eco: round $round, [llength $reroute] nets to route whole and [llength $branches] branches, in $request_file"
-  set scratch_log $work/eco2_route_$round.log
-  file delete -force $routes_file $routes_file.violations
-  puts "eco: routing in a scratch session, log in $scratch_log"
-  if {![catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
-      [file join [file dirname [file normalize [info script]]] eco2_route.tcl] >& $scratch_log} message]} {
-    break
-  }
-  if {$round >= 4 || ![file exists $routes_file.violations]} {
-    puts [exec tail -20 $scratch_log]
-    utl::error FLW 981 "eco: the scratch routing failed: $message"
-  }
-  set handle [open $routes_file.violations]
-  set offenders [read $handle]
-  close $handle
-  set retry 0
-  foreach name $offenders {
-    if {[regexp {^eco2_branch_(\d+)$} $name -> index]} {
-      set anchor [lindex $branches $index 1]
-      lappend excluded $anchor
-      puts "eco: [lindex $branches $index 0] leaves its old pin [join $anchor /], where its branch kept violations"
-      set retry 1
-    }
-  }
-  if {!$retry} {
-    utl::error FLW 987 "eco: violations on nets routed whole, [join $offenders {, }], in $::env(ECO_ROUTE_DRC)"
-  }
-}
-foreach line [split [exec grep "^eco route:" $scratch_log] "\n"] {
-  puts $line
-}
 
-# Splice the routed wiring into the database
-# Rerouted nets get their new wiring; branches are appended to the wiring of
-# the net that gains them.
-source $routes_file
+# Rebuild a net's wiring from the scratch session's paths
 proc encode_wire {net paths} {
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
@@ -981,26 +995,262 @@ proc encode_wire {net paths} {
   $encoder end
   return $wire
 }
-foreach name $reroute {
+
+# Keep a copy of the wiring of each net that gains a branch, so that a
+# splice can be undone
+set backups [dict create]
+foreach name [dict keys $gained] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[dict exists $routes $name] && [llength [dict get $routes $name]]} {
-    encode_wire $net [dict get $routes $name]
-  }
+  set carrier [odb::dbNet_create $block eco2_backup_[dict size $backups]]
+  set copy [odb::dbWire_create $carrier]
+  $copy append [$net getWire]
+  dict set backups $name $carrier
 }
-set index 0
-foreach branch $branches {
-  set net [$block findNet [lindex $branch 0]]
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 984 "eco: [$net getName] gains a branch but has no wiring"
+
+# Check the spliced wiring with the router's own rule check, over the new
+# wiring and a margin, and list the violations that a touched net is part of
+# and that the same check does not find in the same box of the start database
+# Each check runs in a session of its own on a written copy, since the router
+# keeps the design that it read first.
+# The scratch session holds every other net as special wiring, against which
+# the router keeps its spacing rules but not all of the corner and end of
+# line rules; a violation found here comes back to the scratch session as a
+# keep-out on its layer.
+proc read_violations {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set violations {}
+  foreach {match kind sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set nets [lsort [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+    lappend violations [list $kind $layer $bx1 $by1 $bx2 $by2 $nets]
   }
-  set carrier [odb::dbNet_create $block eco2_branch_carrier]
-  set branch_wire [encode_wire $carrier [dict get $routes eco2_branch_$index]]
-  [$net getWire] append $branch_wire
+  if {[llength $violations] != [regexp -all {violation type:} $text]} {
+    utl::error FLW 989 "eco: [regexp -all {violation type:} $text] violations in $report, [llength $violations] of them read"
+  }
+  return $violations
+}
+
+proc check_splice {boxes check} {
+  set margin [expr {2 * $::units}]
+  set x1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin}]
+  set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin}]
+  set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin}]
+  set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin}]
+  set report $::work/eco2_check_$check.rpt
+  set baseline $::work/eco2_check_${check}_baseline.rpt
+  set spliced $::work/eco2_check_$check.odb
+  file delete -force $report $baseline
+  write_db $spliced
+  set ::env(ECO_CHECK_BOX) [list $x1 $y1 $x2 $y2]
+  foreach {odb file} [list $::start $baseline $spliced $report] {
+    set ::env(ECO_CHECK_ODB) $odb
+    set ::env(ECO_CHECK_REPORT) $file
+    if {[catch {exec $::openroad -exit -no_init -threads $::env(NUM_CORES) \
+        [file join $::script_dir eco2_rule_check.tcl] >& [file rootname $file].log} message]} {
+      utl::error FLW 991 "eco: the rule check of $odb failed: $message"
+    }
+    if {![file exists $file]} {
+      utl::error FLW 988 "eco: the rule check wrote no report $file"
+    }
+  }
+  file delete -force $spliced
+  set known [dict create]
+  foreach violation [read_violations $baseline] {
+    dict set known $violation 1
+  }
+  set found {}
+  set count 0
+  set old 0
+  foreach violation [read_violations $report] {
+    lassign $violation kind layer bx1 by1 bx2 by2 nets
+    incr count
+    if {[dict exists $known $violation]} {
+      incr old
+      continue
+    }
+    # A copy of a net's wiring lies on the net itself: its marks are not
+    # violations
+    if {[lsearch -glob $nets eco2_backup_*] >= 0} {
+      continue
+    }
+    set ours 0
+    foreach name $nets {
+      if {[dict exists $::touched $name]} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      lappend found $violation
+    }
+  }
+  puts "eco: check $check, the router's rule check over ([microns $x1], [microns $y1]) to ([microns $x2], [microns $y2]) um: $count violations, $old of them also in the start database, [llength $found] new on touched nets"
+  return $found
+}
+
+# Splice a scratch session's wiring into the database
+# Rerouted nets get their new wiring; branches are appended to the wiring of
+# the net that gains them, from its copy. Returns the boxes of the new wiring.
+proc splice_routes {routes_path branches} {
+  source $routes_path
+  set new_boxes {}
+  foreach name $::reroute {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[dict exists $routes $name] && [llength [dict get $routes $name]]} {
+      encode_wire $net [dict get $routes $name]
+      foreach shape [wire_shapes $net] {
+        lappend new_boxes [lrange $shape 1 4]
+      }
+    }
+  }
+  dict for {name carrier} $::backups {
+    set net [$::block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append [$carrier getWire]
+  }
+  set index 0
+  foreach branch $branches {
+    set net [$::block findNet [lindex $branch 0]]
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 984 "eco: [$net getName] gains a branch but has no wiring"
+    }
+    set carrier [odb::dbNet_create $::block eco2_branch_carrier]
+    set branch_wire [encode_wire $carrier [dict get $routes eco2_branch_$index]]
+    foreach shape [wire_shapes $carrier] {
+      lappend new_boxes [lrange $shape 1 4]
+    }
+    [$net getWire] append $branch_wire
+    odb::dbNet_destroy $carrier
+    incr index
+  }
+  return $new_boxes
+}
+
+# Whether two boxes in um come within a distance of each other
+proc boxes_near {a b distance} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 + $distance && $bx1 <= $ax2 + $distance && $ay1 <= $by2 + $distance && $by1 <= $ay2 + $distance}]
+}
+
+# Route, splice and check, with a keep-out (in um) at each violation of
+# every earlier check, for at most ECO_CHECK_ROUNDS rounds
+# A keep-out that the scratch router cannot route around (it covers a pin's
+# access, and the router reports violations within 0.5 um of it) is dropped
+# for good. If violations on touched nets are left after the last round, the
+# splice with the fewest stays, and they are listed in eco2_rule_misses.rpt
+# for sign-off's routing and DRC checks to judge.
+set keepouts {}
+set dropped [dict create]
+set keepout_margin $::env(ECO_KEEPOUT)
+set excluded {}
+set splices {}
+for {set check 1} {1} {incr check} {
+  for {set round 1} {1} {incr round} {
+    set branches [make_branches $excluded]
+    set handle [open $request_file w]
+    puts $handle [list set reroute $reroute]
+    puts $handle [list set branches $branches]
+    puts $handle [list set keepouts $keepouts]
+    close $handle
+    foreach branch $branches {
+      lassign $branch name anchor members
+      puts "eco: $name gains [join [lmap pin $members {join $pin /}] {, }] as a branch from [join $anchor /]"
+    }
+    puts "eco: round $round, [llength $reroute] nets to route whole and [llength $branches] branches, [llength $keepouts] keep-outs, in $request_file"
+    set scratch_log $work/eco2_route_${check}_$round.log
+    file delete -force $routes_file $routes_file.violations
+    puts "eco: routing in a scratch session, log in $scratch_log"
+    if {![catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+        [file join $script_dir eco2_route.tcl] >& $scratch_log} message]} {
+      break
+    }
+    if {$round >= 6 || ![file exists $routes_file.violations]} {
+      puts [exec tail -20 $scratch_log]
+      utl::error FLW 981 "eco: the scratch routing failed: $message"
+    }
+    set handle [open $routes_file.violations]
+    set offenders [read $handle]
+    close $handle
+    set retry 0
+    foreach name $offenders {
+      if {[regexp {^eco2_branch_(\d+)$} $name -> index]} {
+        set anchor [lindex $branches $index 1]
+        lappend excluded $anchor
+        puts "eco: [lindex $branches $index 0] leaves its old pin [join $anchor /], where its branch kept violations"
+        set retry 1
+      }
+    }
+    set failures [lmap violation [read_violations $::env(ECO_ROUTE_DRC)] {lrange $violation 2 5}]
+    set kept {}
+    foreach keepout $keepouts {
+      set near 0
+      foreach failure $failures {
+        if {[boxes_near [lrange $keepout 1 4] $failure 0.5]} {
+          set near 1
+        }
+      }
+      if {$near} {
+        dict set dropped $keepout 1
+        puts "eco: the keep-out on [lindex $keepout 0] at ([join [lrange $keepout 1 2] {, }]) to ([join [lrange $keepout 3 4] {, }]) um is dropped, the router left violations next to it"
+        set retry 1
+      } else {
+        lappend kept $keepout
+      }
+    }
+    set keepouts $kept
+    if {!$retry} {
+      utl::error FLW 987 "eco: violations on nets routed whole, [join $offenders {, }], in $::env(ECO_ROUTE_DRC)"
+    }
+  }
+  foreach line [split [exec grep "^eco route:" $scratch_log] "\n"] {
+    puts $line
+  }
+  file copy -force $routes_file $routes_file.$check
+
+  set found [check_splice [splice_routes $routes_file $branches] $check]
+  lappend splices [list [llength $found] $check $branches $found]
+  if {![llength $found]} {
+    break
+  }
+  set added 0
+  foreach violation $found {
+    lassign $violation kind layer bx1 by1 bx2 by2 nets
+    puts "eco: check $check, $kind on $layer at ($bx1, $by1) to ($bx2, $by2) um between [join $nets { and }]"
+    set keepout [list $layer [format %.4f [expr {$bx1 - $keepout_margin}]] [format %.4f [expr {$by1 - $keepout_margin}]] \
+      [format %.4f [expr {$bx2 + $keepout_margin}]] [format %.4f [expr {$by2 + $keepout_margin}]]]
+    if {![dict exists $dropped $keepout] && $keepout ni $keepouts} {
+      lappend keepouts $keepout
+      incr added
+    }
+  }
+  if {$check >= $::env(ECO_CHECK_ROUNDS) || !$added} {
+    lassign [lindex [lsort -integer -index 0 $splices] 0] count best best_branches best_found
+    if {$best != $check} {
+      splice_routes $routes_file.$best $best_branches
+    }
+    set handle [open $work/eco2_rule_misses.rpt w]
+    foreach violation $best_found {
+      lassign $violation kind layer bx1 by1 bx2 by2 nets
+      puts $handle "$kind on $layer at ($bx1, $by1) to ($bx2, $by2) um between [join $nets { and }]"
+    }
+    close $handle
+    puts "eco: warning, $count violations on touched nets left after $check checks; the splice of check $best stays, its violations in $work/eco2_rule_misses.rpt"
+    break
+  }
+  puts "eco: check $check, routing again with [llength $keepouts] keep-outs"
+}
+dict for {name carrier} $backups {
   odb::dbNet_destroy $carrier
-  incr index
+}
+if {![llength [lindex [lsort -integer -index 0 $splices] 0 3]]} {
+  file delete -force $work/eco2_rule_misses.rpt
+  puts "eco: the router's rule check found no new violation on touched nets"
 }
 
 # Check that the held layers kept every shape

@@ -78,6 +78,15 @@ foreach name $reroute {
 }
 puts "eco route: $held nets held, [llength $reroute] routed whole and [llength $branches] branches"
 
+# Keep the routes off the places where an earlier splice broke a rule
+set units [$block getDbUnitsPerMicron]
+foreach keepout $keepouts {
+  lassign $keepout layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+}
+puts "eco route: [llength $keepouts] keep-outs"
+
 # Route below the held layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_ROUTE_TOP) -clock $::env(MIN_ROUTING_LAYER)-$::env(ECO_ROUTE_TOP)
 global_route -verbose

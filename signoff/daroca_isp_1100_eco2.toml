@@ -32,10 +32,10 @@ start = "$flow/results/asap7/daroca_isp/grade_1100/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# Nets of the change, 48 on the trial layout: 26 new nets of the patch, the
-# old D nets of irq, prdata[8] and prdata[10], the tie nets of the four
-# clusters used, and 15 nets that gain a branch to a spare (12 taps, among
-# them the APB reset, and two pclk leaves)
+# Nets of the change, 50 on the trial layout: 25 new nets of the patch, the
+# old D nets of irq, prdata[8] and prdata[10], the tie nets of the five
+# clusters used, and 17 nets that gain a branch to a spare (14 taps and three
+# pclk leaves)
 [[goal]]
 figure = "nets_rerouted"
 max = 55
