@@ -408,6 +408,38 @@ the run of record, written by the sign-off command's ``--record``.
        misses in ``routing`` and ``drc``; one ``gatesim`` run failed
      - 44,318, 25 spares in use
      - :doc:`spare-cells`
+   * - route-25
+     - revision 3, ECO 2 on route 23 with the rule check and keep-outs
+       (before ``0adb251``)
+     - ECO 2's splice, check and second routing; stopped with FLW 987
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 26 new router violations on touched nets at the first check
+     - 44,318, 25 spares in use
+     - :doc:`spare-cells`
+   * - route-26
+     - revision 3, ECO 2 on route 23, keep-outs dropped at pins, two checks
+       (before ``0adb251``)
+     - ECO 2's second check; stopped on a script error
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 26, then 6 new router violations on touched nets
+     - 44,318, 25 spares in use
+     - :doc:`spare-cells`
+   * - route-27
+     - revision 3, ECO 2 of ``0adb251`` on route 23, three threads
+     - ECO 2 to GDS, without sign-off
+     - +211.7 ps on the patch paths (SS)
+     - not read
+     - +69.5 ps on the patch paths (FF)
+     - 0
+     - 26, 6, 3, then 2 new router violations on touched nets
+     - 44,318, 25 spares in use
+     - :doc:`spare-cells`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends

@@ -164,3 +164,66 @@ enable, the clock report in both modes at SS and FF, the figures (25 spares
 in use) and the views with their read-back, each bad input failing as it
 must. The clock report was written at commit ``2d62140`` while the ECO 2
 scripts were not committed, so it is kept out of runs/.
+
+Routes 25 and 26: the rule check on the splice
+----------------------------------------------
+
+Both runs are ``make eco2`` on route 23's database on eight threads, with
+the stage's rule check of each splice and its keep-outs, and no sign-off
+run. The first splice of each placed the same 25 spares and gave the same
+check result: over the box of the new wiring and 2 um around it, the
+router's rule check found 3,071 violations on the copy, 96 of them also on
+route 23 and most of the rest between a net and the copy of its own wiring
+that the stage keeps for undoing, and 26 new ones on touched nets, of the
+kinds that route 24 left (corner spacing on M2 and M3, end of line on M4).
+
+Route 25 (the scripts before commit ``0adb251``) routed again with 26
+keep-outs and stopped with FLW 987. Four keep-outs on M2 covered the access
+to a spare's pin, and the router left shorts against them (on
+``spare_24_tie`` and ``eco2_net_43``).
+
+.. code-block:: text
+
+   [ERROR FLW-0987] eco: violations on nets routed whole, spare_24_tie, eco2_net_43, in .../eco2_route_drc.rpt
+
+Route 26 drops a keep-out for good where the scratch router leaves
+violations within 0.5 um of it. It dropped those four, routed with the other
+21 and found 6 new violations on touched nets in its second check, two of
+them at dropped keep-outs (next to the pins of ``spare_24_tie`` and
+``eco2_net_43``) and four new corner spacings on M3. The run was set to two
+checks, so it then took the splice with the fewest violations, and stopped
+on an error in that step of the script (``lsort -stable``, an option that
+Tcl lacks). Commit ``0adb251`` corrects it and runs four checks.
+
+.. code-block:: text
+
+   eco: check 1, the router's rule check over (17.2, 67.8) to (69.9, 206.6) um: 3071 violations, 96 of them also in the start database, 26 new on touched nets
+   eco: check 2, the router's rule check over (17.2, 67.8) to (69.9, 206.6) um: 3051 violations, 96 of them also in the start database, 6 new on touched nets
+
+Route 27: four checks
+---------------------
+
+Route 27 ran ``make eco2`` of commit ``0adb251`` on route 23's database on
+three threads, beside the start of route 28, without a sign-off run. Its
+first two checks repeated route 26's on eight threads, violation for
+violation. The new violations on touched nets went from 26 to 6, 3 and 2:
+
+.. code-block:: text
+
+   eco: check 3, the router's rule check over (17.2, 67.8) to (69.9, 206.6) um: 3049 violations, 96 of them also in the start database, 3 new on touched nets
+   eco: check 4, the router's rule check over (17.2, 67.8) to (69.9, 206.6) um: 3047 violations, 96 of them also in the start database, 2 new on touched nets
+   eco: check 4, Corner Spacing on M2 at (23.9630, 70.3980) to (23.9660, 70.4160) um between clknet_leaf_55_clk_rx and eco2_net_43
+   eco: check 4, Corner Spacing on M2 at (24.3230, 159.1200) to (24.3260, 159.1380) um between net6147 and spare_24_tie
+   eco: warning, 2 violations on touched nets left after 4 checks; the splice of check 4 stays, its violations in .../eco2_rule_misses.rpt
+   eco: held layers unchanged, 7257 shapes on V5, M6, V6, M7, V7, M8, V8, M9 as before
+
+Both misses are at a spare's pin. ``eco2_net_43`` is driven by
+``spare_08_aoi22_1/Y``, whose pin ends at x = 24.012 um under the held M2
+wiring of the ``clk_rx`` leaf, so each M2 access at that end comes within
+the corner spacing of the leaf's wire, and a keep-out there leaves the
+router no access at all. The miss on ``spare_24_tie`` is of the same kind,
+against ``net6147``. Moving these two connections to other spares, or
+routing the neighbour again with them, are the fixes at hand; neither is
+made. The stage touched 50 nets (34 routed whole, 16 with a new branch),
+and its timing of the patch met hold at every patch endpoint in both modes
+(at least 69.5 ps at FF) with 211.7 ps of setup at SS on ``prdata[10]``.
