@@ -5,7 +5,7 @@ SIGNOFF_OUT = build/signoff_runs
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad proof
+.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad xcheck-run xcheck-bad-run proof sources
 
 all: ci
 
@@ -24,25 +24,30 @@ cases:
 	@echo "make: test cases"
 	$(PYTHON) tests/cases/gen_cases.py
 
+# Patched copies of the sources, one at a time
+sources:
+	@mkdir -p build
+	flock build/sources.lock $(MAKE) --no-print-directory eco1-src eco2-src grade-design-file
+
 # Testbench runs on the RTL
-bench:
+bench: sources
 	@echo "make: lock, design and bench"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: sources
 	@echo "make: mutants"
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: sources
 	@echo "make: coverage"
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/coverage
 
-function:
+function: sources
 	@echo "make: lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # Four-state reset check in Icarus
-RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('build/eco1/design.json'))['files']))" 2>/dev/null)
 XCHECK_DIR = build/xcheck
 
 $(XCHECK_DIR)/kit_models.v: $(RTL_FILES) scripts/sim_models.py
@@ -53,13 +58,19 @@ $(XCHECK_DIR)/xcheck.vvp: $(XCHECK_DIR)/kit_models.v $(RTL_FILES) rtl/models/fak
 	@echo "make: building the four-state check"
 	iverilog -g2012 -o $@ -s xcheck_tb $(XCHECK_DIR)/kit_models.v rtl/models/fakeregfile_128x64.sv $(RTL_FILES) tb/xcheck_tb.sv
 
-xcheck: $(XCHECK_DIR)/xcheck.vvp
+xcheck: sources
+	$(MAKE) --no-print-directory xcheck-run
+
+xcheck-bad: sources
+	$(MAKE) --no-print-directory xcheck-bad-run
+
+xcheck-run: $(XCHECK_DIR)/xcheck.vvp
 	@echo "make: four-state check of the control outputs after reset"
 	vvp -n $< | tee $(XCHECK_DIR)/xcheck.log | grep -v "^VCD"
 	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
 # The same check must fail when the core reset is never applied
-xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
+xcheck-bad-run: $(XCHECK_DIR)/xcheck.vvp
 	@echo "make: four-state check without the core reset, which must fail"
 	@if vvp -n $< +skip_core_reset > $(XCHECK_DIR)/xcheck_bad.log 2>&1; then \
 		cat $(XCHECK_DIR)/xcheck_bad.log; echo "make: the four-state check passed a design that was never reset"; exit 1; fi
@@ -77,42 +88,30 @@ early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: the base flow to GDS with the speed grade's flow up to its
-# clock tree beside it; then the grade's routing beside the base's sign-off
-# and own checks; then ECO 1 on the routed base beside the grade's checks;
-# then ECO 2 on the routed grade beside ECO 1's checks; then ECO 2's. No two
-# detailed routes (about 25 GB each) run at once, and
-# each part runs even if an earlier one failed.
+# Whole sign-off: the 1.0 GHz flow to GDS with the grade's flow up to its
+# clock tree beside it, then the grade's routing beside the 1.0 GHz sign-off
+# and own checks, then the grade's. No two detailed routes (about 25 GB each)
+# run at once, and each part runs even if an earlier one failed.
 SIGNOFF_FLAGS ?=
 # The checks share the machine with a detailed routing, so they run fewer
 # jobs at once
 SIGNOFF_SIDE_CORES ?= 4
 
-signoff:
+signoff: sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	echo "make: the base flow to GDS beside the grade's flow to its clock tree, the grade's log in $(SIGNOFF_OUT)/grade_flow.log"; \
+	echo "make: the 1.0 GHz flow to GDS beside the grade's flow to its clock tree, the grade's log in $(SIGNOFF_OUT)/grade_flow.log"; \
 	$(MAKE) grade-cts FLOW_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/grade_flow.log 2>&1 & grade=$$!; \
 	$(MAKE) -f flow/flow.mk finish FLOW_CORES=$(SIGNOFF_CORES) && \
 	$(MAKE) -f flow/flow.mk power-sources POWER_SOURCES_TOML=$(FLOW_WORK)/power_sources.toml \
-		|| { echo "make: the base flow failed"; status=1; }; \
+		|| { echo "make: the 1.0 GHz flow failed"; status=1; }; \
 	wait $$grade || { echo "make: the grade's flow to its clock tree failed"; status=1; }; \
 	cat $(SIGNOFF_OUT)/grade_flow.log; \
-	echo "make: the grade's routing beside the base's sign-off, its log in $(SIGNOFF_OUT)/base_checks.log"; \
+	echo "make: the grade's routing beside the 1.0 GHz sign-off, its log in $(SIGNOFF_OUT)/base_checks.log"; \
 	$(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/base_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) grade FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: the grade's flow failed"; status=1; }; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/base_checks.log; \
-	echo "make: ECO 1 beside the grade's sign-off, its log in $(SIGNOFF_OUT)/grade_checks.log"; \
-	$(MAKE) grade-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/grade_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco1 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 1 failed"; status=1; }; \
-	wait $$checks || status=1; \
-	cat $(SIGNOFF_OUT)/grade_checks.log; \
-	echo "make: ECO 2 on the grade beside ECO 1's sign-off, its log in $(SIGNOFF_OUT)/eco1_checks.log"; \
-	$(MAKE) eco1-checks SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_OUT)/eco1_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco2 FLOW_CORES=$(SIGNOFF_CORES) || { echo "make: ECO 2 failed"; status=1; }; \
-	wait $$checks || status=1; \
-	cat $(SIGNOFF_OUT)/eco1_checks.log; \
-	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -137,7 +136,7 @@ signoff-checks:
 GRADE = 1100
 GRADE_CONFIG = signoff/daroca_isp_$(GRADE).toml
 GRADE_WORK = build/flow_$(GRADE)
-GRADE_ARGS = FLOW_GRADE=$(GRADE) FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=grade_$(GRADE) DESIGN_JSON=$(ECO1_DESIGN)
+GRADE_ARGS = FLOW_GRADE=$(GRADE) FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=grade_$(GRADE) DESIGN_JSON=$(ECO2_DESIGN)
 # Sign-off reads a design file of the grade's own, whose clk_core period sets
 # the bench's clock and the power run's
 GRADE_DESIGN = build/grade_$(GRADE)/design.json
@@ -153,12 +152,11 @@ GRADE_CHECK_ARGS = $(GRADE_ARGS) SCAN_SIM_ODB=$(GRADE_WORK)/results/asap7/daroca
 grade-sdc:
 	$(PYTHON) scripts/grade_sdc.py --grade $(GRADE) --output constraints/func_$(GRADE).sdc
 
-grade-design: eco1-src
-	$(MAKE) grade-design-file
+grade-design: sources
 
 grade-design-file:
 	@mkdir -p $(dir $(GRADE_DESIGN))
-	$(PYTHON) eco/eco_design.py --copy $(ECO1_SRC) --clock clk_core=$(GRADE_PERIOD_NS) \
+	$(PYTHON) eco/eco_design.py --copy $(ECO2_SRC) --clock clk_core=$(GRADE_PERIOD_NS) \
 		--sdc constraints/func_$(GRADE).sdc --output $(GRADE_DESIGN)
 
 # The bench on the grade's RTL at its own clock
@@ -166,7 +164,7 @@ grade-bench: grade-design
 	@echo "make: the $(GRADE) grade's lock, design and bench"
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/grade_$(GRADE)_bench
 
-grade-cts: eco1-src
+grade-cts: sources
 	@echo "make: the $(GRADE) grade's flow to its clock tree"
 	$(MAKE) -f flow/flow.mk cts $(GRADE_ARGS)
 
@@ -189,7 +187,7 @@ grade-checks:
 			CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) || { echo "make: the grade's $$target failed"; status=1; }; \
 	done; \
 	for target in xcheck xcheck-bad; do \
-		$(MAKE) $$target RTL_FILES="$(ECO1_RTL_FILES)" XCHECK_DIR=$(GRADE_WORK)/xcheck || { echo "make: the grade's $$target failed"; status=1; }; \
+		$(MAKE) $$target RTL_FILES="$(ECO2_RTL_FILES)" XCHECK_DIR=$(GRADE_WORK)/xcheck || { echo "make: the grade's $$target failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make: the grade's sign-off has failures"; exit 1; fi; \
 	echo "make: the grade's sign-off and the own checks passed"
@@ -226,12 +224,13 @@ eco2-checks:
 # Test command of the README. The layout's checks (synthesis to placement on
 # four flow threads) run beside the sources' checks, and their log is printed
 # after them. Either part's failure fails the whole.
-CI_SOURCE_CHECKS = model-test function eco1-bench eco2-bench xcheck xcheck-bad
+CI_SOURCE_CHECKS = model-test function grade-bench xcheck xcheck-bad
 CI_LAYOUT_CHECKS = check-place outline early check-floorplan check-floorplan-bad
 CI_LAYOUT_LOG = build/ci_layout.log
 
 ci:
 	@mkdir -p build; rm -f $(CI_LAYOUT_LOG)
+	@$(MAKE) --no-print-directory sources
 	@echo "make: the layout's checks run beside the sources' checks, their log in $(CI_LAYOUT_LOG)"
 	@$(MAKE) --no-print-directory $(CI_LAYOUT_CHECKS) > $(CI_LAYOUT_LOG) 2>&1 & layout=$$!; status=0; \
 	$(MAKE) --no-print-directory $(CI_SOURCE_CHECKS) || { echo "make: the sources' checks failed"; status=1; }; \

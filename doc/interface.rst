@@ -202,9 +202,8 @@ are ignored without an error.
      - ``ID``
      - RO
      - ``0xDA18rr0n``
-     - [31:16] block code ``0xDA18``, [15:8] revision ``rr`` (1 for the
-       base netlist, 2 after ECO 1 and for the 1.1 GHz grade, 3 for the
-       grade after ECO 2), [3:0] ``GRAD_DIRS``
+     - [31:16] block code ``0xDA18``, [15:8] revision ``rr`` (2 for the
+       1.0 GHz block, 3 for the 1.1 GHz grade), [3:0] ``GRAD_DIRS``
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -307,9 +306,9 @@ later.
      - a LINE_START was out of order or beyond ``HEIGHT``
    * - 10
      - ``IDLE``
-     - revision 3 only: ``STATUS.IDLE`` rose from 0 to 1 as ``pclk`` sees it
+     - 1.1 GHz grade (revision 3) only: ``STATUS.IDLE`` rose from 0 to 1 as ``pclk`` sees it
        (the path has stopped); it is 0 at reset and is set a few ``pclk``
-       cycles after an APB reset once the core is idle; in revisions 1 and 2
+       cycles after an APB reset once the core is idle; in the 1.0 GHz block
        the bit reads 0 and its ``IRQ_ENABLE`` bit is not stored
 
 A write of 1 clears a bit. When an event and a clearing write meet in the same
@@ -327,9 +326,14 @@ Locked registers and tables
 A write to ``MODE``, ``GEOMETRY``, ``THRESHOLD`` or ``LINK_TIMEOUT``, and any
 access to ``TABLE_DATA``, is accepted only while ``CONTROL.ENABLE`` is 0 and
 ``STATUS.IDLE`` is 1. Otherwise it ends with ``pslverr`` and changes nothing,
-and a read returns 0. A write of a value outside a field's range (an odd or
+and a read returns 0. A write to those four registers also needs the link
+side to have been seen to hold ``ENABLE`` at 0, two to three ``clk_rx``
+cycles and two ``pclk`` cycles after ``ENABLE`` falls, or after an APB reset.
+While ``clk_rx`` is stopped with the link side still holding 1, such a write
+ends with ``pslverr``. A write of a value outside a field's range (an odd or
 out-of-range ``WIDTH`` or ``HEIGHT``, a ``LINK_TIMEOUT`` below 16) also ends
-with ``pslverr`` and changes nothing.
+with ``pslverr`` and changes nothing. The range is checked on the field as the
+byte strobes leave it.
 
 Table entries
 ~~~~~~~~~~~~~
@@ -352,9 +356,12 @@ A ``TABLE_DATA`` access reads or writes the entry at ``TABLE_ADDR`` and, when it
 ends without an error, increments ``INDEX`` by one (modulo 4,096). A write must
 have all four byte strobes set, else it ends with ``pslverr``. A defect-list
 access with ``INDEX`` of 1,024 or more ends with ``pslverr``. The access holds
-``pready`` low while it crosses to ``clk_core`` and back (about 8 to 12 ``pclk``
-cycles). If the core enters reset during the access, it ends with
-``pslverr``, and a write may or may not have taken effect.
+``pready`` low while it crosses to ``clk_core`` and back (4 wait states at
+the nominal clock periods). If the core enters reset during the access, it
+ends with ``pslverr`` or, if the core completed it before or after its
+reset, may end without it. A read that ends without ``pslverr`` returns the
+entry, and a write that ends without it has taken effect. A write that ends
+with ``pslverr`` may or may not have taken effect.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -371,6 +378,8 @@ Requests that meet
        data, then ``IDLE`` becomes 1
    * - ``ENABLE`` set while a frame is arriving
      - the path starts at the next SOFi3
+   * - ``ENABLE`` cleared as an SOFi3 arrives
+     - the frame comes out whole or not at all
    * - ``FRAME_COUNT`` read while it counts
      - the value in the cycle of the read
    * - Event and clearing write in one cycle

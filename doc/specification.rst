@@ -69,6 +69,10 @@ The three functional clocks are asynchronous to each other. Every crossing
 uses a two-flop synchronizer (``sync_2ff``), or data that is held stable and
 qualified by such a synchronizer.
 
+``clk_rx`` may stop and start again while ``rst_rx_n`` is high. An open frame
+then ends by the 65,536-cycle pad once ``ENABLE`` is 0, and the link side
+resumes with the clock.
+
 In mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
 are 1, and the chip delivers ``scan_clk`` on ``clk_core``, ``clk_rx`` and
 ``pclk``. The block has no clock multiplexer. There are 16 scan chains, none of
@@ -111,8 +115,14 @@ and need no longer pulse.
    * - ``presetn``
      - Every register returns to its reset value. ``CONTROL.ENABLE`` becomes
        0, so the video path stops at the end of the frame in progress (or
-       after the stall time-out below) and no new frame starts. Table contents
-       are kept. ``pready`` is 0 while the APB logic is in reset.
+       after the stall time-out below) and no new frame starts. The core and
+       the link side keep the old configuration (``MODE``, ``GEOMETRY``,
+       ``THRESHOLD``, ``LINK_TIMEOUT``) until both have been seen to hold
+       ``ENABLE`` at 0, a few ``pclk`` cycles after the reset ends, so a frame
+       that either side started before it saw the 0 completes with the
+       configuration that it captured. Until then those registers read their
+       reset values and refuse writes. Table contents are kept. ``pready`` is
+       0 while the APB logic is in reset.
 
 When resets overlap, each acts as above. No port accepts a transfer while the
 logic behind it is in reset: the link data is discarded, ``vid_valid`` is 0,
@@ -125,20 +135,6 @@ domain may be lost, and one that occurs within 8 cycles before an APB reset
 may still set its status bit after the reset. The frame counter
 follows the same rule.
 
-Known deviation, every revision: an APB reset returns the configuration
-registers (``MODE``, the frame geometry, the thresholds, ``LINK_TIMEOUT``) to
-their reset values at the same ``pclk`` edge at which ``CONTROL.ENABLE``
-falls, while the core sees ``ENABLE`` fall only after its synchronizer, two
-to three ``clk_core`` edges later. A start of frame that reaches the core in
-that window starts a frame with the reset geometry (1920 x 1080), which the
-disable then ends early, so the sink sees a frame of the wrong shape where
-the row above requires that no new frame start. The gate-level bench found it
-(run ``reset_sweep``, seed 3, on revision 3's synthesized and final netlists,
-route 24); revisions 1 and 2 have the same logic, and their bench runs do
-not place a reset in that window. A correction, in which the configuration
-registers reset only from the fourth ``pclk`` edge of an APB reset, passed
-the RTL bench in a trial; it changes the reset logic of about 75 registers,
-which is beyond a metal-only change, and no configuration carries it.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -185,9 +181,9 @@ set) and whose other three K flags are clear. The deframer recognises:
    * - ``0xBCB53636``
      - SOFn3
      - start of any other FC frame
-   * - ``0xBC957575``, ``0xBC95D5D5``
+   * - ``0xBC957575`` or ``0xBCB57575``, ``0xBC95D5D5`` or ``0xBCB5D5D5``
      - EOFt, EOFn
-     - end of an FC frame
+     - end of an FC frame, in either running-disparity form
    * - any other ordered set
      - primitive
      - ignored outside FC frames, except that revision 2 counts it for the
@@ -283,7 +279,8 @@ and EOF. The deframer reads these header fields:
    * - 5
      - 30
      - Parameter, ANCILLARY
-     - the payload is an ancillary object and is dropped
+     - the payload is an ancillary object. The FC frame is dropped whole, and
+       its LINE_START bit writes no marker.
    * - 5
      - 11:0
      - Parameter, LINE
@@ -298,8 +295,8 @@ word most significant byte first. The check value of the ASCII string
 Payload is passed on as it arrives, before the CRC word is seen, so a CRC
 error cannot withdraw it. It sets ``IRQ_STATUS.CRC_ERROR``.
 
-The CRC is checked on every FC frame that ends with an EOF at least 7 words
-after its SOF, whether or not it carries video, except where the next SOF
+The CRC is checked on every FC frame with at least 7 words between its SOF
+and EOF, whether or not it carries video, except where the next SOF
 follows the EOF within four words (see *Link input*).
 
 An FC frame is in error, and sets ``IRQ_STATUS.FC_ERROR``, in these cases:
@@ -307,9 +304,10 @@ An FC frame is in error, and sets ``IRQ_STATUS.FC_ERROR``, in these cases:
 * It is cut by a new SOF, or by any other ordered set, before its EOF. The
   last word before the cut is dropped, because it may be the CRC word.
 * It reaches 536 words after the SOF without an EOF. The rest, up to the next
-  ordered set, is dropped.
-* An EOF comes fewer than 7 words after the SOF, so the header and the CRC
-  word are not complete. The FC frame is dropped.
+  ordered set, is dropped. An EOF that then ends it still ends the video frame
+  when End_Sequence is set.
+* It has fewer than 7 words between the SOF and the EOF, so the header and
+  the CRC word are not complete. The FC frame is dropped.
 * A word inside it carries a K flag and is not an ordered set. The word is
   passed on as data.
 
@@ -350,15 +348,17 @@ reads these header words and drops the rest of that FC frame's payload:
 
 A failed check, or a container FC frame with fewer than 22 payload words, sets
 ``IRQ_STATUS.HEADER_ERROR``. Only a container that starts a video frame is
-checked, so nothing is reported while the path is disabled. The frame is still processed with the programmed
-geometry.
+checked, so ``HEADER_ERROR`` is never set while the path is disabled. The
+frame is still processed with the programmed geometry.
 
 The video payload follows in FC frames that start with SOFn3. Each video line
 is a bit stream of 12-bit pixels, most significant bit first, starting at bit
 31 of the first payload word of the FC frame whose LINE_START bit is set. A
 line may continue over several FC frames, which then have LINE_START clear and
-the same LINE number. The last payload word of a line is padded with zeros.
-Lines are numbered from 0 at the top of the frame.
+the same LINE number. The LINE field of an FC frame with LINE_START clear, and
+the Parameter of the container FC frame, are ignored. The last payload word of
+a line is padded with zeros. Lines are numbered from 0 at the top of the
+frame.
 
 Frame start and enable
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -368,12 +368,13 @@ enabled (``CONTROL.ENABLE`` as seen in the ``clk_rx`` domain) and the FIFO is
 not in its reset handshake. Until then it drops every FC frame. Once in a
 frame, the writer continues to its end even if the path is disabled.
 
-The frame ends at the EOF of the FC frame that has End_Sequence set. It is cut
-when no word of its FC frames arrives for ``LINK_TIMEOUT`` cycles of
-``clk_rx`` (``IRQ_STATUS.LINK_TIMEOUT``), counting cycles with ``link_valid``
-low, and when an SOFi3 with a video header arrives before its end. A cut by
-the time-out also ends an FC frame that has lost its EOF, which then sets
-``FC_ERROR`` too.
+The frame ends at the EOF of the FC frame that has End_Sequence set. It is
+cut when an SOFi3 with a video header arrives before its end. It is also cut
+when the ``LINK_TIMEOUT`` − 1 cycles of ``clk_rx`` that follow the cycle of
+its last word, counting cycles with ``link_valid`` low, bring no word of a
+video FC frame, whose words count from its TYPE word. A cut by the time-out
+(``IRQ_STATUS.LINK_TIMEOUT``) also ends the FC frame in progress, if any,
+which then sets ``FC_ERROR`` too.
 
 Crossing FIFO
 -------------
@@ -468,14 +469,15 @@ pixels per advance. The even-column pixel comes first in the bit stream.
 Padding produces pixels of value 0, which then pass through the gain stage
 like any other pixel. Completing an open line by padding sets ``LINE_SHORT``
 when at least one pixel was padded, even if the line received no payload, and
-padding rows that were never opened sets ``LINE_MISSING``. A repeated
+padding rows that were never opened sets ``LINE_MISSING``. Zero bits at the
+end of a line's last FIFO entry count as pixels, so ``LINE_SHORT`` is set only
+when the line's entries hold fewer than ``WIDTH`` pixels. A repeated
 LINE_START for the open row therefore sets ``LINE_ORDER``. When
 the FIFO is emptied by a ``clk_rx`` reset, the unpacker acts as for
 FRAME_CUT.
 
 Padding runs at one pair per cycle, but each change into or out of padding
-costs 4 to 8 cycles, so a 128 x 8 frame of short rows comes out at 1.95
-pixels per cycle in the testbench (case ``padded_rows``).
+costs 4 to 8 cycles.
 
 After the last row the unpacker runs the flush: four rows of flush pairs, each
 ``WIDTH/2`` advances long, then 64 empty advances that carry the last outputs
@@ -484,7 +486,8 @@ the frame, with mirrored rows. The unpacker then accepts the next
 FRAME_START.
 
 When the path is disabled and a frame is open, the unpacker waits for data as
-usual, but if no entry arrives for 65,536 ``clk_core`` cycles it ends the frame
+usual, but if no entry arrives for 65,536 ``clk_core`` cycles, counted from the
+later of the core seeing ``ENABLE`` at 0 and its last entry, it ends the frame
 as for FRAME_CUT. This lets software stop the block without a working link.
 The pipeline is idle when the unpacker is outside a frame and the flush has
 ended. While the path is disabled and idle, the unpacker reads and drops every
@@ -547,8 +550,9 @@ pixels as they enter the stage, never replaced ones.
 The static list holds up to 1,024 entries, entry *i* in bank *i* mod 4 at
 address *i*/4. Each entry has a valid bit, a row and a column, and the list
 must be in strictly increasing raster order (row, then column) and ended by
-an entry with the valid bit clear, or be full. It is matched two entries per
-pair, which is exact for such a list. For a pair in row *r* at columns *c*
+an entry with the valid bit clear, or be full, and no valid entry may have a
+column of ``WIDTH`` or more. It is matched two entries per pair, which is
+exact for such a list. For a pair in row *r* at columns *c*
 and *c*+1, with position *A* = 4096 *r* + *c* and *B* = *A* + 1, and entries
 *e0* and *e1* at the list pointer *q* and *q*+1 (an index beyond 1,023 is
 invalid):
@@ -944,10 +948,11 @@ and uncertainty in, is within 50 ps of the period.
 Speed grade at 1.1 GHz
 ----------------------
 
-The block also comes as a 1.1 GHz grade for the same slot. It is revision 2
+The block also comes as a 1.1 GHz grade for the same slot. It is revision 3
 with ``clk_core`` at 0.909 ns, in the same outline, pin plan and pin order,
-with the same macros and the same registers. Only the figures below differ
-from the 1.0 GHz block. The link and APB clocks, their budgets, the shift
+with the same macros. It has the registers of the 1.0 GHz block and the
+``IDLE`` interrupt below. Only the figures below differ from the 1.0 GHz
+block. The link and APB clocks, their budgets, the shift
 mode and every other target are unchanged.
 
 .. list-table::
@@ -984,23 +989,20 @@ The grade's constraints are ``constraints/func_1100.sdc``.
 Revision 3: the IDLE interrupt
 ------------------------------
 
-Revision 3 is the 1.1 GHz grade after ECO 2, a metal-only change made with
-the grade's spare cells. It adds one interrupt so that software can wait for
-the video path to stop instead of polling ``STATUS.IDLE`` before it writes
-the locked registers. Everything else is revision 2. The revisions are:
+Revision 3 is the 1.1 GHz grade. It adds one interrupt so that software can
+wait for the video path to stop instead of polling ``STATUS.IDLE`` before it
+writes the locked registers. Everything else is revision 2, the 1.0 GHz
+block. Revision 1, the sources without the spacing check, is not delivered.
+The revisions are:
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
      - ``ID`` bits [15:8]
-   * - 1.0 GHz base
-     - 1
-   * - 1.0 GHz after ECO 1
+   * - 1.0 GHz block
      - 2
    * - 1.1 GHz grade
-     - 2
-   * - 1.1 GHz grade after ECO 2
      - 3
 
 ``IRQ_STATUS`` bit 10, ``IDLE``, is set when ``STATUS.IDLE`` goes from 0 to 1

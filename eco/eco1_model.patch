@@ -26,10 +26,10 @@ index bed0a5e..656f035 100644
      """True when GEOMETRY accepts the width and height."""
      return all(size % 2 == 0 and GEOMETRY_MIN <= size <= GEOMETRY_MAX for size in (width, height))
 diff --git a/model/link.py b/model/link.py
-index 96c7cfc..2c2ab6c 100644
+index 847cf6b..1116cee 100644
 --- a/model/link.py
 +++ b/model/link.py
-@@ -28,6 +28,9 @@ PIXEL_FORMAT_BAYER12 = 0x0C
+@@ -32,6 +32,9 @@ PIXEL_FORMAT_BAYER12 = 0x0C
  
  FRAME_GAP_IDLES = 6
  
@@ -39,7 +39,7 @@ index 96c7cfc..2c2ab6c 100644
  # FIFO marker codes
  FRAME_START = 1
  LINE_START = 2
-@@ -354,6 +357,8 @@ class _Deframer:
+@@ -358,6 +361,8 @@ class _Deframer:
          self.fc = None
          self.cycle = 0
          self.last_word_cycle = 0
@@ -48,12 +48,12 @@ index 96c7cfc..2c2ab6c 100644
  
      # FIFO writes
  
-@@ -474,6 +479,23 @@ class _Deframer:
+@@ -478,6 +483,23 @@ class _Deframer:
              self.cut_fc_frame()
          self.cut_frame()
  
 +    def check_spacing(self, word):
-+        if word in (EOFT, EOFN):
++        if word in EOFS:
 +            self.spacing = 0
 +        elif word in (SOFI3, SOFN3):
 +            if self.spacing is not None and self.spacing < MIN_SPACING:
@@ -72,15 +72,15 @@ index 96c7cfc..2c2ab6c 100644
      def take(self, word, kflags, cycle):
          self.cycle = cycle
          if self.in_frame and cycle - self.last_word_cycle > self.cfg.link_timeout:
-@@ -481,6 +503,7 @@ class _Deframer:
+@@ -485,6 +507,7 @@ class _Deframer:
  
          ordered = kflags == ORDERED_SET_FLAGS and word >> 24 == 0xBC
          if ordered:
 +            self.check_spacing(word)
              if self.fc is not None:
-                 if word in (EOFT, EOFN):
+                 if word in EOFS:
                      self.end_by_eof()
-@@ -500,7 +523,29 @@ class _Deframer:
+@@ -504,7 +527,29 @@ class _Deframer:
              self.time_out()
  
  
@@ -111,7 +111,7 @@ index 96c7cfc..2c2ab6c 100644
      """FIFO entries (marker_bit, data128) and link-side events of a word stream.
  
      `words` holds (word32, kflags4) or (word32, kflags4, cycle_index), as
-@@ -522,20 +567,28 @@ def deframe(words, cfg):
+@@ -526,20 +571,28 @@ def deframe(words, cfg):
      An FC frame over 535 words passes no payload from word 535 on, but an
      EOF still ends it, checks its CRC over every word and applies its
      End_Sequence bit. An ANCILLARY FC frame writes no LINE_START marker.

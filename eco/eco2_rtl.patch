@@ -1,5 +1,5 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index df94e70..bc3480b 100644
+index 4c3978b..3f6871a 100644
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
 @@ -64,7 +64,7 @@ module apb_regs #(
@@ -22,16 +22,16 @@ index df94e70..bc3480b 100644
      logic [31:0] frame_count;
      logic        table_defect;
      logic [11:0] table_entry;
-@@ -145,7 +145,7 @@ module apb_regs #(
-     assign geometry_view     = {3'd0, geometry_height, 3'd0, geometry_width};
-     assign threshold_view    = {4'd0, threshold_cold, 4'd0, threshold_hot};
-     assign link_timeout_view = {12'd0, link_timeout};
+@@ -150,7 +150,7 @@ module apb_regs #(
+     assign threshold_view    = config_clear ? {4'd0, 12'h100, 4'd0, 12'h100}
+                                : {4'd0, threshold_cold, 4'd0, threshold_hot};
+     assign link_timeout_view = config_clear ? {12'd0, 20'd1024} : {12'd0, link_timeout};
 -    assign irq_enable_view   = {22'd0, irq_enable};
 +    assign irq_enable_view   = {21'd0, irq_enable};
      assign table_addr_view   = {19'd0, table_defect, table_entry};
  
      // Apply the byte strobes
-@@ -156,7 +156,7 @@ module apb_regs #(
+@@ -161,7 +161,7 @@ module apb_regs #(
      logic [31:0] link_timeout_merged;
      logic [31:0] irq_enable_merged;
      logic [31:0] table_addr_merged;
@@ -40,7 +40,7 @@ index df94e70..bc3480b 100644
  
      assign byte_mask           = {{8{pstrb[3]}}, {8{pstrb[2]}}, {8{pstrb[1]}}, {8{pstrb[0]}}};
      assign mode_merged         = (mode_view & ~byte_mask) | (pwdata & byte_mask);
-@@ -165,7 +165,7 @@ module apb_regs #(
+@@ -170,7 +170,7 @@ module apb_regs #(
      assign link_timeout_merged = (link_timeout_view & ~byte_mask) | (pwdata & byte_mask);
      assign irq_enable_merged   = (irq_enable_view & ~byte_mask) | (pwdata & byte_mask);
      assign table_addr_merged   = (table_addr_view & ~byte_mask) | (pwdata & byte_mask);
@@ -49,7 +49,7 @@ index df94e70..bc3480b 100644
  
      // Check locked writes and field ranges
      logic        unlocked;
-@@ -220,7 +220,7 @@ module apb_regs #(
+@@ -227,7 +227,7 @@ module apb_regs #(
              read_value = link_timeout_view;
          end
          if (hit_irq_status) begin
@@ -58,17 +58,17 @@ index df94e70..bc3480b 100644
          end
          if (hit_irq_enable) begin
              read_value = irq_enable_view;
-@@ -305,7 +305,7 @@ module apb_regs #(
-             threshold_hot   <= 12'h100;
-             threshold_cold  <= 12'h100;
-             link_timeout    <= 20'd1024;
+@@ -315,7 +315,7 @@ module apb_regs #(
+     always_ff @(posedge pclk) begin
+         if (apb_reset) begin
+             control_enable  <= 1'b0;
 -            irq_enable      <= 10'd0;
 +            irq_enable      <= 11'd0;
              table_defect    <= 1'b0;
              table_entry     <= 12'd0;
          end else begin
-@@ -330,7 +330,7 @@ module apb_regs #(
-                 link_timeout <= link_timeout_merged[19:0];
+@@ -323,7 +323,7 @@ module apb_regs #(
+                 control_enable <= pwdata[0];
              end
              if (commit && hit_irq_enable) begin
 -                irq_enable <= irq_enable_merged[9:0];
@@ -76,7 +76,7 @@ index df94e70..bc3480b 100644
              end
              if (commit && hit_table_addr) begin
                  table_defect <= table_addr_merged[12];
-@@ -342,21 +342,26 @@ module apb_regs #(
+@@ -381,21 +381,26 @@ module apb_regs #(
      end
  
      // Status bits, frame counter and interrupt

@@ -9,7 +9,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/daroca_isp/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/daroca_isp/$(FLOW_VARIANT)
 FUNC_SDC_FILE = constraints/func$(if $(FLOW_GRADE),_$(FLOW_GRADE)).sdc
 FLOW_CORES ?= 4
-DESIGN_JSON ?= design.json
+# The 1.0 GHz block is revision 2 and the grade revision 3, each built from
+# a patched copy of the sources (eco/eco1.mk, eco/eco2.mk)
+DESIGN_JSON ?= build/eco1/design.json
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the command line.
@@ -67,6 +69,7 @@ STAMP_ARGS = --work $(FLOW_WORK) --variant $(FLOW_VARIANT) --design $(DESIGN_JSO
 
 synth:
 	@echo "flow: synthesis"
+	$(MAKE) --no-print-directory -f Makefile sources
 	$(STAMPS) sync $(STAMP_ARGS)
 	$(ORFS) synth
 	$(STAMPS) save $(STAMP_ARGS)

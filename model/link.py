@@ -6,6 +6,10 @@ SOFI3 = 0xBCB55656
 SOFN3 = 0xBCB53636
 EOFT = 0xBC957575
 EOFN = 0xBC95D5D5
+# The same EOFs sent with positive running disparity (K28.5 D21.5 first)
+EOFT_POSITIVE = 0xBCB57575
+EOFN_POSITIVE = 0xBCB5D5D5
+EOFS = (EOFT, EOFN, EOFT_POSITIVE, EOFN_POSITIVE)
 ORDERED_SET_FLAGS = 0b1000
 
 # FC header fields
@@ -482,7 +486,7 @@ class _Deframer:
         ordered = kflags == ORDERED_SET_FLAGS and word >> 24 == 0xBC
         if ordered:
             if self.fc is not None:
-                if word in (EOFT, EOFN):
+                if word in EOFS:
                     self.end_by_eof()
                     return
                 self.cut_fc_frame()

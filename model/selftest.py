@@ -392,11 +392,31 @@ def test_link_faults():
     check("two extra words overrun a WIDTH 70 line", (frames, events), ([raw70], {"LINE_LONG"}))
 
 
+def positive_eofs(words, seed):
+    """The same words with each EOF in either disparity form, at random."""
+    rng = random.Random(seed)
+    positive = {link.EOFT: link.EOFT_POSITIVE, link.EOFN: link.EOFN_POSITIVE}
+    return [(positive[word] if word in positive and kflags == link.ORDERED_SET_FLAGS and rng.random() < 0.5
+             else word, kflags) for word, kflags in words]
+
+
 def test_deframer_rules():
     cfg = model.Config()
     raw = random_raw(64, 16, 2)
     line_3_gone = copy(raw)
     line_3_gone[3] = [0] * 64
+
+    # EOFs sent with positive running disparity end FC frames as the others do
+    second = random_raw(64, 16, 5)
+    words = positive_eofs(link.encode_frame(raw, cfg) + link.encode_frame(second, cfg, container_count=1), 7)
+    check("EOFs of either disparity are all taken", sum(word in (link.EOFT_POSITIVE, link.EOFN_POSITIVE)
+                                                         for word, _ in words) > 0, True)
+    entries, link_events = link.deframe_cycles(link.pack_cycles(words), cfg)
+    frames, core_events = model.unpack_stream(entries, cfg)
+    check("EOFs of either disparity", (frames, link_events | core_events), ([raw, second], set()))
+    words = positive_eofs(link.encode_frame(raw, cfg, faults={"crc_error_frame": 4}), 3)
+    entries, link_events = link.deframe_cycles(link.pack_cycles(words), cfg)
+    check("CRC error before an EOF of either disparity", "CRC_ERROR" in link_events, True)
 
     frames, events, _ = link_round_trip([raw], cfg, {"truncate_fc_frame": (4, 6)})
     check("EOF 6 words after the SOF drops the FC frame", (frames, events), ([line_3_gone], {"FC_ERROR", "LINE_MISSING"}))

@@ -82,6 +82,8 @@ module apb_regs #(
     logic        table_defect;
     logic [11:0] table_entry;
     logic        status_idle;
+    logic        config_clear;
+    logic        config_quiet;
 
     // Transfer phases
     // A transfer also starts from its access phase, because its setup phase can fall in the last cycle of reset.
@@ -141,10 +143,13 @@ module apb_regs #(
     logic [31:0] irq_enable_view;
     logic [31:0] table_addr_view;
 
-    assign mode_view         = {26'd0, mode_bayer, 1'b0, mode_dynamic_en, mode_static_en, mode_gain_en};
-    assign geometry_view     = {3'd0, geometry_height, 3'd0, geometry_width};
-    assign threshold_view    = {4'd0, threshold_cold, 4'd0, threshold_hot};
-    assign link_timeout_view = {12'd0, link_timeout};
+    assign mode_view         = config_clear ? 32'd0
+                               : {26'd0, mode_bayer, 1'b0, mode_dynamic_en, mode_static_en, mode_gain_en};
+    assign geometry_view     = config_clear ? {3'd0, 13'd1080, 3'd0, 13'd1920}
+                               : {3'd0, geometry_height, 3'd0, geometry_width};
+    assign threshold_view    = config_clear ? {4'd0, 12'h100, 4'd0, 12'h100}
+                               : {4'd0, threshold_cold, 4'd0, threshold_hot};
+    assign link_timeout_view = config_clear ? {12'd0, 20'd1024} : {12'd0, link_timeout};
     assign irq_enable_view   = {22'd0, irq_enable};
     assign table_addr_view   = {19'd0, table_defect, table_entry};
 
@@ -169,6 +174,7 @@ module apb_regs #(
 
     // Check locked writes and field ranges
     logic        unlocked;
+    logic        config_unlocked;
     logic        core_in_reset;
     logic [12:0] width_written;
     logic [12:0] height_written;
@@ -181,6 +187,7 @@ module apb_regs #(
     logic        transfer_error;
 
     assign unlocked           = !control_enable && status_idle;
+    assign config_unlocked    = unlocked && config_quiet && !config_clear;
     assign width_written      = geometry_merged[12:0];
     assign height_written     = geometry_merged[28:16];
     assign geometry_legal     = !width_written[0] && width_written >= SIZE_MIN && width_written <= SIZE_MAX
@@ -188,7 +195,7 @@ module apb_regs #(
     assign link_timeout_legal = link_timeout_merged[19:0] >= LINK_TIMEOUT_MIN;
     assign table_legal        = unlocked && !core_in_reset && (!pwrite || pstrb == 4'hF)
                                 && (!table_defect || table_entry[11:10] == 2'd0);
-    assign locked_error       = pwrite && !unlocked && (hit_mode || hit_geometry || hit_threshold || hit_link_timeout);
+    assign locked_error       = pwrite && !config_unlocked && (hit_mode || hit_geometry || hit_threshold || hit_link_timeout);
     assign range_error        = pwrite && ((hit_geometry && !geometry_legal) || (hit_link_timeout && !link_timeout_legal));
     assign table_start        = hit_table_data && table_legal;
     assign transfer_error     = locked_error || range_error || (hit_table_data && !table_legal) || !(hit_register || hit_table_data);
@@ -238,6 +245,8 @@ module apb_regs #(
     logic        table_request;
     logic        request_write;
     logic [31:0] request_wdata;
+    logic        request_defect;
+    logic [11:0] request_index;
     logic        acknowledge;
     logic        acknowledge_seen;
     logic        response_error;
@@ -252,8 +261,6 @@ module apb_regs #(
         if (apb_reset) begin
             table_state   <= TABLE_IDLE;
             table_request <= 1'b0;
-            request_write <= 1'b0;
-            request_wdata <= 32'd0;
         end else if (table_finish) begin
             table_state   <= TABLE_IDLE;
             table_request <= 1'b0;
@@ -262,8 +269,20 @@ module apb_regs #(
             table_request <= 1'b1;
         end else if (start && table_start) begin
             table_state   <= TABLE_WAIT;
-            request_write <= pwrite;
-            request_wdata <= pwdata;
+        end
+    end
+
+    // The core acts on the request registers from the synchronised request
+    // until its acknowledge. They are loaded only as the request rises, once
+    // the previous acknowledge has been seen low, from the transfer that APB
+    // holds until pready, and no reset changes them, so that neither an APB
+    // reset nor the next access changes them under a core access.
+    always_ff @(posedge pclk) begin
+        if (!apb_reset && !table_finish && table_state == TABLE_WAIT && !acknowledge_seen) begin
+            request_write  <= pwrite;
+            request_wdata  <= pwdata;
+            request_defect <= table_defect;
+            request_index  <= table_entry;
         end
     end
 
@@ -296,6 +315,33 @@ module apb_regs #(
     always_ff @(posedge pclk) begin
         if (apb_reset) begin
             control_enable  <= 1'b0;
+            irq_enable      <= 10'd0;
+            table_defect    <= 1'b0;
+            table_entry     <= 12'd0;
+        end else begin
+            if (commit && hit_control && pstrb[0]) begin
+                control_enable <= pwdata[0];
+            end
+            if (commit && hit_irq_enable) begin
+                irq_enable <= irq_enable_merged[9:0];
+            end
+            if (commit && hit_table_addr) begin
+                table_defect <= table_addr_merged[12];
+                table_entry  <= table_addr_merged[11:0];
+            end else if (table_finish && !table_failed) begin
+                table_entry <= table_entry + 12'd1;
+            end
+        end
+    end
+
+    // The core captures the configuration registers at the start of a frame
+    // and the link side at the start of a video frame, each while it sees
+    // ENABLE at 1. They change only while both are known to see 0: a write
+    // needs config_quiet, and an APB reset sets config_clear, which returns
+    // them to their reset values once config_quiet holds. Until then they
+    // read as their reset values and refuse writes.
+    always_ff @(posedge pclk) begin
+        if (config_clear && config_quiet) begin
             mode_gain_en    <= 1'b0;
             mode_static_en  <= 1'b0;
             mode_dynamic_en <= 1'b0;
@@ -305,13 +351,7 @@ module apb_regs #(
             threshold_hot   <= 12'h100;
             threshold_cold  <= 12'h100;
             link_timeout    <= 20'd1024;
-            irq_enable      <= 10'd0;
-            table_defect    <= 1'b0;
-            table_entry     <= 12'd0;
-        end else begin
-            if (commit && hit_control && pstrb[0]) begin
-                control_enable <= pwdata[0];
-            end
+        end else if (!apb_reset) begin
             if (commit && hit_mode) begin
                 mode_gain_en    <= mode_merged[0];
                 mode_static_en  <= mode_merged[1];
@@ -329,15 +369,14 @@ module apb_regs #(
             if (commit && hit_link_timeout) begin
                 link_timeout <= link_timeout_merged[19:0];
             end
-            if (commit && hit_irq_enable) begin
-                irq_enable <= irq_enable_merged[9:0];
-            end
-            if (commit && hit_table_addr) begin
-                table_defect <= table_addr_merged[12];
-                table_entry  <= table_addr_merged[11:0];
-            end else if (table_finish && !table_failed) begin
-                table_entry <= table_entry + 12'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (apb_reset) begin
+            config_clear <= 1'b1;
+        end else if (config_quiet) begin
+            config_clear <= 1'b0;
         end
     end
 
@@ -382,12 +421,37 @@ module apb_regs #(
         .target_events (core_events)
     );
 
-    // Enable towards the receive side
+    // Pass ENABLE to the receive side one round trip at a time, as to the
+    // core below, so that a synchronised echo of 0 means that the receive
+    // side sees 0 and will not see 1 before the next request. The echoes
+    // reset to 1 in pclk, so after an APB reset the side counts as enabled
+    // until its echo has been seen.
+    logic rx_request;
+    logic rx_echo_seen;
+
+    always_ff @(posedge pclk) begin
+        if (apb_reset) begin
+            rx_request <= 1'b0;
+        end else if (rx_request == rx_echo_seen) begin
+            rx_request <= control_enable;
+        end
+    end
+
     sync_2ff u_sync_rx_enable (
         .clk   (clk_rx),
         .reset (rx_reset),
-        .d     (control_enable),
+        .d     (rx_request),
         .q     (rx_enable)
+    );
+
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b1)
+    ) u_sync_rx_echo (
+        .clk   (pclk),
+        .reset (apb_reset),
+        .d     (rx_enable),
+        .q     (rx_echo_seen)
     );
 
     // Pass ENABLE to the core one round trip at a time, so that IDLE only
@@ -424,7 +488,8 @@ module apb_regs #(
     end
 
     sync_2ff #(
-        .WIDTH (2)
+        .WIDTH       (2),
+        .RESET_VALUE (2'b10)
     ) u_sync_core_status (
         .clk   (pclk),
         .reset (apb_reset),
@@ -432,7 +497,8 @@ module apb_regs #(
         .q     ({echo_seen, idle_seen})
     );
 
-    assign status_idle = !control_enable && !enable_request && !echo_seen && idle_seen;
+    assign status_idle  = !control_enable && !enable_request && !echo_seen && idle_seen;
+    assign config_quiet = !control_enable && !enable_request && !echo_seen && !rx_request && !rx_echo_seen;
 
     // Core reset and acknowledge, as seen in pclk
     sync_2ff u_sync_core_reset (
@@ -458,8 +524,8 @@ module apb_regs #(
         .reset               (core_reset),
         .request             (table_request),
         .request_write       (request_write),
-        .request_defect      (table_defect),
-        .request_index       (table_entry),
+        .request_defect      (request_defect),
+        .request_index       (request_index),
         .request_wdata       (request_wdata),
         .acknowledge         (acknowledge),
         .response_error      (response_error),

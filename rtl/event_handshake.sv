@@ -34,10 +34,18 @@ module event_handshake #(
     );
 
     // Send the collected events once the previous transfer has finished
+    // The target takes the held bits at the rising request, so no reset
+    // changes them: a source reset drops the request and leaves a transfer
+    // that the target has already seen whole.
+    always_ff @(posedge source_clk) begin
+        if (!source_reset && !target_reset_seen && !request && !acknowledge_seen && pending != '0) begin
+            held <= pending;
+        end
+    end
+
     always_ff @(posedge source_clk) begin
         if (source_reset) begin
             request <= 1'b0;
-            held    <= '0;
             pending <= '0;
         end else if (target_reset_seen) begin
             pending <= '0;
@@ -46,7 +54,6 @@ module event_handshake #(
             end
         end else if (!request && !acknowledge_seen && pending != '0) begin
             request <= 1'b1;
-            held    <= pending;
             pending <= source_events;
         end else begin
             pending <= pending | source_events;

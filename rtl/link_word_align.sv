@@ -24,8 +24,13 @@ module link_word_align (
 
     localparam logic [31:0] SOFI3 = 32'hBCB55656;
     localparam logic [31:0] SOFN3 = 32'hBCB53636;
+    // Each EOF comes in two forms, chosen by the running disparity after the
+    // CRC word: K28.5 D21.4 (0x95) or K28.5 D21.5 (0xB5) ahead of its two
+    // D21.3 (EOFt) or D21.6 (EOFn) characters.
     localparam logic [31:0] EOFT = 32'hBC957575;
     localparam logic [31:0] EOFN = 32'hBC95D5D5;
+    localparam logic [31:0] EOFT_POSITIVE = 32'hBCB57575;
+    localparam logic [31:0] EOFN_POSITIVE = 32'hBCB5D5D5;
 
     // Register the link inputs
     logic [127:0] input_data;
@@ -57,7 +62,8 @@ module link_word_align (
             word_sofi3[word] = word_ordered[word] && input_data[32*word +: 32] == SOFI3;
             word_sof[word] = word_sofi3[word] || (word_ordered[word] && input_data[32*word +: 32] == SOFN3);
             word_eof[word] = word_ordered[word]
-                          && (input_data[32*word +: 32] == EOFT || input_data[32*word +: 32] == EOFN);
+                          && (input_data[32*word +: 32] == EOFT || input_data[32*word +: 32] == EOFN
+                              || input_data[32*word +: 32] == EOFT_POSITIVE || input_data[32*word +: 32] == EOFN_POSITIVE);
             word_kchar[word] = !word_ordered[word] && input_kchar[4*word +: 4] != 4'b0000;
         end
     end

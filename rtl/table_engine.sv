@@ -52,8 +52,6 @@ module table_engine (
             strobe         <= 1'b0;
             capture        <= 1'b0;
             acknowledge    <= 1'b0;
-            response_error <= 1'b0;
-            response_rdata <= 32'd0;
         end else begin
             settle        <= {settle[0], 1'b1};
             table_pending <= 1'b0;
@@ -71,21 +69,30 @@ module table_engine (
 
             // Refuse a request left over from before the reset
             if (request_seen && !armed && settle[1] && !busy) begin
-                acknowledge    <= 1'b1;
-                response_error <= 1'b1;
+                acknowledge <= 1'b1;
             end
 
             // Sample the entry one cycle after the strobe
             if (capture) begin
-                acknowledge    <= 1'b1;
-                response_error <= 1'b0;
-                response_rdata <= request_defect ? defect_rdata : gain_rdata;
+                acknowledge <= 1'b1;
             end
 
             // Drop the acknowledge with the request
             if (acknowledge && !request_seen) begin
                 acknowledge <= 1'b0;
             end
+        end
+    end
+
+    // The response is written with the rising acknowledge and held until the
+    // next one. The core reset leaves it unchanged, so that an APB side that
+    // has already seen the acknowledge takes the answer that it qualifies.
+    always_ff @(posedge clk) begin
+        if (!reset && !busy && request_seen && !armed && settle[1]) begin
+            response_error <= 1'b1;
+        end else if (!reset && capture) begin
+            response_error <= 1'b0;
+            response_rdata <= request_defect ? defect_rdata : gain_rdata;
         end
     end
 

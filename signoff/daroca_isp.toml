@@ -1,6 +1,6 @@
 # Daroca-ISP sign-off configuration
 include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
-design = "design.json"
+design = "build/eco1/design.json"
 patience = 4
 
 [vars]
@@ -20,11 +20,12 @@ synth = "$flow/results/asap7/daroca_isp/base/1_2_yosys.v"
 odb = "$flow/results/asap7/daroca_isp/base/6_final.odb"
 gds = "$flow/results/asap7/daroca_isp/base/6_final.gds"
 
-# Scan link hold recovery (the Scan link hold recovery document, Expected result)
+# Scan link hold recovery (the Scan link hold recovery document, Expected
+# result), with the cells of revision 2's spacing check
 [[goal]]
 figure = "cell_area_um2"
-max = 6420
+max = 6430
 
 [[goal]]
 figure = "power_mw"
-max = 71.86
+max = 71.87

@@ -24,14 +24,15 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.control_enable", "u_apb_regs.enable_echo", "u_apb_regs.enable_request", "u_apb_regs.idle_report",
+from = ["u_apb_regs.rx_request", "u_apb_regs.u_sync_rx_enable.stage2", "u_apb_regs.enable_echo", "u_apb_regs.enable_request",
+  "u_apb_regs.idle_report",
   "u_apb_regs.table_request", "u_apb_regs.u_table_engine.acknowledge",
   "u_apb_regs.u_core_events.request", "u_apb_regs.u_core_events.acknowledge",
   "u_apb_regs.u_rx_events.request", "u_apb_regs.u_rx_events.acknowledge",
   "u_cdc_fifo.write_gray", "u_cdc_fifo.read_gray",
   "u_cdc_fifo.u_write_handshake.halt", "u_cdc_fifo.u_write_handshake.cleared",
   "u_cdc_fifo.u_read_handshake.halt", "u_cdc_fifo.u_read_handshake.cleared"]
-reason = "enable, idle and table-access handshakes, event request and acknowledge, FIFO Gray pointers and the FIFO reset handshake, each through sync_2ff"
+reason = "enable requests and their echoes, idle report, table-access handshake, event request and acknowledge, FIFO Gray pointers and the FIFO reset handshake, each through sync_2ff"
 
 [[crossing]]
 scheme = "reset"
@@ -43,29 +44,29 @@ reason = "each port reset is asserted asynchronously and released through the re
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_apb.stage[1]", "u_reset_core.stage[1]"]
-reason = "the APB and core resets reach the other domains only through the sync_2ff of the event and table handshakes"
+reason = "the APB reset reaches the other domains only through the sync_2ff of the enable and table requests and of the event handshakes, since the registers that the core and the link side read directly are not reset by it (the configuration registers return to their reset values only once both domains have echoed ENABLE at 0); the core reset reaches the APB side only through the sync_2ff of the acknowledge, the enable echo, the idle report and the core reset itself, and leaves the table response unchanged"
 
 [[crossing]]
 scheme = "static"
 from = ["u_apb_regs.mode_static_en", "u_apb_regs.mode_dynamic_en", "u_apb_regs.mode_gain_en", "u_apb_regs.mode_bayer",
   "u_apb_regs.threshold_hot", "u_apb_regs.threshold_cold", "u_apb_regs.geometry_width", "u_apb_regs.geometry_height",
   "u_apb_regs.link_timeout"]
-reason = "geometry, mode, threshold and time-out registers can be written only while the path is disabled and idle, and are captured at frame start"
+reason = "geometry, mode, threshold and time-out registers change, by a write or by the clear that follows an APB reset, only while ENABLE, its requests to the core and the receive side and both synchronised echoes are 0, and the core and the link side capture them only at a frame start while they see ENABLE at 1"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.table_defect", "u_apb_regs.table_entry"]
-reason = "a table access holds its request registers until the core acknowledges it, and the core acts on them only after the synchronised table request"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_defect", "u_apb_regs.request_index"]
+reason = "the request registers are loaded only as the table request rises, after the acknowledge of the previous access has been seen low, no reset changes them, and the core acts on them only between the synchronised request and its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_table_engine.response_error", "u_apb_regs.u_table_engine.response_rdata"]
-reason = "the table response is held until the APB side has seen the synchronised acknowledge"
+reason = "the table response is written only with the rising acknowledge and held until the next one, and no reset changes it, so the APB side takes it only while the synchronised acknowledge qualifies it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_rx_events.held", "u_apb_regs.u_core_events.held"]
-reason = "event bits are held until the APB side has seen the synchronised request"
+reason = "event bits are loaded only while no request is raised and its acknowledge is low, no reset changes them, and the APB side takes them at the rising synchronised request"
 
 [[crossing]]
 scheme = "qualified"
