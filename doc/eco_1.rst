@@ -1,6 +1,12 @@
 Functional ECO 1
 ================
 
+Since release 1.4 the 1.0 GHz block is laid out from revision 2's sources
+directly (the patches below applied to a copy), so the metal-only change that
+this document plans is no longer part of ``make signoff`` or the CI. Its
+stages (``make eco1``, ``make eco1-checks``) run at commit ``39b2b1c``, on
+the revision 1 layout that that commit builds.
+
 ECO 1 adds the ordered-set spacing check to the routed block and makes it
 revision 2. The behaviour is given in the *Daroca-ISP specification*
 (section *Link input*, *Ordered-set spacing*) and the *Daroca-ISP interface*

@@ -1,6 +1,12 @@
 Spare cells and ECO 2
 =====================
 
+Since release 1.4 the grade is laid out from revision 3's sources directly
+(the RTL patches of ECO 1 and ECO 2 applied to a copy), with its spare cells,
+so the metal-only change that this document plans is no longer part of
+``make signoff`` or the CI. Its stages (``make eco2``, ``make eco2-checks``)
+run at commit ``39b2b1c``, on the revision 2 grade that that commit builds.
+
 The 1.1 GHz grade is the layout that goes to tape-out next, so its flow
 places spare cells, and its first field change, ECO 2, is made in the metal
 masks alone by rewiring some of them. ECO 2 makes revision 3 of the grade,

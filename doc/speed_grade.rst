@@ -1,19 +1,23 @@
 Speed grade at 1.1 GHz
 ======================
 
-The 1.1 GHz grade is revision 2 of the block (ECO 1's function) with
-``clk_core`` at 909 ps, so the core takes 2.2 Gpix/s at 1.99 pixels per cycle.
-It fits the same slot as the 1.0 GHz block: the outline, pin plan, pin order
-and macro list are unchanged, and the RTL is the frozen RTL with ECO 1's patch
-applied to a copy. Synthesis runs afresh at the new period, and the grade is
+The 1.1 GHz grade is revision 3 of the block (the function of ECO 1 and
+ECO 2) with ``clk_core`` at 909 ps, so the core takes 2.2 Gpix/s at 1.99
+pixels per cycle. It fits the same slot as the 1.0 GHz block: the outline,
+pin plan, pin order and macro list are unchanged, and the RTL is the sources
+in rtl/ with the RTL patches of ECO 1 and ECO 2 applied to a copy
+(build/eco2/src). Synthesis runs afresh at the new period, and the grade is
 laid out by the base's flow with the settings in ``flow/grade_1100.mk``. Its
 sign-off configuration is ``signoff/daroca_isp_1100.toml`` with the locked
 limits of the grade. It reads a design file of its own
 (build/grade_1100/design.json, written by ``make grade-design``), equal to
-ECO 1's but with ``clk_core`` at 0.909 ns, so the testbench and the power
+that copy's but with ``clk_core`` at 0.909 ns, so the testbench and the power
 run's workload run at the grade's clock.
 
-This plan was written before the grade's first flow run. Its figures come
+Up to release 1.3 the grade was revision 2, and ECO 2 made revision 3 on its
+routed database. Since release 1.4 the grade is laid out from revision 3's
+sources directly, with its spare cells. This plan was written before the
+grade's first flow run. Its figures come
 from route 15, the run of record of release 1.2, whose ECO 1 layout was timed
 again under the grade's constraints (``constraints/func_1100.sdc``) at SS on
 sign-off's own extraction, with ``scripts/grade_endpoints.tcl``.
@@ -309,7 +313,7 @@ Two changes reach the base and the grade alike.
 Run time and machine
 --------------------
 
-``make signoff`` builds the three configurations in four steps, so that no
+``make signoff`` builds the two layouts in three steps, so that no
 two detailed routes (about 25 GB each) run at once.
 
 .. list-table::
@@ -328,17 +332,12 @@ two detailed routes (about 25 GB each) run at once.
      - 8 and 4
      - 45 minutes
    * - 3
-     - ECO 1, beside the grade's sign-off and own checks
-     - 8 and 4
-     - 45 minutes
-   * - 4
-     - ECO 1's sign-off and own checks
+     - the grade's sign-off and own checks
      - 8
-     - 35 minutes
+     - 50 minutes
 
-The whole run takes about 3 hours on the 15 cores, with at most about 40 GB
-in use (one detailed route, one sign-off run and a flow session). Steps 2 and
-3 take 45 minutes each if the checks on four jobs take as long as route 15's.
+The whole run takes about 2 h 30 min on the 15 cores, with at most about
+40 GB in use (one detailed route, one sign-off run and a flow session).
 
 The grade's first sign-off run is expected to fail ``rtl`` on the same
 pairing fault of the check as the base and ECO 1, whose pending rows name

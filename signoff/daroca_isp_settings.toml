@@ -24,7 +24,7 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.rx_request", "u_apb_regs.u_sync_rx_enable.stage2", "u_apb_regs.enable_echo", "u_apb_regs.enable_request",
+from = ["u_apb_regs.rx_request", "u_apb_regs.u_sync_rx_enable.q", "u_apb_regs.enable_echo", "u_apb_regs.enable_request",
   "u_apb_regs.idle_report",
   "u_apb_regs.table_request", "u_apb_regs.u_table_engine.acknowledge",
   "u_apb_regs.u_core_events.request", "u_apb_regs.u_core_events.acknowledge",
