@@ -5,7 +5,7 @@ SIGNOFF_OUT = build/signoff_runs
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad xcheck-run xcheck-bad-run proof sources
+.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad xcheck-run xcheck-bad-run proof sources outline-check outline-check-bad
 
 all: ci
 
@@ -221,11 +221,35 @@ eco2-checks:
 	if [ $$status -ne 0 ]; then echo "make: ECO 2 sign-off has failures"; exit 1; fi; \
 	echo "make: ECO 2 sign-off and the own checks passed"
 
+# Outline from the synthesized netlist against the fixed one
+# Only the outline's settings are compared: the netlist statistics in the
+# fixed file's comment come from revision 1's netlist, and flow/outline.mk
+# stays as it is because every flow stage is stamped with its content.
+OUTLINE_FIXED ?= flow/outline.mk
+
+outline-check: synth
+	@echo "flow: outline from the synthesized netlist against $(OUTLINE_FIXED)"
+	python3 flow/outline.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/*.lef \
+		--config flow/config.mk --output $(FLOW_WORK)/outline.mk
+	@grep '^export' $(FLOW_WORK)/outline.mk > $(FLOW_WORK)/outline.settings
+	@grep '^export' $(OUTLINE_FIXED) | cmp -s - $(FLOW_WORK)/outline.settings || \
+		{ echo "flow: the netlist gives another outline than $(OUTLINE_FIXED)"; diff $(OUTLINE_FIXED) $(FLOW_WORK)/outline.mk; exit 1; }
+	@echo "flow: the netlist gives the fixed outline"
+
+# The same check against an outline with a die 0.216 um wider, which must fail
+outline-check-bad: synth
+	@sed 's/^export DIE_AREA = 0 0 340.632/export DIE_AREA = 0 0 340.848/' flow/outline.mk > $(FLOW_WORK)/outline_bad.mk
+	@if $(MAKE) --no-print-directory outline-check OUTLINE_FIXED=$(FLOW_WORK)/outline_bad.mk > $(FLOW_WORK)/outline_bad.log 2>&1; then \
+		cat $(FLOW_WORK)/outline_bad.log; echo "flow: the outline check passed a wrong outline"; exit 1; fi
+	@grep "another outline" $(FLOW_WORK)/outline_bad.log
+	@echo "flow: the outline check failed on the wrong outline, as it must"
+
 # Test command of the README. The layout's checks (synthesis to placement on
 # four flow threads) run beside the sources' checks, and their log is printed
 # after them. Either part's failure fails the whole.
 CI_SOURCE_CHECKS = model-test function grade-bench xcheck xcheck-bad
-CI_LAYOUT_CHECKS = check-place outline early check-floorplan check-floorplan-bad
+CI_LAYOUT_CHECKS = check-place outline-check outline-check-bad early check-floorplan check-floorplan-bad
 CI_LAYOUT_LOG = build/ci_layout.log
 
 ci:
