@@ -5,7 +5,7 @@ SIGNOFF_OUT = build/signoff_runs
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad xcheck-run xcheck-bad-run proof sources outline-check outline-check-bad
+.PHONY: all ci model-test cases bench mutants coverage function early signoff signoff-checks clean xcheck xcheck-bad xcheck-run xcheck-bad-run proof sources outline-check outline-check-bad hold-eco
 
 all: ci
 
@@ -87,6 +87,32 @@ proof:
 early: check-place
 	@echo "make: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# Scan link hold ECO on the routed layout, then the flow's finish again
+# The routed hold sessions only swap threshold voltages, so a scan input that
+# they leave below the margin gets a buffer here (flow/hold_eco.tcl). It is
+# not yet part of make signoff: its first run on the 1.0 GHz layout was
+# stopped in detailed routing, before any result (runs/release-1.4.rst). The
+# flow's routed database is kept as 5_5_route_flow.odb, and the ECO's takes
+# its place as 5_route.odb; both go when the route stage is redone.
+HOLD_ECO_LOG = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)/5_5_hold_eco.log
+
+hold-eco:
+	@echo "flow: scan link hold ECO"
+	@if [ -f $(FLOW_RESULTS)/5_5_route_flow.odb ]; then echo "flow: the hold ECO was made on this route"; exit 0; fi; \
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_route_flow.odb.new; \
+	mkdir -p $(FLOW_WORK)/hold_eco; \
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco \
+		HOLD_ECO_INPUT=$(abspath $(FLOW_RESULTS))/5_5_route_flow.odb.new HOLD_ECO_OUTPUT=$(abspath $(FLOW_RESULTS))/5_5_hold_eco.odb \
+		HOLD_ECO_SPEF=$(abspath $(FLOW_WORK))/mode_hold/mode_hold_func.spef HOLD_ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+		HOLD_ECO_WORK=$(abspath $(FLOW_WORK))/hold_eco HOLD_ECO_MARGIN=$(HOLD_MARGIN_ECO) \
+		HOLD_ECO_BUFFER=BUFx2_ASAP7_75t_R > /dev/null || { tail -20 $(HOLD_ECO_LOG); exit 1; }; \
+	grep "^hold eco" $(HOLD_ECO_LOG); \
+	if [ -f $(FLOW_RESULTS)/5_5_hold_eco.odb ]; then \
+		cp $(FLOW_RESULTS)/5_5_hold_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		$(ORFS_LATE) do-finish do-gds || exit 1; \
+	fi; \
+	mv $(FLOW_RESULTS)/5_5_route_flow.odb.new $(FLOW_RESULTS)/5_5_route_flow.odb
 
 # Whole sign-off: the 1.0 GHz flow to GDS with the grade's flow up to its
 # clock tree beside it, then the grade's routing beside the 1.0 GHz sign-off
