@@ -167,7 +167,18 @@ for {set trim 1} {$trim <= 4} {incr trim} {
         lassign [clock_point [clock_input $driver]] x y
         clock_pad_pins [list [clock_input $driver]] $count $x $y
       } else {
-        lassign [clock_point [lindex $sinks 0]] x y
+        # At the centre of the sinks' box: at the first sink, route 29's
+        # grade left a BUFx4 pad at one end of 27 registers over 18 um, and
+        # their far clock pins read 63.6 ps of slew at TT (bar 60 ps)
+        set xs {}
+        set ys {}
+        foreach sink $sinks {
+          lassign [clock_point $sink] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
         clock_pad_pins $sinks $count $x $y
       }
       set changed 1

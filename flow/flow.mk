@@ -46,8 +46,11 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)
 HOLD_MARGIN_CTS = 20
 # The scan links (SI pins) get their repair in shift alone, with a margin from
-# the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst)
-HOLD_MARGIN_LINK ?= 12
+# the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst).
+# With 12, route 29's 1.0 GHz links fell from +12.0 ps after the tree to
+# -12.6 ps after routing at FF, and three stayed below 0 (-2.6 ps) after the
+# routed stage's Vt swaps, which had no slower flavour left for them.
+HOLD_MARGIN_LINK ?= 18
 # Input ports get this much more after the tree: their hold counts from the
 # register nearest the mean arrival, and routing moves far registers against it
 HOLD_PORT_MARGIN ?= 20

@@ -84,6 +84,7 @@ module apb_regs #(
     logic        status_idle;
     logic        config_clear;
     logic        config_quiet;
+    logic        sides_quiet;
 
     // Transfer phases
     // A transfer also starts from its access phase, because its setup phase can fall in the last cycle of reset.
@@ -338,10 +339,12 @@ module apb_regs #(
     // and the link side at the start of a video frame, each while it sees
     // ENABLE at 1. They change only while both are known to see 0: a write
     // needs config_quiet, and an APB reset sets config_clear, which returns
-    // them to their reset values once config_quiet holds. Until then they
-    // read as their reset values and refuse writes.
+    // them to their reset values once both echoes of 0 have been seen
+    // (sides_quiet), whatever ENABLE is by then. Until then they read as
+    // their reset values and refuse writes, and neither request rises, so
+    // that no side sees ENABLE at 1 before the clear.
     always_ff @(posedge pclk) begin
-        if (config_clear && config_quiet) begin
+        if (config_clear && sides_quiet) begin
             mode_gain_en    <= 1'b0;
             mode_static_en  <= 1'b0;
             mode_dynamic_en <= 1'b0;
@@ -375,7 +378,7 @@ module apb_regs #(
     always_ff @(posedge pclk) begin
         if (apb_reset) begin
             config_clear <= 1'b1;
-        end else if (config_quiet) begin
+        end else if (sides_quiet) begin
             config_clear <= 1'b0;
         end
     end
@@ -425,7 +428,8 @@ module apb_regs #(
     // core below, so that a synchronised echo of 0 means that the receive
     // side sees 0 and will not see 1 before the next request. The echoes
     // reset to 1 in pclk, so after an APB reset the side counts as enabled
-    // until its echo has been seen.
+    // until its echo has been seen. Neither request rises while config_clear
+    // holds.
     logic rx_request;
     logic rx_echo_seen;
 
@@ -433,7 +437,7 @@ module apb_regs #(
         if (apb_reset) begin
             rx_request <= 1'b0;
         end else if (rx_request == rx_echo_seen) begin
-            rx_request <= control_enable;
+            rx_request <= control_enable && !config_clear;
         end
     end
 
@@ -466,7 +470,7 @@ module apb_regs #(
         if (apb_reset) begin
             enable_request <= 1'b0;
         end else if (enable_request == echo_seen) begin
-            enable_request <= control_enable;
+            enable_request <= control_enable && !config_clear;
         end
     end
 
@@ -498,7 +502,8 @@ module apb_regs #(
     );
 
     assign status_idle  = !control_enable && !enable_request && !echo_seen && idle_seen;
-    assign config_quiet = !control_enable && !enable_request && !echo_seen && !rx_request && !rx_echo_seen;
+    assign sides_quiet  = !enable_request && !echo_seen && !rx_request && !rx_echo_seen;
+    assign config_quiet = !control_enable && sides_quiet;
 
     // Core reset and acknowledge, as seen in pclk
     sync_2ff u_sync_core_reset (
@@ -517,6 +522,27 @@ module apb_regs #(
         .d     (acknowledge),
         .q     (acknowledge_seen)
     );
+
+    // Check the table response crossing
+    // From the pclk edge at which the acknowledge synchronizer's first stage
+    // takes the acknowledge of a request until the edge that takes the
+    // response, the response must not change. check_acknowledge samples the
+    // acknowledge as that first stage does, so the check covers the edge
+    // after it and, through acknowledge_seen, the edge that takes the
+    // response. check_error and check_rdata hold the response sampled at the
+    // previous edge. These registers load nothing but the check.
+    logic        check_acknowledge;
+    logic        check_error;
+    logic [31:0] check_rdata;
+
+    always @(posedge pclk) begin
+        check_acknowledge <= acknowledge;
+        check_error       <= response_error;
+        check_rdata       <= response_rdata;
+        if (!apb_reset && table_state == TABLE_REQUEST && (check_acknowledge || acknowledge_seen)) begin
+            table_response_held: assert (response_error === check_error && response_rdata === check_rdata);
+        end
+    end
 
     // Table access, core side
     table_engine u_table_engine (

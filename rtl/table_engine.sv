@@ -44,6 +44,26 @@ module table_engine (
 
     assign busy = table_pending || strobe || capture || acknowledge;
 
+    // The acknowledge is not reset. One raised before a core reset is held
+    // through it until the request falls, so that its answer is never
+    // followed by a second answer to the same request while the APB side
+    // can still take the first; it drops with the request after the reset.
+    logic refuse;
+
+    assign refuse = request_seen && !armed && settle[1] && !busy;
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            if (refuse || capture) begin
+                acknowledge <= 1'b1;
+            end
+            // Drop the acknowledge with the request
+            if (!request_seen) begin
+                acknowledge <= 1'b0;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             armed          <= 1'b0;
@@ -51,7 +71,6 @@ module table_engine (
             table_pending  <= 1'b0;
             strobe         <= 1'b0;
             capture        <= 1'b0;
-            acknowledge    <= 1'b0;
         end else begin
             settle        <= {settle[0], 1'b1};
             table_pending <= 1'b0;
@@ -66,29 +85,16 @@ module table_engine (
                 table_pending <= 1'b1;
                 armed         <= 1'b0;
             end
-
-            // Refuse a request left over from before the reset
-            if (request_seen && !armed && settle[1] && !busy) begin
-                acknowledge <= 1'b1;
-            end
-
-            // Sample the entry one cycle after the strobe
-            if (capture) begin
-                acknowledge <= 1'b1;
-            end
-
-            // Drop the acknowledge with the request
-            if (acknowledge && !request_seen) begin
-                acknowledge <= 1'b0;
-            end
         end
     end
 
-    // The response is written with the rising acknowledge and held until the
-    // next one. The core reset leaves it unchanged, so that an APB side that
-    // has already seen the acknowledge takes the answer that it qualifies.
+    // The response is written with the rising acknowledge, by a refusal of a
+    // request left over from before a core reset or one cycle after the
+    // strobe, and held until the next one. Neither the core reset nor a
+    // refusal changes it while the acknowledge is high, so that an APB side
+    // that has seen the acknowledge takes the answer that it qualifies.
     always_ff @(posedge clk) begin
-        if (!reset && !busy && request_seen && !armed && settle[1]) begin
+        if (!reset && refuse) begin
             response_error <= 1'b1;
         end else if (!reset && capture) begin
             response_error <= 1'b0;

@@ -44,14 +44,14 @@ reason = "each port reset is asserted asynchronously and released through the re
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_apb.stage[1]", "u_reset_core.stage[1]"]
-reason = "the APB reset reaches the other domains only through the sync_2ff of the enable and table requests and of the event handshakes, since the registers that the core and the link side read directly are not reset by it (the configuration registers return to their reset values only once both domains have echoed ENABLE at 0); the core reset reaches the APB side only through the sync_2ff of the acknowledge, the enable echo, the idle report and the core reset itself, and leaves the table response unchanged"
+reason = "the APB reset reaches the other domains only through the sync_2ff of the enable and table requests and of the event handshakes, since the registers that the core and the link side read directly are not reset by it (the configuration registers return to their reset values only once both domains have echoed ENABLE at 0, and neither ENABLE request rises before that); the core reset reaches the APB side only through the sync_2ff of the enable echo, the idle report and the core reset itself, and leaves the table acknowledge and response unchanged"
 
 [[crossing]]
 scheme = "static"
 from = ["u_apb_regs.mode_static_en", "u_apb_regs.mode_dynamic_en", "u_apb_regs.mode_gain_en", "u_apb_regs.mode_bayer",
   "u_apb_regs.threshold_hot", "u_apb_regs.threshold_cold", "u_apb_regs.geometry_width", "u_apb_regs.geometry_height",
   "u_apb_regs.link_timeout"]
-reason = "geometry, mode, threshold and time-out registers change, by a write or by the clear that follows an APB reset, only while ENABLE, its requests to the core and the receive side and both synchronised echoes are 0, and the core and the link side capture them only at a frame start while they see ENABLE at 1"
+reason = "geometry, mode, threshold and time-out registers change only while the ENABLE requests to the core and the receive side and both synchronised echoes are 0: a write also needs ENABLE at 0, and after an APB reset neither request rises until the clear that returns them to their reset values is done; the core and the link side capture them only at a frame start while they see ENABLE at 1"
 
 [[crossing]]
 scheme = "qualified"
@@ -61,7 +61,7 @@ reason = "the request registers are loaded only as the table request rises, afte
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_table_engine.response_error", "u_apb_regs.u_table_engine.response_rdata"]
-reason = "the table response is written only with the rising acknowledge and held until the next one, and no reset changes it, so the APB side takes it only while the synchronised acknowledge qualifies it"
+reason = "the table response is written only with the rising acknowledge, at the end of an access or by the refusal of a request left over from a core reset, and held until the next one; the acknowledge is not reset and falls only after the request, and a refusal needs it low, so neither a reset nor a second answer changes the response while the synchronised acknowledge qualifies it (the assertion table_response_held checks this in every bench run)"
 
 [[crossing]]
 scheme = "qualified"
