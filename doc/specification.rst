@@ -121,8 +121,9 @@ and need no longer pulse.
        ``ENABLE`` at 0, a few ``pclk`` cycles after the reset ends, so a frame
        that either side started before it saw the 0 completes with the
        configuration that it captured. Until then those registers read their
-       reset values and refuse writes. Table contents are kept. ``pready`` is
-       0 while the APB logic is in reset.
+       reset values and refuse writes, and a write of ``ENABLE`` = 1 reaches
+       neither side, so the first frame after it uses the reset values. Table
+       contents are kept. ``pready`` is 0 while the APB logic is in reset.
 
 When resets overlap, each acts as above. No port accepts a transfer while the
 logic behind it is in reset: the link data is discarded, ``vid_valid`` is 0,
