@@ -630,9 +630,8 @@ pass, and a lost FRAME_END is seen only through the frame shape and the exact
 frame after it.
 
 Padding moves one pair per cycle, but each change into or out of padding
-costs 4 to 8 cycles, so a frame of short rows comes out at 1.95 pixels per
-cycle (the specification, under *Unpacker and geometry enforcement*). The
-throughput bar of 1.99 applies to full rows and passes.
+costs 4 to 8 cycles. The throughput bar of 1.99 applies to full rows and
+passes.
 
 Release 1.0
 -----------
