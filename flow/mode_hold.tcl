@@ -159,6 +159,28 @@ if {[$block findNet hold_flags_net] ne "NULL" && "hold_flags_net" ni $protected 
   lappend protected hold_flags_net
 }
 
+# Clock branch of a register pin: the clock gate or trunk tap that its tree hangs from
+proc mode_clock_branch {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    if {[info exists ::mode_branch([$net getName])]} {
+      return $::mode_branch([$net getName])
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set driver [$driver getInst]
+    if {[string match "ICG*" [[$driver getMaster] getName]] || [string match "clock_ungated_*" [$driver getName]]
+        || [$driver findITerm A] eq "NULL"} {
+      set ::mode_branch([$net getName]) [$driver getName]
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Repair hold, recovery and removal with the stage's margin
 # After the tree, hold buffers go in and the cells are legalised. After
 # routing, only threshold-voltage swaps: they move no cell and touch no wire.
@@ -187,6 +209,7 @@ if {$::env(MODE_REPAIR) && $routed && $violated} {
   # front of an SI pin delays no func path. Every other end, the links from
   # scan input ports among them, keeps the func-critical nets free.
   set ends [expr {[info exists ::env(MODE_HOLD_ENDS)] ? $::env(MODE_HOLD_ENDS) : "all"}]
+  set across {}
   if {$ends ne "all"} {
     set left_out {}
     foreach pair [hold_endpoints $::env(MODE_HOLD_MARGIN) 1] {
@@ -195,12 +218,34 @@ if {$::env(MODE_REPAIR) && $routed && $violated} {
         && ![$start is_top_level_port]}]
       if {($ends eq "links") != $is_link} {
         lappend left_out $endpoint
+      } elseif {$is_link && [mode_clock_branch $start] ne [mode_clock_branch $endpoint]} {
+        lappend across $endpoint
       }
     }
     if {[llength $left_out]} {
       set_false_path -hold -to $left_out
     }
     puts "mode hold: $mode repair of the $ends ends leaves out [llength $left_out] ends under the margin"
+  }
+
+  # Repair links within one clock branch to 12 ps first
+  # Routing moves one branch's arrival against another's, so only the links
+  # between branches take the stage's margin. Route 29's three 1.0 GHz hold
+  # misses (-2.6 ps at FF) were such links, 253 of its 7,363, and fell by up
+  # to 25 ps from the tree to the routed layout.
+  if {$ends eq "links"} {
+    set within {}
+    foreach pair [hold_endpoints $::env(MODE_HOLD_MARGIN) 1] {
+      set endpoint [lindex $pair 0]
+      if {$endpoint ni $across} {
+        lappend within $endpoint
+      }
+    }
+    puts "mode hold: $mode links under the margin: [llength $across] between clock branches, [llength $within] within one"
+    repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
+    if {[llength $within]} {
+      set_false_path -hold -to $within
+    }
   }
   repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -setup_margin 0 -verbose
   detailed_placement
