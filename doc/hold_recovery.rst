@@ -95,7 +95,12 @@ cells, the same netlist as route 11's apart from source paths).
 2. The shift repair after the clock tree runs in two sessions. The first
    repairs the links between registers only, with a margin of 12 ps and no
    net kept off, because a buffer in front of an ``SI`` pin delays no func
-   path. The second repairs every other end with the flow's 20 ps, keeps off
+   path. Links between two clock branches (below different regional gates
+   or trunk taps) get 18 ps, because routing moves one branch's arrival
+   against another's. On route 29 three such links fell from +12 ps after
+   the tree to -2.6 ps at sign-off, while 253 of the 7,363 links cross
+   branches. A margin of 18 ps on every link put 3,168 buffers on scan
+   inputs, against 751 at 12 ps, so it is kept to those links. The second repairs every other end with the flow's 20 ps, keeps off
    the nets with less than 150 ps of func setup slack as before, and takes
    the links from the scan input ports, which count 20 ps more as every input
    port does.
