@@ -358,8 +358,8 @@ have all four byte strobes set, else it ends with ``pslverr``. A defect-list
 access with ``INDEX`` of 1,024 or more ends with ``pslverr``. The access holds
 ``pready`` low while it crosses to ``clk_core`` and back (4 wait states at
 the nominal clock periods). If the core enters reset during the access, it
-ends with ``pslverr`` or, if the core completed it before its reset, may
-end without it. A read that ends without ``pslverr`` returns the
+ends with ``pslverr`` or, if the core completed it before its reset or
+received it only after the reset, may end without it. A read that ends without ``pslverr`` returns the
 entry, and a write that ends without it has taken effect. A write that ends
 with ``pslverr`` may or may not have taken effect.
 
@@ -394,4 +394,4 @@ Requests that meet
        no pair is lost or repeated
    * - Table access and core reset
      - ``pslverr``, or an ordinary end if the core completed the access
-       before its reset
+       before its reset or received it only after it

@@ -44,7 +44,7 @@ reason = "each port reset is asserted asynchronously and released through the re
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_apb.stage[1]", "u_reset_core.stage[1]"]
-reason = "the APB reset reaches the other domains only through the sync_2ff of the enable and table requests and of the event handshakes, since the registers that the core and the link side read directly are not reset by it (the configuration registers return to their reset values only once both domains have echoed ENABLE at 0, and neither ENABLE request rises before that); the core reset reaches the APB side only through the sync_2ff of the enable echo, the idle report and the core reset itself, and leaves the table acknowledge and response unchanged"
+reason = "the APB reset reaches the other domains only through the sync_2ff of the enable and table requests and of the event handshakes, since the registers that the core and the link side read directly are not reset by it (the configuration registers return to their reset values only once both domains have echoed ENABLE at 0, and neither ENABLE request rises before that); the core reset reaches the APB side only through the sync_2ff of the enable echo, the idle report, the core's event handshake and the core reset itself, and leaves the table acknowledge and response unchanged"
 
 [[crossing]]
 scheme = "static"
