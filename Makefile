@@ -91,10 +91,9 @@ early: check-place
 # Scan link hold ECO on the routed layout, then the flow's finish again
 # The routed hold sessions only swap threshold voltages, so a scan input that
 # they leave below the margin gets a buffer here (flow/hold_eco.tcl). It is
-# not yet part of make signoff: its first run on the 1.0 GHz layout was
-# stopped in detailed routing, before any result (runs/release-1.4.rst). The
-# flow's routed database is kept as 5_5_route_flow.odb, and the ECO's takes
-# its place as 5_route.odb; both go when the route stage is redone.
+# not part of make signoff or make ci. The flow's routed database is kept as
+# 5_5_route_flow.odb, and the ECO's takes its place as 5_route.odb. Both go
+# when the route stage is redone.
 HOLD_ECO_LOG = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)/5_5_hold_eco.log
 
 hold-eco:
@@ -116,7 +115,7 @@ hold-eco:
 
 # Whole sign-off: the 1.0 GHz flow to GDS with the grade's flow up to its
 # clock tree beside it, then the grade's routing beside the 1.0 GHz sign-off
-# and own checks, then the grade's. No two detailed routes (about 25 GB each)
+# and own checks, then the grade's. No two detailed routes (about 23 GB each)
 # run at once, and each part runs even if an earlier one failed.
 SIGNOFF_FLAGS ?=
 # The checks share the machine with a detailed routing, so they run fewer
@@ -156,9 +155,9 @@ signoff-checks:
 	if [ $$status -ne 0 ]; then echo "make: sign-off has failures"; exit 1; fi; \
 	echo "make: sign-off and the own checks passed"
 
-# Speed grade at 1.1 GHz: revision 2 (ECO 1's patched copy of the RTL)
-# through the base's flow with the settings of flow/grade_1100.mk, in a work
-# folder of its own
+# Speed grade at 1.1 GHz: revision 3 (the copy with the patches of ECO 1 and
+# ECO 2) through the same flow with the settings of flow/grade_1100.mk, in a
+# work folder of its own
 GRADE = 1100
 GRADE_CONFIG = signoff/daroca_isp_$(GRADE).toml
 GRADE_WORK = build/flow_$(GRADE)
@@ -200,8 +199,7 @@ grade: grade-design
 	$(MAKE) -f flow/flow.mk power-sources $(GRADE_ARGS) POWER_SOURCES_TOML=$(GRADE_WORK)/power_sources.toml
 	$(PYTHON) scripts/grade_sdc.py --grade $(GRADE) --output $(GRADE_WORK)/func_$(GRADE).sdc
 
-# The design file comes from the grade's flow, since ECO 1 may be writing its
-# patched copy beside these checks
+# The checks read the grade's design file, which make sources writes
 grade-checks:
 	@test -f $(GRADE_DESIGN) || { echo "make: no $(GRADE_DESIGN); run make grade first"; exit 1; }
 	@status=0; \

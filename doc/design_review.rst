@@ -229,7 +229,7 @@ check does not exist yet, the row says so.
        specification still derived it from the first synthesis.
      - low
      - The floorplan section derives the outline from the freeze synthesis.
-     - CI ``make outline``
+     - CI ``make outline-check`` and ``make outline-check-bad``
    * - C6
      - Freeing ``scan_en`` in the hold sessions also timed the D pins that
        shift does not use. Route 4 read -11 ps at the ``vid`` port registers,
@@ -587,7 +587,7 @@ check does not exist yet, the row says so.
        runs.
      - high
      - The bench patch adds the revision-3 cases to the existing runs.
-     - ``make eco2-bench`` in the CI (passes from commit ``cfba159``)
+     - ``make grade-bench`` in the CI, the revision-3 bench at 0.909 ns
    * - M4
      - ``equiv`` and ``rtl`` failed on ECO 1 and fail on the grade for the
        check's pairing faults, and no check has yet seen 54 flip-flops with a

@@ -1,17 +1,17 @@
 Functional ECO 1
 ================
 
-Since release 1.4 the 1.0 GHz block is laid out from revision 2's sources
-directly (the patches below applied to a copy), so the metal-only change that
-this document plans is no longer part of ``make signoff`` or the CI. Its
-stages (``make eco1``, ``make eco1-checks``) run at commit ``39b2b1c``, on
-the revision 1 layout that that commit builds.
+The 1.0 GHz block is laid out from revision 2's sources (the patches below
+applied to a copy), so the metal-only change that this document plans is not
+part of ``make signoff`` or ``make ci``. Its stages (``make eco1``,
+``make eco1-checks``) last ran at commit ``39b2b1c``, on the revision 1
+layout that that commit builds.
 
 ECO 1 adds the ordered-set spacing check to the routed block and makes it
 revision 2. The behaviour is given in the *Daroca-ISP specification*
 (section *Link input*, *Ordered-set spacing*) and the *Daroca-ISP interface*
-(``ID`` and ``IRQ_STATUS``). Revision 1 is the frozen RTL and its layout,
-which ``make`` still builds unchanged. This document is the plan that the
+(``ID`` and ``IRQ_STATUS``). Revision 1 is the RTL in rtl/ without these
+patches, and it is neither built nor delivered. This document is the plan that the
 ECO follows and the source of its targets.
 
 The change
@@ -34,7 +34,7 @@ uses the existing crossing to ``pclk`` and the existing status bit. The
 
 These RTL changes, and the matching changes to the reference model and the
 testbench, are patches in eco/ that ``make`` applies to a copy of the
-sources under build/. The base files are never edited.
+sources under build/, and the files in rtl/ stay as they are.
 
 The netlist patch
 -----------------

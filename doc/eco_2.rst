@@ -1,18 +1,18 @@
 Spare cells and ECO 2
 =====================
 
-Since release 1.4 the grade is laid out from revision 3's sources directly
-(the RTL patches of ECO 1 and ECO 2 applied to a copy), with its spare cells,
-so the metal-only change that this document plans is no longer part of
-``make signoff`` or the CI. Its stages (``make eco2``, ``make eco2-checks``)
-run at commit ``39b2b1c``, on the revision 2 grade that that commit builds.
+The grade is laid out from revision 3's sources (the RTL patches of ECO 1 and
+ECO 2 applied to a copy), with its spare cells, so the metal-only change that
+this document plans is not part of ``make signoff`` or ``make ci``. Its
+stages (``make eco2``, ``make eco2-checks``) last ran at commit ``39b2b1c``,
+on the revision 2 grade that that commit builds.
 
 The 1.1 GHz grade is the layout that goes to tape-out next, so its flow
 places spare cells, and its first field change, ECO 2, is made in the metal
 masks alone by rewiring some of them. ECO 2 makes revision 3 of the grade,
 which adds the ``IDLE`` interrupt described in the *Daroca-ISP
-specification*, section *Revision 3: the IDLE interrupt*. The 1.0 GHz base
-and ECO 1 carry no spares and do not change. This document is the plan that
+specification*, section *Revision 3: the IDLE interrupt*. The 1.0 GHz block
+carries no spares. This document is the plan that
 the spares and the ECO follow and the source of their targets.
 
 Spare cells
@@ -90,7 +90,7 @@ On route 21's global placement the script made 27 clusters from the 8 x 6
 grid and left every row point within 34.1 um of a cluster. That is 405
 cells, 55.1 um2 and about 1.0 uW of leakage at SS: 0.9% of the grade's
 44,050 cells and of its 6,426 um2 of cell area, and 0.001% of its 76 mW. The
-figures of the grade's run of record replace these once it has run.
+grade's run of record gives the spare figures of the delivered layout.
 
 Every input of a cluster, the flip-flops' ``CLK``, ``SE``, ``SI`` and ``D``
 included, is on the cluster's tie net, and every output is open, so the

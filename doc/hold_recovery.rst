@@ -376,10 +376,11 @@ padded nor cut, and the measured count stands as the corrected plan.
 Goals and checks
 ----------------
 
-The expected figures are goals in both sign-off configurations, rounded up
-slightly for the difference between the trial and a whole run:
-``cell_area_um2`` at most 6,420 um2 (6,430 um2 with ECO 1) and ``power_mw``
-at most 71.86 mW (71.87 mW with ECO 1). ``make figures`` counts the links
+The expected figures are goals of the 1.0 GHz block's sign-off
+configuration, rounded up slightly for the difference between the trial and
+a whole run, with revision 2's cells included: ``cell_area_um2`` at most
+6,430 um2 and ``power_mw`` at most 71.87 mW. The grade's goals are given in
+*Speed grade at 1.1 GHz*. ``make figures`` counts the links
 with a hold buffer on the final database and fails above 10% of links. Its
 bad case puts a hold buffer in front of every link and must fail. A goal
 that a run misses stays a listed miss with its figure and cause.

@@ -14,9 +14,7 @@ limits of the grade. It reads a design file of its own
 that copy's but with ``clk_core`` at 0.909 ns, so the testbench and the power
 run's workload run at the grade's clock.
 
-Up to release 1.3 the grade was revision 2, and ECO 2 made revision 3 on its
-routed database. Since release 1.4 the grade is laid out from revision 3's
-sources directly, with its spare cells. This plan was written before the
+The grade is laid out from revision 3's sources with its spare cells. This plan was written before the
 grade's first flow run. Its figures come
 from route 15, the run of record of release 1.2, whose ECO 1 layout was timed
 again under the grade's constraints (``constraints/func_1100.sdc``) at SS on
@@ -314,32 +312,24 @@ Run time and machine
 --------------------
 
 ``make signoff`` builds the two layouts in three steps, so that no
-two detailed routes (about 25 GB each) run at once.
+two detailed routes (about 23 GB each) run at once.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+      * - Step
      - Runs
      - Threads
-     - Expected time
    * - 1
-     - the base flow to GDS, beside the grade's flow to its clock tree
+     - the 1.0 GHz flow to GDS, beside the grade's flow to its clock tree
      - 8 and 4
-     - 55 minutes
    * - 2
-     - the grade's routing, beside the base's sign-off and own checks
+     - the grade's routing, beside the 1.0 GHz sign-off and own checks
      - 8 and 4
-     - 45 minutes
    * - 3
      - the grade's sign-off and own checks
      - 8
-     - 50 minutes
 
-The whole run takes about 2 h 30 min on the 15 cores, with at most about
-40 GB in use (one detailed route, one sign-off run and a flow session).
-
-The grade's first sign-off run is expected to fail ``rtl`` on the same
-pairing fault of the check as the base and ECO 1, whose pending rows name
-those configurations only. The grade gets rows of its own once its run has
-shown the figures.
+The time of a whole run is recorded in *Runs*. The ``rtl`` check's pairing
+fault shows on the grade as on the 1.0 GHz block, and signoff/pending lists
+it for each with its figures.

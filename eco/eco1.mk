@@ -98,12 +98,12 @@ eco1-finish: eco1-timing
 	@echo "eco: final database and GDS in $(ECO1_RESULTS)"
 	@ln -sf ../base/2_1_floorplan.odb $(ECO1_RESULTS)/2_1_floorplan.odb
 
-# The release's views come from the ECO's database and its sign-off run
+# ECO 1's views come from its database and its sign-off run
 VIEWS_RESULTS = $(ECO1_RESULTS)
 VIEWS_SIGNOFF = $(SIGNOFF_OUT)/eco1
 VIEWS_FROZEN_START = $(ECO1_START)
 
-# The ECO's bench on the patched RTL, for the CI
+# ECO 1's bench on the patched RTL, with ECO 1's sign-off configuration
 eco1-bench: eco1-src
 	@echo "make: ECO 1 lock, design and bench on the patched RTL"
 	signoff run signoff/daroca_isp_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1_bench

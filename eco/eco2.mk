@@ -28,7 +28,7 @@ eco2-src:
 		--sdc constraints/func_$(GRADE).sdc --output $(ECO2_DESIGN).new
 	@cmp -s $(ECO2_DESIGN).new $(ECO2_DESIGN) || cp $(ECO2_DESIGN).new $(ECO2_DESIGN)
 
-# The ECO's bench on revision 3 at the grade's clock, for the CI
+# ECO 2's bench on revision 3 at the grade's clock, with ECO 2's configuration
 eco2-bench: eco2-src
 	@echo "make: ECO 2 lock, design and bench on revision 3 at the $(GRADE) grade's clock"
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco2_bench

@@ -45,11 +45,9 @@ ORFS_LATE = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # func path, so the link session keeps off no net.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/daroca_isp/$(FLOW_VARIANT)
 HOLD_MARGIN_CTS = 20
-# The scan links (SI pins) get their repair in shift alone, with a margin from
-# the flow-to-sign-off correlation of link hold slack at FF (runs/release-1.2.rst).
-# With 12, route 29's 1.0 GHz links fell from +12.0 ps after the tree to
-# -12.6 ps after routing at FF, and three stayed below 0 (-2.6 ps) after the
-# routed stage's Vt swaps, which had no slower flavour left for them.
+# Scan links (SI pins) are repaired in shift alone. Links between two clock
+# branches take this margin, since routing moves one branch's arrival against
+# another's, and links within one branch take 12 ps (flow/mode_hold.tcl).
 HOLD_MARGIN_LINK ?= 18
 # Input ports get this much more after the tree: their hold counts from the
 # register nearest the mean arrival, and routing moves far registers against it
@@ -147,7 +145,7 @@ finish: route
 	$(ORFS_LATE) finish
 	$(STAMPS) save $(STAMP_ARGS)
 
-# Outline from the current netlist, which must equal the fixed one
+# Outline from the current netlist against the whole fixed file, comment included
 outline: synth
 	@echo "flow: outline from the synthesized netlist"
 	python3 flow/outline.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \

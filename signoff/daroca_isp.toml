@@ -1,4 +1,7 @@
-# Daroca-ISP sign-off configuration
+# Daroca-ISP sign-off configuration of the 1.0 GHz block
+#
+# Revision 2 (the RTL in rtl/ with ECO 1's patches, copied to build/eco1)
+# synthesized and laid out by the flow in flow/.
 include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
 design = "build/eco1/design.json"
 patience = 4

@@ -1,8 +1,9 @@
 # Daroca-ISP sign-off configuration of the 1.1 GHz speed grade
 #
-# Revision 2 (ECO 1's RTL) synthesized afresh at a 909 ps core period and laid
-# out in the base's outline and pin plan by the base's flow with the settings
-# of flow/grade_1100.mk.
+# Revision 3 (the RTL in rtl/ with the patches of ECO 1 and ECO 2, copied to
+# build/eco2) synthesized at a 909 ps core period and laid out in the 1.0 GHz
+# block's outline and pin plan by the same flow, with the settings of
+# flow/grade_1100.mk and 405 spare cells.
 include = ["signoff/daroca_isp_1100.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
 design = "build/grade_1100/design.json"
 patience = 4

@@ -1,7 +1,9 @@
 # Daroca-ISP sign-off configuration of the 1.1 GHz grade after ECO 2
 #
-# Revision 3: revision 2 with the IDLE interrupt, at the grade's 909 ps core
-# period and under the grade's limits.
+# Revision 3 made by a metal ECO on the spare cells of a revision 2 grade (make
+# eco2), at the grade's 909 ps core period and under the grade's limits. make
+# signoff and make ci do not build it, and its stage last ran at commit
+# 39b2b1c.
 include = ["signoff/daroca_isp_1100.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
 design = "build/eco2/design.json"
 patience = 4

@@ -1,4 +1,7 @@
 # Daroca-ISP ECO 1 sign-off configuration
+#
+# A metal ECO on the routed block of revision 1 (make eco1). make signoff and
+# make ci do not build it, and its stage last ran at commit 39b2b1c.
 include = ["signoff/daroca_isp.limits.toml", "signoff/power_sources.toml", "signoff/daroca_isp_settings.toml"]
 design = "build/eco1/design.json"
 patience = 4

@@ -1,4 +1,4 @@
-# Daroca-ISP sign-off settings shared by the base, its ECOs and the speed grade
+# Daroca-ISP sign-off settings shared by every configuration
 #
 # Each configuration names its own modes, since the speed grade's functional
 # constraints differ.
