@@ -716,7 +716,7 @@ Floorplan
 
 The outline follows from the starting utilization of 54%, counting standard
 cells and macros over the core, at a width-to-height ratio of 1.25. The
-synthesis of the frozen RTL gave 5,711.9 um2 of cells, 536.5 um2 more once
+synthesis of revision 1 gave 5,711.9 um2 of cells, 536.5 um2 more once
 the flip-flops become scan flip-flops, and 42,610.0 um2 of macros:
 
 .. math::
@@ -726,8 +726,8 @@ the flip-flops become scan flip-flops, and 42,610.0 um2 of macros:
 Snapped to the 0.054 um site and the 0.27 um row, the core is 336.312 um by
 268.920 um (996 rows, 90,441 um2, 54.02%), and the die, with a 2.16 um margin
 on every side, is 340.632 um by 273.240 um (93,074 um2). The outline was
-fixed from this synthesis at RTL freeze, and ``make outline`` checks that the
-current netlist still gives it.
+fixed from this synthesis, and ``make outline-check`` checks that the current
+netlist still gives the same outline settings.
 
 The twelve 166.6 um tall ``fakeram7_2048x39`` macros stand in one row along
 the north edge of the core, flush with its north-east corner, in data-flow
@@ -1057,8 +1057,8 @@ apply: the bit's event is made in the ``pclk`` domain from ``STATUS.IDLE``
 itself, so it crosses no clock domain of its own. ``STATUS.IDLE``, the locked
 registers and every other bit behave as in revision 2.
 
-The three registers of the bit are not on a scan chain. After scan shift or
-capture, ``IRQ_STATUS.IDLE``, ``IRQ_ENABLE.IDLE`` and the previous value hold
-whatever the functional logic gave them during the test, so an APB reset
-must follow scan testing before the bit is used, as it must for every other
-register.
+The three registers of the bit are on the ``pclk`` scan chains like every
+other register. After scan shift or capture, ``IRQ_STATUS.IDLE``,
+``IRQ_ENABLE.IDLE`` and the previous value hold whatever the test left in
+them, so an APB reset must follow scan testing before the bit is used, as it
+must for every other register.
