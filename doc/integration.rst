@@ -9,34 +9,25 @@ feed it on M9 and drive its three clock pins. The behaviour at the ports is
 given in the *Daroca-ISP specification*, and the ports and registers are
 listed in the *Daroca-ISP interface*.
 
-Release 1.2 (route 15) and release 1.1 (route 11) are both revision 2; the
-section *What release 1.2 changes for the chip* gives what differs.
-
-Release 1.1 is revision 2 of the block (``ID`` bits [15:8] read 2), made by
-ECO 1 on the routed base. Its run of record is route 11, one ``make signoff``
-from a clean checkout of commit ``c772c08`` that builds the base, applies
-ECO 1 and signs off both layouts (the run record *ECO 1* in the runs folder).
-Tables marked "base" give the layout of revision 1, which routes 7 to 11
-repeat with the same figures; the table under *What revision 2 changes for
-the chip* gives every figure that ECO 1 moved. The block is **not signed off**. On its layout the sign-off command
-passes ``routing``, ``drc``, ``lvs``, ``clocks`` and ``electrical``, setup and
-hold in both modes at every corner, and the static IR drop. Two groups stay
-open as faults of the check: ``rtl``, the equivalence check against the RTL,
-which pairs registers differently with the order of the inert ``clk_core``
-scan links, and ``equiv``, which pairs merged registers by the name that
-synthesis kept and so cannot follow a synthesis of the patched RTL. The
-base's equivalence checks, the ECO's frozen figures and the gate-level bench
-runs on the final netlist stand in for them.
+Release 1.4 holds two layouts of the block, laid out by route 31: the
+1.0 GHz block, revision 2 (``ID`` bits [15:8] read 2), and the 1.1 GHz
+grade, revision 3 (they read 3). Both carry the repairs of release 1.4, which
+the section *What release 1.4 changes for the chip* describes. The block is
+**not signed off**. On both layouts the sign-off command passes every group but
+``rtl``, the equivalence check against the RTL, which pairs registers by
+name and stays open as a fault of the check. Their ``equiv`` checks and the
+gate-level bench runs on the final netlists stand in for it.
 
 The 1.1 GHz grade
 -----------------
 
 The block also comes as a 1.1 GHz grade for a variant that runs the vision
-pipeline faster. It is revision 2 with ``clk_core`` at 0.909 ns, in the same
+pipeline faster. It is revision 3 with ``clk_core`` at 0.909 ns, in the same
 outline, pin plan and pin order, so you place it in the same slot and with
-the same supply and blockage rules as the 1.0 GHz block. Its RTL, registers,
-ports and macros are those of revision 2, and its layout is a new one,
-synthesized and placed for the shorter period by the same flow.
+the same supply and blockage rules as the 1.0 GHz block. Its ports and macros
+are those of the 1.0 GHz block, its registers add the ``IDLE`` interrupt
+(``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 10), and its layout is synthesized and
+placed for the shorter period by the same flow, with 405 spare cells.
 
 What differs for the chip:
 
@@ -62,17 +53,15 @@ What differs for the chip:
    * - Functional constraints
      - ``constraints/func.sdc``
      - ``constraints/func_1100.sdc``
-   * - Hand-off views (``make views`` and ``make grade-checks``)
-     - build/views
+   * - Hand-off views (``make signoff-checks`` and ``make grade-checks``)
+     - build/views_base
      - build/views_1100
 
-The grade is part of release 1.3 (commit ``be2a3f2``), whose run of record
-is route 21 of commit ``c35ca55`` (runs/grade-1100.rst). On route 21 the
-grade's ``clk_core`` arrives at its sinks 259.7 to 311.8 ps after the port
-at SS (mean 284.8 ps, 52.1 ps of skew) and 174.0 to 220.5 ps at FF (mean
-189.2 ps), against 265.1 to 329.9 ps and 175.8 to 223.0 ps for route 21's
-ECO 1 at 1.0 GHz; its LEF equals the 1.0 GHz block's byte for byte. The
-comparison tables below are still those of release 1.2.
+On route 31 the grade's ``clk_core`` arrives at its sinks 252.4 to 313.4 ps
+after the port at SS (61.0 ps of skew, mean arrival 254.9 ps) and 169.5 to
+209.5 ps at FF (40.0 ps, mean 171.5 ps), against 253.4 to 327.4 ps and
+169.8 to 227.3 ps for the 1.0 GHz block (means 256.0 ps and 172.5 ps). The grade's LEF equals
+the 1.0 GHz block's byte for byte.
 
 The video budgets still count from the mean ``clk_core`` arrival at the
 registers, which the grade's views give at each corner. The link and APB
@@ -80,136 +69,35 @@ budgets, the shift mode and its budgets, and the test ports are unchanged.
 The grade's clock tree is its own, so balance your ``clk_core`` source
 against the grade's views, not the 1.0 GHz block's.
 
-What release 1.2 changes for the chip
+What release 1.4 changes for the chip
 -------------------------------------
 
-Release 1.2 is the same revision 2 on a new layout, route 15 of commit
-``c092e05``: the scan chain links lost most of their hold buffers, as the
-*Scan link hold recovery* document plans, and ECO 1 was applied again to the
-new base, with one more buffer on ``vid_ready``. The RTL, the registers, the
-ports and the constraint files are those of release 1.1. The table compares
-the ECO's layout of both releases, from the views that ``make views`` wrote
-from each (route 11 and route 15), their read-back, the clock report and
-sign-off's figures.
+The ports, the pin plan, the outline, the supply pins, the constraint files
+and the budgets are those of release 1.3. These behaviours at the ports
+change, each given in the *Daroca-ISP specification* and the *Daroca-ISP
+interface*:
 
-.. list-table:: Release 1.1 against release 1.2, ECO 1's layout
-   :header-rows: 1
+* EOFs sent with positive running disparity (``0xBCB57575``,
+  ``0xBCB5D5D5``) end FC frames as the other forms do.
+* A write to ``MODE``, ``GEOMETRY``, ``THRESHOLD`` or ``LINK_TIMEOUT`` also
+  needs the link side to have been seen to hold ``ENABLE`` at 0, so it ends
+  with ``pslverr`` while ``clk_rx`` is stopped with the link side still
+  enabled. Keep ``clk_rx`` running through ``rst_rx_n`` after power-up.
+* After ``presetn`` those four registers read their reset values at once,
+  and the core and the link side take them a few ``pclk`` cycles after the
+  reset ends. ``ENABLE`` written to 1 before then reaches neither side until
+  they have, so the first frame after it uses the reset values. No frame of
+  the reset geometry starts while ``ENABLE`` is 0.
+* A table access met by a core reset ends with ``pslverr``, or without it
+  when the core completed the access before the reset or received it only
+  after the reset. A read without ``pslverr`` returns the entry.
+* In the 1.1 GHz grade, ``ID`` bits [15:8] read 3, and ``IRQ_STATUS`` and
+  ``IRQ_ENABLE`` bit 10 carry the ``IDLE`` interrupt, since the grade is now
+  revision 3.
 
-   * - Item
-     - Release 1.1 (route 11)
-     - Release 1.2 (route 15)
-   * - Pins (LEF)
-     - 356 signal pins on M4 and M5, the supply pins on M9, M1 to M8
-       obstructed
-     - the same file, byte for byte
-   * - Liberty models
-     - 547 arcs and checks in each func model, 1,686 in each shift model
-     - the same counts; the read-back (``make views-check``) passed
-   * - Port budgets
-     - the constraint files ``func.sdc`` and ``shift.sdc``
-     - the same budgets; the files differ only in a comment
-   * - Mean ``clk_core`` arrival that the video budgets count from, func
-       (late, in the views' constraints)
-     - 288.1 ps at SS, 191.9 ps at FF
-     - 286.6 ps at SS, 190.7 ps at FF
-   * - Mean ``pclk`` arrival that the APB budgets count from, func (late)
-     - 262.0 ps at SS, 163.9 ps at FF
-     - 260.3 ps at SS, 162.4 ps at FF
-   * - Mean ``scan_clk`` arrival, shift (late)
-     - 284.4 ps at SS, 187.4 ps at FF
-     - 283.8 ps at SS, 185.2 ps at FF
-   * - Worst port slack in func, setup at SS
-     - +67.3 ps (``vid_ready``)
-     - +76.4 ps (``vid_ready``)
-   * - Worst port slack in shift, hold at FF
-     - +2.9 ps (``vid_ready``)
-     - +11.0 ps (``scan_in[12]``)
-   * - ``clk_core`` insertion and skew, SS and FF
-     - 263.9 to 335.9 ps, 72.0 ps; 175.7 to 228.0 ps, 52.4 ps
-     - 265.2 to 331.2 ps, 66.1 ps; 176.3 to 224.2 ps, 47.9 ps
-   * - ``clk_rx`` insertion and skew, SS and FF
-     - 227.7 to 293.5 ps, 65.8 ps; 139.4 to 183.4 ps, 44.0 ps
-     - 226.8 to 288.3 ps, 61.5 ps; 140.1 to 180.2 ps, 40.1 ps
-   * - ``pclk`` insertion and skew, SS and FF
-     - 231.2 to 267.7 ps, 36.5 ps; 146.0 to 168.1 ps, 22.1 ps
-     - 230.3 to 265.7 ps, 35.4 ps; 145.3 to 166.5 ps, 21.1 ps
-   * - Power in the workload (func, TT)
-     - 72.00 mW (macros 63.18 mW, leakage 2.67 mW)
-     - 71.81 mW (macros 63.18 mW, leakage 2.66 mW)
-   * - Static IR drop, VDD and VSS
-     - 2.34% and 2.01%
-     - 2.34% and 2.01%
-   * - Placed cells, cell area
-     - 47,529, 6,657.5 um2
-     - 43,460, 6,360.8 um2
-   * - Cells in the netlist view (``daroca_isp.v``)
-     - 47,547
-     - 43,478
-
-For the chip, nothing changes at the pins, in the budgets or in the clock
-pins' places: the LEF is the same file, the Liberty models have the same
-arcs and checks, and the constraint files set the same delays. The mean
-arrivals that the budgets count from came 0.6 to 2.2 ps earlier, and the
-``clk_core`` tree is 4.7 ps shorter at its latest sink, so a top that
-balances its clocks to release 1.1's figures stays within a few picoseconds.
-Across the 356 ports, ``scripts/views/port_slack_compare.py`` on the two sets
-of views finds 68 to 121 port slacks per mode and corner that moved by more
-than 10 ps, the largest by 40 to 60 ps (``prdata[26]``, ``scan_in[10]``,
-``link_data[115]``). Of the moved slacks the smallest is ``vid_ready``'s
-+14.9 ps of shift hold at FF, which rose by 12 ps behind ECO 1's added
-buffer (it had the smallest margin of release 1.1, +2.9 ps), and the next is
-+32.2 ps (``link_data[115]``, shift hold at FF). The
-block's power falls by 0.19 mW a copy and its cell count by 4,069.
-
-Except where this section gives a new figure, the tables below are those of
-release 1.1 (route 11).
-
-What revision 2 changes for the chip
-------------------------------------
-
-Revision 2 adds one cause of ``IRQ_STATUS.FC_ERROR``: an SOF that follows
-the last EOF by fewer than 6 ordered sets, as the *Daroca-ISP specification*
-describes under *Ordered-set spacing*. Software that reads ``ID`` can tell the
-two netlists apart. Nothing else changes at the ports. ECO 1 added cells
-next to the deframer and the APB registers without moving any cell of the
-base, and the frozen check confirms that the ports, pin shapes, pin order,
-outline and placement of every base cell are unchanged. The LEF that routes 9 and 11 wrote from the ECO's database is byte for byte the base's (356 signal pins, the supply pins and the obstructions). Its Liberty models keep every arc and check of the base's. The setup checks of ``paddr[2]`` to ``[15]`` against ``pclk`` rise by up to 125 ps at SS (70 ps at TT, 55 ps at FF), because the patch's ``ID`` decode follows them, and that of ``rst_rx_n`` against ``clk_rx`` by up to 32 ps, since the rebuilt reset feeds the new count; both stay inside their budgets, which sign-off's slack check passes in func at every corner. Other arcs moved by a few picoseconds where the ECO's routing touched their wires.
-The budgets and constraints are the same files, and the clock report of the
-ECO's layout reads ``clk_rx`` and ``pclk`` as on the base. Its ``clk_core``
-figures moved by at most 0.4 ps, because the ECO's detailed routing also
-touched wires near the new cells.
-
-.. list-table:: Figures that ECO 1 moved, route 11 (as route 9)
-   :header-rows: 1
-
-   * - Figure
-     - ECO 1
-     - Base
-   * - ``clk_core`` insertion and skew at SS
-     - 263.9 to 335.9 ps, 72.0 ps
-     - 264.1 to 335.7 ps, 71.6 ps
-   * - ``clk_core`` insertion and skew at FF
-     - 175.7 to 228.0 ps, 52.4 ps
-     - 175.7 to 227.9 ps, 52.2 ps
-   * - Setup in func at SS, TT, FF
-     - +19.9, +206.3, +240.1 ps
-     - +19.7, +207.1, +240.1 ps
-   * - Hold in func at SS, TT, FF
-     - +31.9, +24.9, +13.5 ps
-     - +32.2, +25.1, +13.5 ps
-   * - Hold in shift at SS, TT, FF
-     - +13.4, +17.7, +2.9 ps
-     - +11.1, +18.0, +3.2 ps
-   * - Scan chain 0
-     - 440 flip-flops, output true
-     - 437 flip-flops, output inverting
-   * - Placed cells
-     - 47,529
-     - 47,437
-
-The static IR drop (2.34% and 2.01%), the power in the workload (72.0 mW),
-the clock pin slew (49.5 ps) and the worst slew (288.4 ps) are the same on
-both layouts.
+Both layouts are new, so every figure of the views moved. The tables below give the 1.0 GHz block of route 31. The pin plan and the
+Liberty models' arc and check counts (547 in each func model and 1,686 in
+each shift model) are those of release 1.3.
 
 Outline and pins
 ----------------
@@ -218,7 +106,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Base
+     - Both layouts
    * - Outline
      - 340.632 x 273.240 um (93,074 um2)
    * - Core
@@ -296,7 +184,7 @@ Supply pins
      - 7
      - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66, 314.66
 
-In the LEF of both revisions each strap is a pin 1.6 um wide that runs north from
+In the LEF of both layouts each strap is a pin 1.6 um wide that runs north from
 2.15 um to 271.09 um, the height of the core. Inside the block, M8 straps
 (1.6 um every 10.8 um) and M7 straps (0.544 um every 5.4 um) carry the supply
 down to the M5 and M6 straps and the M1 and M2 rails, as the *Daroca-ISP
@@ -311,29 +199,36 @@ bumps.
 Supply drop and power
 ---------------------
 
-.. list-table:: Static IR drop and power, base
+.. list-table:: Static IR drop and power, route 31
    :header-rows: 1
 
    * - Figure
-     - Base
+     - 1.0 GHz block
+     - 1.1 GHz grade
      - Limit
    * - Static drop on ``VDD`` at SS
-     - 2.34% (14.8 mV), worst at the FIFO macro ``u_cdc_fifo.u_ram_lo``
+     - 2.34% (14.7 mV)
+     - 2.53% (15.9 mV)
      - 3%, passes
    * - Static drop on ``VSS`` at SS
-     - 2.01% (12.7 mV), at the same macro
+     - 2.01% (12.6 mV)
+     - 2.17% (13.7 mV)
      - 3%, passes
    * - Power in the sustained workload (bench run ``workload``, func, SS)
-     - 72.00 mW
+     - 71.74 mW
+     - 76.13 mW
      -
    * - of which the 18 SRAM macros
-     - 63.2 mW
+     - 63.17 mW
+     - 67.34 mW
      -
    * - of which the clock tree, the registers and the logic
-     - 2.1 mW, 4.0 mW and 2.6 mW
+     - 2.08, 4.05 and 2.43 mW
+     - 2.24, 4.08 and 2.46 mW
      -
    * - leakage, included above
-     - 2.7 mW
+     - 2.65 mW
+     - 2.67 mW
      -
 
 The drop is the block's share, from the feed points on its M9 straps to its
@@ -355,7 +250,7 @@ Clocks
      - Mode
    * - ``clk_core``
      - ``clk_core``, south-west corner
-     - 1.000 ns
+     - 1.000 ns (0.909 ns in the grade)
      - func
    * - ``clk_rx``
      - ``clk_rx``, west
@@ -374,7 +269,7 @@ In func the three clocks are asynchronous to each other. In shift the chip's
 clock controller delivers ``scan_clk`` on all three clock pins, and the block
 has no clock multiplexer.
 
-.. list-table:: Clock arrival, base
+.. list-table:: Clock arrival, 1.0 GHz block, route 31
    :header-rows: 1
 
    * - Clock
@@ -384,44 +279,44 @@ has no clock multiplexer.
      - Mean arrival at the registers
    * - ``clk_core``
      - SS
-     - 264.1 to 335.7 ps
-     - 71.6 ps
-     - 267.6 ps
+     - 253.4 to 327.4 ps
+     - 74.1 ps
+     - 256.0 ps
    * - ``clk_core``
      - FF
-     - 175.7 to 227.9 ps
-     - 52.2 ps
-     - 178.7 ps
+     - 169.8 to 227.3 ps
+     - 57.5 ps
+     - 172.5 ps
    * - ``clk_rx``
      - SS
-     - 227.7 to 293.5 ps
-     - 65.8 ps
-     - 265.7 ps
+     - 206.9 to 267.0 ps
+     - 60.0 ps
+     - 241.1 ps
    * - ``clk_rx``
      - FF
-     - 139.4 to 183.4 ps
-     - 44.0 ps
-     - 163.6 ps
+     - 127.2 to 165.2 ps
+     - 38.0 ps
+     - 147.7 ps
    * - ``pclk``
      - SS
-     - 231.2 to 267.7 ps
-     - 36.5 ps
-     - 246.0 ps
+     - 267.8 to 283.8 ps
+     - 16.0 ps
+     - 255.9 ps
    * - ``pclk``
      - FF
-     - 146.0 to 168.1 ps
-     - 22.1 ps
-     - 154.1 ps
+     - 174.8 to 192.4 ps
+     - 17.7 ps
+     - 169.1 ps
    * - ``scan_clk``, shift
      - SS
-     - 227.7 to 335.7 ps
-     - 108.0 ps
-     - 266.5 ps
+     - 206.9 to 327.4 ps
+     - 120.5 ps
+     - 252.5 ps
    * - ``scan_clk``, shift
      - FF
-     - 139.4 to 227.9 ps
-     - 88.5 ps
-     - 174.3 ps
+     - 127.2 to 227.3 ps
+     - 100.1 ps
+     - 166.5 ps
 
 The insertion and skew columns come from the project's clock report
 (``make clock-report``). It takes the latest rising arrival from the clock
@@ -432,19 +327,12 @@ the flip-flops, which is the arrival that the port budgets count from. The
 the runs folder, gives the same figures for every clock region of each clock,
 in both modes at SS and FF.
 
-The sign-off command counts its clock figures over the flip-flops alone.
-For ``clk_core`` in func at SS its sink list spans 251.2 to 313.5 ps
-(62.3 ps), where the clock report reads 264.1 to 335.7 ps (71.6 ps). An
-SRAM clock pin sets the early end of the clock report (a demosaic line
-buffer at 264.1 ps, with the earliest flip-flop at 270.9 ps), and the late
-derate adds about 5% to every arrival. With the derate and the SRAM pins
-left out, the clock report comes within 4 to 8 ps of the command's figure at
-each flip-flop. The command's own skew figure on the base, 95.6 ps (95.7 ps on ECO 1), is
-``scan_clk`` in shift at SS across all three clock pins, from
-``u_apb_regs.irq`` at 217.9 ps to ``u_column_gain.sol_stages[5]`` at
-313.5 ps. The specification's budget of 350 ps insertion and 80 ps skew at SS
-is measured as the clock report does, over the flip-flop and SRAM clock pins
-of ``clk_core`` in func, as its Clock tree section states.
+The sign-off command counts its clock figures over the flip-flops alone and
+without the derate, so its mean arrivals lie below the clock report's
+minimum for the trees whose flip-flops sit close together (``pclk``). The
+specification's budget of 350 ps insertion and 80 ps skew at SS is measured
+as the clock report does, over the flip-flop and SRAM clock pins of
+``clk_core`` in func, as its Clock tree section states.
 
 What you balance
 ~~~~~~~~~~~~~~~~
@@ -452,7 +340,7 @@ What you balance
 In func you balance each clock only against the logic on its interface. The
 video and APB budgets count from the mean arrival at the block's registers,
 so treat the ``clk_core`` and ``pclk`` pins as clock sinks whose insertion
-delay is that mean arrival (267.6 ps and 246.0 ps at SS). The link budget
+delay is that mean arrival (256.0 ps and 255.9 ps at SS on the 1.0 GHz block). The link budget
 counts from the ``clk_rx`` edge at the pin itself, so the link data must
 arrive aligned with ``clk_rx`` at the pins.
 
@@ -539,9 +427,9 @@ straight through.
        Tables are kept, and ``pready`` is 0 during the reset.
 
 Overlapping resets each act as above. The *Daroca-ISP specification*
-describes the crossings that a reset clears, under Resets. On the base the
-removal checks of the three synchronizers in shift pass at every corner, the
-closest by 29.3 ps (``rst_rx_n`` at FF).
+describes the crossings that a reset clears, under Resets. On the 1.0 GHz block the
+removal checks of the synchronizers in shift pass at every corner, the
+closest by 19.4 ps (``presetn`` at FF).
 
 Test modes and scan chains
 --------------------------
@@ -567,12 +455,12 @@ its scan input, every clock gate is open and the reset synchronizers are
 bypassed. The 16 chains never mix clock domains, and each one is named by
 the clock pin that drives it in func. The flow stitches them by location
 after placement, so the lengths and output polarities below belong to
-the base and can change with the next run; ECO 1 adds its three flip-flops to chain 0. The six flip-flops of the three
-reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
-7,365. An inverting chain presents the complement of the shifted data at its
-``scan_out``.
+the 1.0 GHz block of route 31 and can change with the next run; the grade
+has its own. The six flip-flops of the three reset synchronizers are on no chain, which
+leaves 7,379 scan flip-flops of 7,385. An inverting chain presents the complement of the
+shifted data at its ``scan_out``.
 
-.. list-table:: Scan chains, base
+.. list-table:: Scan chains, 1.0 GHz block, route 31
    :header-rows: 1
 
    * - Chain
@@ -580,47 +468,36 @@ reset synchronizers are on no chain, which leaves 7,359 scan flip-flops of
      - Domain
      - Length
      - Output
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk_rx``
-     - 437
-     - inverting
-   * - 1 to 3
-     - ``scan_in[1]`` to ``[3]``, ``scan_out[1]`` to ``[3]``
+   * - 0 and 2
+     - ``scan_in[0]``, ``[2]`` and ``scan_out[0]``, ``[2]``
      - ``clk_rx``
      - 438 each
      - true
+   * - 1 and 3
+     - ``scan_in[1]``, ``[3]`` and ``scan_out[1]``, ``[3]``
+     - ``clk_rx``
+     - 439 each
+     - inverting
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
-     - 231
-     - inverting
-   * - 5 to 12
-     - ``scan_in[5]`` to ``[12]``, ``scan_out[5]`` to ``[12]``
+     - 248
+     - true
+   * - 5 to 12 and 14
+     - ``scan_in[5]`` to ``[12]`` and ``[14]``, the same ``scan_out``
      - ``clk_core``
      - 489 each
      - inverting
-   * - 13
-     - ``scan_in[13]``, ``scan_out[13]``
+   * - 13 and 15
+     - ``scan_in[13]``, ``[15]`` and ``scan_out[13]``, ``[15]``
      - ``clk_core``
-     - 488
-     - true
-   * - 14
-     - ``scan_in[14]``, ``scan_out[14]``
-     - ``clk_core``
-     - 489
-     - inverting
-   * - 15
-     - ``scan_in[15]``, ``scan_out[15]``
-     - ``clk_core``
-     - 488
+     - 488 each
      - true
 
-On the base, hold in shift passes at every corner. The worst slack is
-+11.1 ps at SS and +18.0 ps at TT, from ``scan_in[0]`` to its first
-flip-flop, and +3.2 ps at FF, from ``vid_ready`` to the ``vid_eol``
-register. At FF the shift budget of 0 for hold at ``vid_ready`` therefore has
-little margin behind it.
+On the 1.0 GHz block, hold in shift passes at every corner, by +8.1 ps at
+SS (a scan link in ``u_pixel_unpack``), +8.7 ps at TT and +6.4 ps at FF
+(from ``u_pixel_unpack.out_flush`` to ``u_column_gain.flush_stages[0]``).
+The worst port hold in shift is +61.9 ps at FF (``vid_data[21]``).
 
 Timing exceptions
 -----------------
@@ -639,10 +516,9 @@ single-cycle path of its clock.
      - Function mode holds the scan multiplexers and the reset bypass on
        their functional inputs. The library's ``SI`` hold check has no
        condition on ``SE``, so the scan links stay timed in func, and
-       sign-off and these constraints keep them. From commit ``63ba565``
-       on, the flow's own constraints set a hold false path to the ``SI``
-       pins, so that its func repairs leave the links to the shift repair.
-       Release 1.1 was built before that change.
+       sign-off and these constraints keep them. The flow's own
+       constraints set a hold false path to the ``SI`` pins, so that its
+       func repairs leave the links to the shift repair.
    * - func
      - maximum delay from ``rst_core_n`` of 1 ns, from ``rst_rx_n`` of
        6.2745 ns and from ``presetn`` of 10 ns, without clock latency
@@ -721,13 +597,12 @@ them and are therefore estimates.
    * - Figure
      - Rests on
    * - Setup and hold at SS and FF of every path that starts or ends at a
-       macro, including the worst setup slack in func at SS on the base
-       (+19.7 ps, from a defect-list bank)
+       macro, including the worst setup slack in func at SS (+14.2 ps on the 1.0 GHz block, from a defect-list bank)
      - the macros' timing views, which are typical only. The constraints add
        a 10% derate on the macro delays to cover this.
    * - Insertion delay and skew at the SRAM clock pins
      - the pin capacitance of the macros' abstract views
-   * - Power (63.2 of the 72.00 mW on the base) and the static IR drop
+   * - Power (63.2 of the 71.74 mW on the 1.0 GHz block) and the static IR drop
      - the macros' Liberty and the specification's power per macro (2.5 mW
        for each 2048x39, 1.0 mW for each 256x32 and 1.5 mW for each 128x64)
    * - DRC and LVS of the block
@@ -737,12 +612,10 @@ them and are therefore estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views from the ECO's final database into
-build/views, and ``make views-check`` reads them back. Route 15 (release
-1.2), like route 11 (release 1.1), built all 20 files from the ECO's
-database and, for comparison, from the base's into build/views_base, and the
-check passed on both sets. None of them is kept in
-the repository.
+``make signoff-checks`` builds the views of the 1.0 GHz block's final
+database into build/views_base, and ``make grade-checks`` those of the
+grade's into build/views_1100. Each then reads its set back with ``make views-check``. Route 31 built both sets, and the check passed on each. None of
+them is kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,114 @@
 Daroca-ISP release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that records route 31. It lays out
+both configurations from the RTL with the repairs of five defects, each
+synthesized afresh and with no metal ECO: the 1.0 GHz block from revision
+2's sources (rtl/ with ECO 1's patches) and the 1.1 GHz grade from revision
+3's (ECO 2's patches as well, the ``IDLE`` interrupt), with 405 spare
+cells. Its run of record is route 31, one ``make signoff`` from a clean
+checkout of commit ``3cf1ad6`` with ``--record`` and eight threads,
+started with ``build/`` empty. It ended with exit 0 after 5 h 50 min. The release commit adds only the
+records and documents of that run. The block is **not signed off**.
+
+.. code-block:: text
+
+   SIGNOFF OPEN daroca_isp (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF OPEN daroca_isp_1100 (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, levels, faults, record
+
+Both verdicts are ``SIGNOFF OPEN``, with only the ``rtl`` rows open, which
+signoff/pending gives as a fault of the check (``tool:``). Every own check
+passed on both layouts. ``signoff run --release`` was not run.
+
+The repairs
+~~~~~~~~~~~
+
+Each changes the behaviour at the ports as the *Daroca-ISP specification*
+and the *Daroca-ISP interface* now give it:
+
+* EOFs sent with positive running disparity (``0xBCB57575``,
+  ``0xBCB5D5D5``) end FC frames as the other forms do. Before, each such EOF
+  cut its FC frame: ``FC_ERROR`` on good frames, no CRC check, and at the
+  minimum vertical blanking the next frame overflowed the FIFO (``3613dbb``,
+  bench run ``link_faults``).
+* A table access met by a core reset ends with ``pslverr``, or without it
+  when the core completed the access before the reset or received it only
+  after the reset. A read without ``pslverr`` returns the entry. Before, a
+  read could end without ``pslverr`` and with data 0 (``3613dbb``, bench
+  run ``reset_sweep``), and after a core reset of a few ns the response
+  could change while the APB side was taking it (``e0e6be9``, assertion
+  ``table_response_held``).
+* After ``presetn``, ``MODE``, ``GEOMETRY``, ``THRESHOLD`` and
+  ``LINK_TIMEOUT`` read their reset values at once, and the core and the
+  link side take them a few ``pclk`` cycles after the reset ends. No frame
+  starts while ``ENABLE`` is 0, and ``ENABLE`` written before then reaches
+  neither side until they have. Before, a frame of the reset geometry could
+  start just after the reset (``3613dbb``, bench run ``resets``), and
+  ``ENABLE`` written in the first cycles after it kept the old
+  configuration (``e0e6be9``, bench run ``resets`` of ``d20ef27``).
+* A write to those four registers needs both sides to have been seen to
+  hold ``ENABLE`` at 0, so it ends with ``pslverr`` while ``clk_rx`` is
+  stopped with the link side still enabled.
+
+Release 1.3 has every defect above except ``ENABLE`` kept after an APB
+reset, which only the RTL of ``3613dbb`` had. Its crossing check passed
+under waiver reasons that its RTL contradicts (the table response held
+until taken, the configuration registers written only while the path is
+disabled and idle, and the resets reaching other domains only through
+synchronizers). The waivers of release 1.4 give what its RTL does.
+
+The flow places the clock pads of leaf nets at the centre of their sinks,
+and repairs scan links after the clock tree to 12 ps of hold, or 18 ps for
+links between clock branches (route 29's misses, runs/release-1.4.rst).
+
+Figures
+~~~~~~~
+
+.. list-table:: Route 31 against release 1.3 (route 21, whose 1.0 GHz layout is ECO 1's)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, 1.4
+     - Grade, 1.3
+     - Grade, 1.4
+   * - Placed cells, cell area
+     - 43,462, 6,361.0 um2
+     - 43,206, 6,346.4 um2
+     - 44,050, 6,425.7 um2
+     - 44,203, 6,476.1 um2
+   * - Power in the workload
+     - 71.81 mW
+     - 71.74 mW
+     - 76.24 mW
+     - 76.13 mW
+   * - Worst func setup at SS, TT, FF
+     - +21.3, +158.1, +195.9 ps
+     - +14.2, +156.9, +196.6 ps
+     - +26.6, +168.4, +236.6 ps
+     - +29.6, +188.1, +247.2 ps
+   * - Worst hold at FF, both modes
+     - +4.9 ps
+     - +6.4 ps
+     - +5.0 ps
+     - +6.1 ps
+   * - ``clk_core`` at SS (insertion, skew)
+     - 265.1 to 329.9 ps, 64.8 ps
+     - 253.4 to 327.4 ps, 74.1 ps
+     - 259.7 to 311.8 ps, 52.1 ps
+     - 252.4 to 313.4 ps, 61.0 ps
+   * - IR drop on VDD
+     - 2.34%
+     - 2.34%
+     - 2.53%
+     - 2.53%
+
+The grade of release 1.4 carries 405 spare cells, which release 1.3's did
+not. The run record *Release 1.4* in the runs folder has the full figures.
+
 Release 1.3
 -----------
 

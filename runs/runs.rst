@@ -440,6 +440,63 @@ the run of record, written by the sign-off command's ``--record``.
      - 26, 6, 3, then 2 new router violations on touched nets
      - 44,318, 25 spares in use
      - :doc:`spare-cells`
+   * - route-28
+     - revisions 1 to 3 before the repairs; one ``make signoff`` of
+       ``0adb251`` from a clean checkout
+     - the base, ECO 1, the grade and ECO 2 to GDS, each with its sign-off
+       run; its records did not land, because the machine was replaced
+       first, and these figures come from the session's reading of its
+       reports
+     - +21.1 ps (base), +21.3 ps (ECO 1), +23.3 ps (grade)
+     - 0
+     - ECO 1 +4.9 ps, grade +5.8 ps (FF)
+     - 0
+     - ECO 2 failed ``routing`` and ``drc`` on two M2 corner-spacing
+       violations at spare cell pins; the rest passed
+     - base 43,370, ECO 1 43,462, grade 44,318 (405 spares)
+     - none
+   * - route-29
+     - revision 2 (1.0 GHz) and revision 3 (grade) of ``3613dbb``, with the
+       repairs of the EOF forms, the table response and the APB reset;
+       sign-off of ``97b9bae``
+     - both configurations to GDS, both sign-off runs and own checks; the 1.0 GHz
+       hold ECO placed 15 buffers and was stopped in detailed routing;
+       superseded by route 30 before release
+     - +16.5 ps (1.0 GHz), +26.2 ps (grade)
+     - 0
+     - 1.0 GHz -2.6 ps at FF in both modes (three scan links); grade
+       +5.9 ps (FF)
+     - 0
+     - 0 router markers; routing, DRC and LVS passed on both; the grade
+       failed ``clocks`` on 14 clock pins at 63.6 ps of slew at TT (bar 60)
+     - 1.0 GHz 43,174, 54.3%; grade 44,168, 54.4%
+     - :doc:`release-1.4`
+   * - route-30
+     - revision 2 of ``e0e6be9`` (all five repairs); flow of ``e0e6be9`` to
+       placement and of ``9e32d56`` from the clock tree; sign-off of
+       ``75f5a96``
+     - the 1.0 GHz block to GDS with its sign-off run; the grade to its
+       clock tree, its detailed routing killed for memory at 40%; its
+       databases were lost with the machine
+     - +14.2 ps (1.0 GHz)
+     - 0
+     - +6.4 ps in both modes (FF)
+     - not read
+     - routing, DRC and LVS passed; sign-off failed ``rtl`` alone
+     - 43,206, 54.3%; 571 of 7,379 links buffered (7.7%)
+     - :doc:`release-1.4`
+   * - route-31
+     - revision 2 (1.0 GHz) and revision 3 (grade) of ``3cf1ad6``; one
+       ``make signoff`` of ``3cf1ad6`` from a clean checkout, the run of
+       record of release 1.4
+     - both configurations to GDS, both sign-off runs and own checks
+     - +14.2 ps (1.0 GHz), +29.6 ps (grade)
+     - 0
+     - 1.0 GHz +6.4 ps, grade +6.1 ps, in both modes (FF)
+     - 0
+     - 0 router violations; routing, DRC and LVS passed on both; ``SIGNOFF OPEN`` on ``rtl`` alone
+     - 1.0 GHz 43,206, 54.3%; grade 44,203, 54.5%
+     - :doc:`release-1.4`
    * - trial-18b
      - ``074af32``, flow with the ``SI`` hold false path, links at 10 ps,
        then at 12 ps with the port links among the other ends
@@ -528,14 +585,17 @@ the run of record, written by the sign-off command's ``--record``.
 Run times and CI
 ----------------
 
-On this machine, with eight threads (``FLOW_CORES``), route 15's whole
-``make signoff`` took 2 h 14 min, 53 minutes of it in the base flow. Route
+With eight threads (``FLOW_CORES``), route 15's whole ``make signoff``
+took 2 h 14 min, 53 minutes of it in the base flow, on an earlier machine of
+the same kind (15 cores, 47 GB). Route
 11's took 3 h 28 min. Start no other sign-off run beside a whole
 ``make signoff`` while a detailed route runs in it, because two of them
-beside it exhaust the machine's 47 GB (route 10). Route 15's release runs
-ran on four jobs each once ECO 1's routing had ended.
+beside it exhaust the machine's 47 GB (route 10). A detailed route takes
+about 23 GB: route 30's grade routing was killed for memory beside a
+sign-off run on five jobs and a CI run. Route 15's release runs
+ran on four jobs each once ECO 1's routing had ended. Route 31's whole ``make signoff`` of both configurations took 5 h 50 min with eight threads on this machine.
 
-``make ci`` runs its two parts side by side. Its times on this machine:
+``make ci`` runs its two parts side by side. Its times:
 
 .. list-table::
    :header-rows: 1
@@ -543,6 +603,18 @@ ran on four jobs each once ECO 1's routing had ended.
    * - Commit
      - Conditions
      - Time
+   * - ``3cf1ad6``
+     - CI's own run of ``.ci/run`` when the commit landed
+     - 23 min 48 s
+   * - ``75f5a96``
+     - CI's own run of ``.ci/run`` when the commit landed
+     - 21 min 34 s
+   * - ``75f5a96``
+     - clean checkout with an empty home folder, ``SIGNOFF_CORES=2`` at
+       the lowest priority, beside a sign-off run on five jobs and the
+       grade's detailed routing on eight threads (which the kernel then
+       killed for memory)
+     - 27 min 52 s
    * - ``a0da7ff``
      - clean checkout with an empty home folder, beside the end of the
        grade's own checks (the commits after it change records and
