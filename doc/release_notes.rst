@@ -4,7 +4,7 @@ Daroca-ISP release notes
 Release 1.4
 -----------
 
-Release 1.4 is the commit that records route 31. It lays out
+Release 1.4 is commit ``9ddd245``, which records route 31. It lays out
 both configurations from the RTL with the repairs of five defects, each
 synthesized afresh and with no metal ECO: the 1.0 GHz block from revision
 2's sources (rtl/ with ECO 1's patches) and the 1.1 GHz grade from revision

@@ -57,8 +57,8 @@ record [Release 1.4](runs/release-1.4.rst) and the clock reports
 
 ## Status
 
-The block is **not signed off**. Release 1.4 is the commit that records
-route 31. Both configurations end `SIGNOFF OPEN` in route 31, with only the
+The block is **not signed off**. Release 1.4 is commit `9ddd245`, which
+records route 31. Both configurations end `SIGNOFF OPEN` in route 31, with only the
 `rtl` check open. Its rows in signoff/pending give it as a fault of the
 check (`tool:`). Every other group passed, the crossing check among them,
 with waivers whose reasons state what this RTL does.
