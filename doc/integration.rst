@@ -13,8 +13,8 @@ Release 1.4 holds two layouts of the block, laid out by route 31: the
 1.0 GHz block, revision 2 (``ID`` bits [15:8] read 2), and the 1.1 GHz
 grade, revision 3 (they read 3). Both carry the repairs of release 1.4, which
 the section *What release 1.4 changes for the chip* describes. The block is
-**not signed off**. On both layouts the sign-off command passes every group but
-``rtl``, the equivalence check against the RTL, which pairs registers by
+**not signed off**. On both layouts the sign-off command passes every group
+but ``rtl``, the equivalence check against the RTL, which pairs registers by
 name and stays open as a fault of the check. Their ``equiv`` checks and the
 gate-level bench runs on the final netlists stand in for it.
 
@@ -60,8 +60,8 @@ What differs for the chip:
 On route 31 the grade's ``clk_core`` arrives at its sinks 252.4 to 313.4 ps
 after the port at SS (61.0 ps of skew, mean arrival 254.9 ps) and 169.5 to
 209.5 ps at FF (40.0 ps, mean 171.5 ps), against 253.4 to 327.4 ps and
-169.8 to 227.3 ps for the 1.0 GHz block (means 256.0 ps and 172.5 ps). The grade's LEF equals
-the 1.0 GHz block's byte for byte.
+169.8 to 227.3 ps for the 1.0 GHz block (means 256.0 ps and 172.5 ps). The
+grade's LEF equals the 1.0 GHz block's byte for byte.
 
 The video budgets still count from the mean ``clk_core`` arrival at the
 registers, which the grade's views give at each corner. The link and APB
@@ -95,9 +95,11 @@ interface*:
   ``IRQ_ENABLE`` bit 10 carry the ``IDLE`` interrupt, since the grade is now
   revision 3.
 
-Both layouts are new, so every figure of the views moved. The tables below give the 1.0 GHz block of route 31. The pin plan and the
-Liberty models' arc and check counts (547 in each func model and 1,686 in
-each shift model) are those of release 1.3.
+Both layouts are new, so the timing figures of the views differ from
+release 1.3's. The tables below give the 1.0 GHz block of route 31. The pin
+plan is that of release 1.3, and the Liberty models have the arc and check
+counts of releases 1.1 and 1.2 (547 in each func model and 1,686 in each
+shift model).
 
 Outline and pins
 ----------------
