@@ -137,8 +137,9 @@ UTC with eight threads (four for the part that runs beside another). It
 built the 1.0 GHz block to GDS beside the grade's flow to its clock tree,
 then routed the grade beside the 1.0 GHz sign-off run and own checks, then
 ran the grade's sign-off and own checks. It ended with exit 0 after
-5 h 50 min. Each detailed route took under 23 GB, and the memory in use on
-the machine peaked at 36,630 MiB. Every figure of the 1.0 GHz block equals route
+5 h 50 min. The detailed routes took 1 h 36 min (1.0 GHz, at most 23.2 GB) and 1 h 39 min
+(grade, 22.8 GB), and the memory in use on the machine peaked at
+36,630 MiB. Every figure of the 1.0 GHz block equals route
 30's, whose flow and sources were the same.
 
 .. code-block:: text
