@@ -603,6 +603,10 @@ ran on four jobs each once ECO 1's routing had ended. Route 31's whole ``make si
    * - Commit
      - Conditions
      - Time
+   * - ``ebe68ef``
+     - clean checkout with an empty home folder, alone on the machine (the
+       commits after it change records and documents only)
+     - 24 min 14 s
    * - ``3cf1ad6``
      - CI's own run of ``.ci/run`` when the commit landed
      - 23 min 48 s
